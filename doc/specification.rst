@@ -1,0 +1,505 @@
+Hawaiite-EME specification
+==========================
+
+Hawaiite-EME keeps a 128 x 128 elevation map of 4 cm cells around a legged robot.
+For each camera frame it fuses a binned height measurement into every cell, ages or clears cells against a pooled depth image, and returns four 8-bit terrain layers for every cell.
+It is one hard macro of the perception SoC in ASAP7, built as two levels: the top ``eme_top``, which holds the 16 SRAMs, the stream interfaces and the feeders, and eight instances of one hardened tile, ``eme_tile``, in a single row.
+
+The core clock ``clk`` runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+The register ring runs on ``ring_clk`` at 100 MHz, asynchronous to ``clk``.
+The block has two modes, ``func`` and ``shift``.
+Ports and registers are listed in the interface manual (``doc/interface.rst``).
+
+Map
+---
+
+A cell is 32 bits.
+Bits 15 to 0 hold a signed height in mm, where ``0x8000`` means no data.
+Bits 31 to 16 hold an unsigned variance in mm².
+A cell with no data always has variance 0.
+
+Physical rows and columns run from 0 to 127.
+Tile k owns physical columns 16k to 16k + 15, and c = column mod 16 is the strip column.
+
+Each header gives the map origin as the world cell index of the map's south-west cell, 16 bits per axis (``ox`` for columns, ``oy`` for rows).
+The physical origin is ``px = ox mod 128`` and ``py = oy mod 128``.
+Logical column ``lc`` is physical column ``(px + lc) mod 128`` and logical row ``r`` is physical row ``(py + r) mod 128``.
+The map frame has its origin at the south-west corner of logical cell (0, 0), x pointing along logical columns, y along logical rows and z up, all in mm.
+The centre of logical cell (lc, r) lies at x = 40 lc + 20 and y = 40 r + 20.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - Map bank b
+     - fakeram7_256x256
+     - 8
+     - tile k's cell in bits 32k + 31 to 32k
+     - physical row p with p mod 8 = b at address (p div 8) x 16 + c
+   * - Depth bank k
+     - fakeram7_256x256
+     - 8
+     - 16 pixels of 16 bits, pixel i at bits 16 (i mod 16) + 15 to 16 (i mod 16)
+     - tile k's copy of the pooled image, pixel i at word i div 16, words 0 to 191
+
+The pooled depth image is 64 x 48 pixels.
+Pixel (u, v) has index i = 64 v + u and holds the depth along the camera axis in mm, where 0 means no return.
+All eight depth banks hold the same image.
+SRAM contents are undefined after power-up.
+
+Frame
+-----
+
+A frame begins with a ``frame_start`` pulse.
+The measurement stream then brings 2,241 beats: one header beat, 192 depth beats and 2,048 measurement beats, with ``meas_tlast`` on the last.
+Measurement beats, like layer beats, come in logical row order (r = 0 to 127), and within a row in strip column order (c = 0 to 15).
+Lane k of a beat, bits 32k + 31 to 32k, belongs to physical column 16k + c.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 16 (3i + j) + 15 to 16 (3i + j)
+     - rotation term R(i, j), Q2.14, i and j from 0 to 2
+   * - 144 + 24 i + 23 to 144 + 24 i
+     - translation term t(i), signed, mm
+   * - 231 to 216
+     - ``ox``, world cell index of logical column 0
+   * - 247 to 232
+     - ``oy``, world cell index of logical row 0
+   * - 255 to 248
+     - frame number
+
+Depth beat j carries pixels 16 j to 16 j + 15 in the layout of a depth bank word and is written to word j of all eight depth banks.
+A measurement lane holds a height and a variance in the layout of a map cell.
+A measurement height of ``0x8000`` means that the cell was not measured.
+
+.. list-table:: Phases of a frame
+   :header-rows: 1
+
+   * - Phase
+     - Length
+     - Work
+   * - Header
+     - 1 beat
+     - taken into the shadow header
+   * - Depth load
+     - 192 beats
+     - written to the depth banks
+   * - Transform load
+     - 3 cycles
+     - the 216 transform bits reach every tile, 72 bits a cycle
+   * - Pass one
+     - 2,048 beats and a drain of L cycles
+     - scroll clear, fusion, projection, depth lookup, visibility update, write-back
+   * - Pass two
+     - 128 + HALF + 1 rows of 16 steps, and the pipeline
+     - plane fit and layer output
+
+Here ``HALF = (WINDOW - 1) / 2``.
+The header takes effect when the frame's pass one starts, so the header of the next frame can be taken while pass two of the current frame runs.
+Depth beats of the next frame are taken once the current frame's pass one has drained, because its last depth lookups read the banks until then.
+Pass one of a frame starts only after the previous frame's last layer has left the tiles, because write-back cells and layers share the return lanes.
+A sustained frame, with no gaps in the measurement stream and ``layer_tready`` held high, repeats at most every 4,400 cycles.
+
+Framing
+~~~~~~~
+
+The ingress has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``meas_tready``
+     - Behavior
+   * - Wait
+     - low
+     - a ``frame_start`` opens a frame
+   * - Open
+     - by flow control
+     - counts accepted beats from 0 to 2,240 and checks ``meas_tlast``
+   * - Discard
+     - high
+     - accepted beats are dropped; a beat with ``meas_tlast`` leads to Wait, and a ``frame_start`` opens a frame
+
+The ingress starts in Discard after a core reset.
+In Open, a beat with ``meas_tlast`` before beat 2,240 abandons the frame and leads to Wait.
+Beat 2,240 without ``meas_tlast`` abandons the frame and leads to Discard.
+A ``frame_start`` is ignored while the current frame's input is not complete, that is in Open.
+Once the last beat of a frame has been accepted, the next ``frame_start`` opens the next frame while the current one is still in pass one or pass two.
+A beat accepted in the same cycle as an opening ``frame_start`` still belongs to the previous state.
+
+An abandoned frame sends no layers and gives no ``frame_done``.
+The cells that its pass one had already written keep their values, and the next frame clears the whole map.
+
+The sticky error bits in the top's ``ERROR`` register record an ignored ``frame_start``, an early ``meas_tlast``, a missing ``meas_tlast``, each beat discarded, and a frame number that is not the previous frame's number plus 1 (modulo 256).
+The frame number is not checked on the first frame after a core reset or after an abandoned frame.
+
+Pass one
+--------
+
+Pass one visits every cell once, in the order of the measurement beats.
+For each cell the tile applies the steps below in order and writes the result back to the same map address.
+
+Arithmetic helpers
+~~~~~~~~~~~~~~~~~~
+
+All arithmetic is on integers.
+For n >= 0 and d > 0, ``rdiv(n, d) = floor((2 n + d) / (2 d))`` rounds to nearest with ties away from zero.
+For a signed n, ``rdiv(n, d) = sign(n) rdiv(|n|, d)``.
+``rshift(n, k) = rdiv(n, 2^k)``.
+``rsqrt(m)`` for m >= 0 is ``s + 1`` where ``m - s² > s`` and ``s`` otherwise, with ``s = floor(sqrt(m))``.
+It rounds the square root to nearest.
+``sat255(x) = min(x, 255)``.
+
+Scroll clear
+~~~~~~~~~~~~
+
+Let ``dx`` and ``dy`` be the differences between this frame's and the previous frame's origin, taken modulo 2^16 as signed 16-bit numbers.
+The whole map is cleared when ``|dx| >= 128`` or ``|dy| >= 128``, on the first frame after a core reset, and on the first frame after an abandoned frame.
+Otherwise a cell at logical column lc and logical row r is cleared when it entered the map with this frame:
+
+* ``dx > 0`` and ``lc >= 128 - dx``, or ``dx < 0`` and ``lc < -dx``;
+* ``dy > 0`` and ``r >= 128 - dy``, or ``dy < 0`` and ``r < -dy``.
+
+A cleared cell becomes (no data, variance 0) before fusion.
+
+Fusion
+~~~~~~
+
+Let (h, v) be the map cell and (z, w) the measurement lane.
+If z is no data, the cell is unchanged.
+If h is no data, the cell becomes (z, w).
+Otherwise it takes a one-dimensional Kalman update:
+
+::
+
+   K  = 0                                if v + w = 0
+        rdiv(v * 2^15, v + w)            otherwise
+   h' = h + rshift(K * (z - h), 15)
+   v' = rshift(K * w, 15)
+
+K lies between 0 and 2^15, so h' lies between h and z and v' is at most w.
+
+Projection
+~~~~~~~~~~
+
+A cell that holds no data after fusion is written back as it is.
+Otherwise its point p = (40 lc + 20, 40 r + 20, h') is taken into the camera frame:
+
+::
+
+   q(i) = rshift(R(i,0) p(0) + R(i,1) p(1) + R(i,2) p(2), 14) + t(i)      i = 0, 1, 2
+
+The cell lies in front of the camera when ``q(2) >= max(NEAR, 1)``.
+It is then divided into pooled-image coordinates, in 1/256 pixel:
+
+::
+
+   uq = rdiv(FX * q(0), q(2)) + CX
+   vq = rdiv(FY * q(1), q(2)) + CY
+
+The cell is inside the image when ``0 <= uq < 64 * 256`` and ``0 <= vq < 48 * 256``.
+Its pixel is then (uq div 256, vq div 256), and d is the depth at that pixel.
+``FX``, ``FY``, ``CX``, ``CY`` and ``NEAR`` are tile registers.
+
+Visibility
+~~~~~~~~~~
+
+A cell behind the camera, outside the image, or at a pixel with d = 0 is written back as it is after fusion.
+Otherwise, with the tile register ``MARGIN``:
+
+* When ``q(2) + MARGIN < d``, a ray passed through the cell.
+  Its variance becomes ``min(v' + CLEAR_STEP, 65535)``, and the cell is cleared to (no data, 0) when that is ``CLEAR_LIMIT`` or more.
+* When ``q(2) > d + MARGIN``, the cell is occluded.
+  Its variance becomes ``min(v' + DRIFT_STEP, 65535)``.
+* Otherwise the cell is unchanged.
+
+Latency and bank access
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read of a cell's map word and its write-back are L cycles apart at the SRAM, where L is fixed between 16 and 112 (``eme_pkg::MAP_LATENCY``).
+A map bank serves one row for 16 consecutive beats, so gap-free input never brings a read and a write-back to one bank in one cycle.
+With gaps it can, and the top then withholds ``meas_tready`` for the beat whose read would meet a write-back in its bank.
+The beat waits at most 15 cycles.
+The tiles never stall in pass one.
+
+The depth lookup takes exactly five cycles from a tile's request register to the response register in the same tile:
+the depth address register beside bank k, the SRAM read, the pixel select register beside the bank, the response register at the lane head, and the tile's capture.
+
+Pass two
+--------
+
+Pass two reads the map one word a step in the order of the layer beats and returns one layer word a step for each tile.
+For the cell at logical row ρ and strip column c of tile k, with physical column pc = 16k + c and logical column ``lc0 = (pc - px) mod 128``, the window holds the cells at logical row ρ + y and logical column lc0 + x for x and y from -HALF to HALF.
+A window cell is valid when its logical row and logical column both lie in 0 to 127 and its height is not no data.
+Columns beyond the map's column seam and rows beyond its first and last logical rows are therefore invalid.
+
+Let n be the number of valid cells, and ``zmin`` and ``zmax`` their lowest and highest heights.
+When n = 0, all four layers are 0.
+Otherwise each valid cell gives a relative height ``e = min(z - zmin, 1023)`` and the sums below run over the valid cells:
+
+::
+
+   n, Sx = Σ x, Sy = Σ y, Sxx = Σ x², Sxy = Σ x y, Syy = Σ y²
+   Se = Σ e, Sxe = Σ x e, Sye = Σ y e, See = Σ e²
+
+   A = n Sxx - Sx²        B = n Sxy - Sx Sy      C = n Syy - Sy²
+   P = n Sxe - Sx Se      Q = n Sye - Sy Se      R = n See - Se²
+   D = A C - B²
+
+These give the least-squares plane e = a x + b y + c with ``a = (C P - B Q) / D`` and ``b = (A Q - B P) / D``, in mm per cell.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Layer
+     - Bits of the layer word
+     - Value
+   * - Slope
+     - 7 to 0
+     - 64 times the tangent of the plane's inclination
+   * - Roughness
+     - 15 to 8
+     - root-mean-square residual, mm
+   * - Step height
+     - 23 to 16
+     - highest minus lowest valid height, 2 mm units
+   * - Confidence
+     - 31 to 24
+     - valid share of the window, weighted by variance
+
+When n < 3 or D = 0, slope and roughness are 0.
+Otherwise:
+
+::
+
+   gx    = C P - B Q                     gy = A Q - B P
+   sx    = sign(gx) min(255, rdiv(8 |gx|, 5 D))
+   sy    = sign(gy) min(255, rdiv(8 |gy|, 5 D))
+   slope = sat255(rsqrt(sx² + sy²))
+
+   E     = C P² - 2 B P Q + A Q²
+   msr   = floor((R D - E) / (n² D))
+   rough = sat255(rsqrt(msr))
+
+Step height and confidence are defined whenever n > 0:
+
+::
+
+   step  = sat255(rdiv(zmax - zmin, 2))
+   conf  = sat255(rdiv(KW Σ (4096 - min(v, 4095)), 2^20))      KW = rdiv(255 * 256, WINDOW²)
+
+``R D - E`` is n D times the residual sum of squares, so it is never negative.
+A cell is 40 mm wide, so a slope of 64 is a gradient of 40 mm per cell.
+
+``WINDOW`` is the RTL parameter that sizes the tile.
+It is odd, from 3 to 7.
+
+Step and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Pass two is the only phase that the layer stream can stall.
+The top advances it by a registered ``step`` broadcast that reaches every tile in the same cycle.
+Every pass-two register in the tiles and the top is clock-gated by ``step``, with the gate enabled by ``step`` or reset, so that gated registers see their reset.
+The layer FIFO's read side, ``frame_done`` and the ``layer_tlast`` count are not gated by ``step``.
+A pass-two map read is issued only once its step is decided, so the SRAM output is captured in the next cycle whatever happens later.
+
+Pass two runs 16 (128 + HALF + 1) steps.
+The last HALF + 1 rows of steps read no map word and feed no data.
+
+Tile interfaces
+---------------
+
+The tiles run in lockstep.
+Every tile sees every broadcast, lane and neighbor word in the same cycle.
+The top ties ``tile_index`` to each tile's position.
+
+Feed and return lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Each edge carries eight lane slots.
+West feed slot 0 and west return slot 0 are the tile's own lanes.
+West feed slot j + 1 leaves the tile as east feed slot j, and east feed slot 7 is tied low inside the tile so that every neighbor's west slot 7 is driven.
+East return slot j leaves the tile as west return slot j + 1.
+Feed-throughs are unregistered.
+
+.. list-table:: Feed slot, 81 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31 to 0
+     - map cell
+   * - 63 to 32
+     - measurement
+   * - 79 to 64
+     - depth response
+   * - 80
+     - valid: the slot carries a map cell for this cycle
+
+.. list-table:: Return slot, 46 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31 to 0
+     - write-back cell in pass one, layer word in pass two
+   * - 43 to 32
+     - depth request, pixel index
+   * - 44
+     - depth request valid
+   * - 45
+     - valid: bits 31 to 0 carry a write-back cell or a layer word
+
+During a transform load, bits 71 to 0 of feed slot 0 carry one third of the transform: header bits 71 to 0 with ``OP_LOAD0``, 143 to 72 with ``OP_LOAD1`` and 215 to 144 with ``OP_LOAD2``.
+
+Control broadcast
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Control broadcast, 39 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - ``step``: pass-two step
+   * - 3 to 1
+     - operation: 0 idle, 1 to 3 transform load, 4 pass one, 5 pass two
+   * - 11 to 4
+     - logical row of the feed cell; in pass two up to 128 + HALF
+   * - 15 to 12
+     - strip column of the feed cell
+   * - 22 to 16
+     - ``px``, physical column of logical column 0
+   * - 23
+     - pass one: the cell's logical row entered the map, or the whole map is cleared
+   * - 30 to 24
+     - pass one: first logical column that entered the map
+   * - 38 to 31
+     - pass one: end of that range, exclusive; 128 when the whole map is cleared
+
+A pass-one cell is one whose feed slot is valid while the operation is 4.
+The operation stays 4 from the first measurement beat until the last write-back has left the tiles.
+A pass-two step is a cycle with ``step`` high while the operation is 5.
+
+Neighbor exchange
+~~~~~~~~~~~~~~~~~
+
+``west_neighbor_out`` and ``east_neighbor_out`` are 32-bit registers.
+At a pass-two step whose feed cell has strip column c, the tile loads ``west_neighbor_out`` with that cell when c < HALF, and ``east_neighbor_out`` when c >= 16 - HALF.
+The neighbor takes the word at the next step.
+Over the wrap link, tile 7's east neighbor is tile 0.
+
+Register ring
+-------------
+
+The ring carries 9 bits: a valid bit and a byte.
+It runs from ``ring_in`` through the top's node, then through the nodes of tiles 0 to 7, and returns from tile 7 through every tile to ``ring_out``.
+Every node and every return stage is a register, so packets leave ``ring_out`` in the order they entered, after a fixed delay.
+
+A packet is four bytes on consecutive valid cycles, and at least one cycle without valid separates two packets.
+A cycle without valid ends a partial packet, which is then ignored.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - bit 7: 1 to write, 0 to read; bits 6 to 4: 0; bits 3 to 0: node (0 to 7 tile, 8 top, 15 all tiles, for writes)
+   * - 1
+     - register address
+   * - 2
+     - data bits 15 to 8
+   * - 3
+     - data bits 7 to 0
+
+A node takes a write when byte 3 passes.
+On a read, the addressed node replaces bytes 2 and 3 with the register's value.
+Packets continue round the ring unchanged otherwise, so each packet returns on ``ring_out`` as its acknowledge or read response.
+Unmapped addresses read as 0 and ignore writes.
+
+Ring registers live in the ``ring_clk`` domain.
+The tiles' pass-one registers have copies in the core domain, which pass one reads.
+
+Crossing to the core
+~~~~~~~~~~~~~~~~~~~~
+
+Each ring node moves its registers to the core-domain copies by a four-phase handshake.
+A write takes a snapshot of all of the node's registers and raises the request; the core side takes the snapshot and raises the acknowledge, the ring side then drops the request, and the core side drops the acknowledge.
+Request and acknowledge each cross through a two-flop synchronizer, and the snapshot stays stable while the request is high.
+A write that arrives while a handshake is busy marks the node pending, and a new snapshot with the newest values is sent once the handshake completes.
+A tile's core side takes a snapshot only while its pass one is not running, so a write during pass one takes effect in the next frame.
+
+The ring side samples the core reset through a two-flop synchronizer.
+When it sees the core leave reset, it marks the node pending, so that every register is sent again.
+The top's sticky error bits reach the ring domain through a two-flop synchronizer each, and a write of ones to ``ERROR`` clears those bits in the core by the same handshake.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain.
+Each asserts asynchronously and releases synchronously through a two-flop synchronizer in the top.
+The released reset then passes one register stage in the top and one in each tile, so every register of a domain leaves reset at the fourth rising edge of its clock after its reset input rises.
+Functional registers use synchronous reset, because ASAP7's scan flip-flops have no reset pin.
+No port accepts a transfer while the logic behind it is in reset, which includes those four edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Outcome
+   * - ``rst_n`` alone
+     - 40 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops at once. The ring keeps its registers, and the core copies return to their defaults until each node sends them again.
+   * - ``ring_rst_n`` alone
+     - 8 ``ring_clk`` cycles
+     - Ring registers return to their defaults and a packet in flight is lost. The core keeps running on its copies. A handshake in flight either completes with its snapshot or is dropped, so the copies hold the values from before it or from its snapshot, never a mix.
+   * - both
+     - each its own
+     - both of the above
+
+The core reset is as long as four ``ring_clk`` cycles so that every ring node sees it and sends its registers again.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps setup, 10 ps hold
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 30 ps setup, 10 ps hold
+
+The two clocks are asynchronous.
+The handshake, the reset sample and the error bits are the only crossings.
+Shift mode holds ``scan_en`` and ``test_mode`` at 1, and func mode holds them at 0.
+
+Scan
+----
+
+Every flip-flop is on a scan chain.
+Sixteen chains run through all eight tiles, west to east, and return west through the scan feed-through.
+The top loops them at tile 7 and adds its own flip-flops.
+Chain 15 carries the ring domain, so no chain mixes clocks.
+Clock gates are ICGs whose test enable is ``test_mode``.
