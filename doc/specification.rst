@@ -101,7 +101,7 @@ A measurement height of ``0x8000`` means that the cell was not measured.
      - 2,048 beats and a drain of L cycles
      - scroll clear, fusion, projection, depth lookup, visibility update, write-back
    * - Pass two
-     - 128 + HALF + 1 rows of 16 steps, and the pipeline
+     - 2,048 steps and the flush
      - plane fit and layer output
 
 Here ``HALF = (WINDOW - 1) / 2``.
@@ -143,6 +143,7 @@ The cells that its pass one had already written keep their values, and the next 
 
 The sticky error bits in the top's ``ERROR`` register record an ignored ``frame_start``, an early ``meas_tlast``, a missing ``meas_tlast``, each beat discarded, and a frame number that is not the previous frame's number plus 1 (modulo 256).
 The frame number is not checked on the first frame after a core reset or after an abandoned frame.
+The sticky bits live in the core domain, so a core reset clears them.
 
 Pass one
 --------
@@ -314,8 +315,10 @@ Every pass-two register in the tiles and the top is clock-gated by ``step``, wit
 The layer FIFO's read side, ``frame_done`` and the ``layer_tlast`` count are not gated by ``step``.
 A pass-two map read is issued only once its step is decided, so the SRAM output is captured in the next cycle whatever happens later.
 
-Pass two runs 16 (128 + HALF + 1) steps.
-The last HALF + 1 rows of steps read no map word and feed no data.
+The first 2,048 steps each read one map word.
+Pass two then goes on with flush steps, which read no map word and feed no data, until all 2,048 layers have returned and one further step returns none.
+The row field counts on past 127 during the flush steps.
+With WINDOW = 5 pass two takes 2,131 steps.
 
 Tile interfaces
 ---------------
@@ -430,6 +433,7 @@ Packets continue round the ring unchanged otherwise, so each packet returns on `
 Unmapped addresses read as 0 and ignore writes.
 
 Ring registers live in the ``ring_clk`` domain.
+Their addresses, reset values and formats are listed in the interface manual, and all of them are unsigned.
 The tiles' pass-one registers have copies in the core domain, which pass one reads.
 
 Crossing to the core
