@@ -8,7 +8,7 @@ package eme_pkg;
   localparam logic signed [15:0] NO_DATA = 16'sh8000;
 
   // plane-fit window edge, odd, 3 to 7
-  localparam int WINDOW = 5;
+  localparam int WINDOW = 3;
   localparam int HALF = (WINDOW - 1) / 2;
 
   // depth image, pooled
@@ -67,5 +67,9 @@ package eme_pkg;
   // ring nodes
   localparam logic [3:0] NODE_TOP = 4'd8;
   localparam logic [3:0] NODE_ALL_TILES = 4'd15;
+
+  localparam int PASS_ONE_DEPTH = 38;
+
+  localparam int MAP_LATENCY = PASS_ONE_DEPTH + 6;
 
 endpackage

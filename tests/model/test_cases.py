@@ -3,6 +3,7 @@ from pathlib import Path
 import pytest
 
 import eme_model as model
+from gen_cases import read_window
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 NAMES = ("workload", "jumps", "framing", "reset")
@@ -25,7 +26,7 @@ def test_case_files_agree(name):
 
 
 def test_jumps_replay():
-    engine = model.Engine(5)
+    engine = model.Engine(read_window())
     for line in lines("jumps", "ring"):
         engine.ring_write(int(line, 16))
     engine.run([(int(line[0], 16), int(line[1:], 16)) for line in lines("jumps", "in")])

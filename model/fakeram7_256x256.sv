@@ -1,0 +1,24 @@
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [255:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [255:0] words [256];
+
+  // a write returns the old word, and an idle cycle leaves the output unknown
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end
+      rd_out <= words[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -1,0 +1,66 @@
+module eme_depth_server
+  import eme_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic request_valid,
+  input  logic [PIXEL_W-1:0] request_pixel,
+  input  logic write_valid,
+  input  logic [7:0] write_word,
+  input  logic [255:0] write_data,
+  output logic [DEPTH_W-1:0] depth
+);
+
+  logic ce;
+  logic we;
+  logic [7:0] address;
+  logic [255:0] data;
+  logic write_clock;
+  logic [3:0] select_first;
+  logic [3:0] select_second;
+  logic [255:0] word;
+
+  // depth address register beside the bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce <= 1'b0;
+      we <= 1'b0;
+    end else begin
+      ce <= request_valid | write_valid;
+      we <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address <= write_valid ? write_word : request_pixel[PIXEL_W-1:4];
+    select_first <= request_pixel[3:0];
+    select_second <= select_first;
+  end
+
+  eme_clock_gate write_gate (
+    .clk(clk),
+    .enable(write_valid),
+    .test_enable(test_mode),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    data <= write_data;
+  end
+
+  eme_sram sram (
+    .clk(clk),
+    .ce(ce),
+    .we(we),
+    .addr(address),
+    .wdata(data),
+    .rdata(word)
+  );
+
+  // pixel select beside the bank
+  always_ff @(posedge clk) begin
+    depth <= word[16 * select_second +: 16];
+  end
+
+endmodule

@@ -1,0 +1,158 @@
+module eme_ring_node
+  import eme_pkg::*;
+(
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [2:0] tile_index,
+  input  logic pass_one_active,
+  input  logic [RING_W-1:0] ring_in,
+  output logic [RING_W-1:0] ring_out,
+  input  logic [RING_W-1:0] return_in,
+  output logic [RING_W-1:0] return_out,
+  output logic [15:0] fx,
+  output logic [15:0] fy,
+  output logic [15:0] cx,
+  output logic [15:0] cy,
+  output logic [15:0] near,
+  output logic [15:0] margin,
+  output logic [15:0] clear_step,
+  output logic [15:0] drift_step,
+  output logic [15:0] clear_limit
+);
+
+  localparam int COUNT = 9;
+  localparam logic [7:0] TILE_ADDRESS = 8'h0f;
+
+  // addresses 8 down to 0
+  localparam logic [COUNT*16-1:0] DEFAULTS = {
+    16'd10000,
+    16'd25,
+    16'd400,
+    16'd50,
+    16'd100,
+    16'h1800,
+    16'h2000,
+    16'h2000,
+    16'h2000
+  };
+
+  logic [7:0] address;
+  logic write;
+  logic [15:0] write_data;
+  logic [15:0] read_data;
+  logic [COUNT-1:0][15:0] registers;
+  logic core_running;
+  logic request;
+  logic acknowledge;
+  logic [COUNT-1:0][15:0] snapshot;
+  logic capture;
+  logic [COUNT-1:0][15:0] copies;
+  logic return_valid;
+  logic [7:0] return_byte;
+
+  eme_ring_stage stage (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .node({1'b0, tile_index}),
+    .broadcast(1'b1),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .address(address),
+    .write(write),
+    .write_data(write_data),
+    .read_data(read_data)
+  );
+
+  // ring registers
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      registers <= DEFAULTS;
+    end else begin
+      for (int i = 0; i < COUNT; i++) begin
+        if (write && address == 8'(i)) begin
+          registers[i] <= write_data;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = 16'h0000;
+    for (int i = 0; i < COUNT; i++) begin
+      if (address == 8'(i)) begin
+        read_data = registers[i];
+      end
+    end
+    if (address == TILE_ADDRESS) begin
+      read_data = {8'h00, 4'(WINDOW), 1'b0, tile_index};
+    end
+  end
+
+  // handshake to the core copies
+  // no reset on this synchronizer, so that a ring reset alone does not look like a core reset
+  eme_sync core_reset_sync (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(core_running)
+  );
+
+  eme_ring_sender #(
+    .WIDTH(COUNT * 16)
+  ) sender (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .send(write && address < 8'(COUNT)),
+    .resend(!core_running),
+    .data(registers),
+    .acknowledge(acknowledge),
+    .request(request),
+    .snapshot(snapshot),
+    .load()
+  );
+
+  eme_ring_core core (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(!pass_one_active),
+    .request(request),
+    .acknowledge(acknowledge),
+    .capture(capture)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copies <= DEFAULTS;
+    end else if (capture) begin
+      copies <= snapshot;
+    end
+  end
+
+  assign fx = copies[0];
+  assign fy = copies[1];
+  assign cx = copies[2];
+  assign cy = copies[3];
+  assign near = copies[4];
+  assign margin = copies[5];
+  assign clear_step = copies[6];
+  assign drift_step = copies[7];
+  assign clear_limit = copies[8];
+
+  // return stage
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= return_in[8];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    return_byte <= return_in[7:0];
+  end
+
+  assign return_out = {return_valid, return_byte};
+
+endmodule
