@@ -64,23 +64,24 @@
   "bench": {
     "top": "eme_tb",
     "files": [
-      "model/fakeram7_256x256.sv",
       "tb/eme_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
       "+test=jumps",
       "+test=framing",
       "+test=reset_pass_one",
       "+test=reset_pass_two",
       "+test=ring_reset",
       "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
       "+test=ring"
     ],
     "timescale": "1ns/1ps"

@@ -64,14 +64,13 @@
       "rtl/eme_lane_head.sv",
       "rtl/eme_layer_egress.sv",
       "rtl/eme_top.sv",
-      "model/fakeram7_256x256.sv",
       "tb/eme_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.position[0].tile",
     "plusargs": [
       "+test=workload"

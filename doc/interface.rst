@@ -139,11 +139,48 @@ The measurement stream may pause between any two beats, and the layer stream may
 Neither changes a result.
 During a layer stall, the top holds pass two, and with it the next frame's pass one. The next frame's header and depth beats are still taken.
 
+Reset timing
+------------
+
+Each reset input passes a two-flop synchronizer and a distribution register in the top, and one more register stage in the top's logic and in each tile.
+Count the rising edges of a domain's clock after its reset input changes as edge 1, 2 and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+     - What is seen
+   * - ``rst_n`` falls
+     - 3
+     - Core registers take their reset values. From this edge on ``meas_tready``, ``layer_tvalid`` and ``frame_done`` are low. A beat that transfers at edge 1 or 2 is lost with the abandoned frame.
+   * - ``rst_n`` rises
+     - 4
+     - The local reset releases.
+   * - ``rst_n`` rises
+     - 5
+     - A ``frame_start`` sampled at this edge opens a frame; one sampled at edges 1 to 4 is ignored. ``meas_tready`` is first loaded high, because the ingress starts in Discard, so the first beat can transfer at edge 6.
+   * - ``ring_rst_n`` rises
+     - 5
+     - The first ring byte is taken; bytes sampled at edges 1 to 4 are dropped.
+
+A core reset clears the sticky error bits.
+Each tile node sees the core reset and sends all of its registers again once the core has left it.
+In the ring unit bench the copies equalled the ring registers within two ``ring_clk`` cycles after ``rst_n`` rose, which is long before a frame that opens at edge 5 reaches its pass one, at least 193 cycles later.
+Outputs are unknown at power-up until the third edge after ``rst_n`` falls.
+
 Register ring
 -------------
 
 The ring packet is given in the specification.
 A node's registers are 16 bits wide.
+
+The ring passes 19 ``ring_clk`` registers: the input port register and the top node, the node registers of tiles 0 to 7, the return registers of tiles 7 to 0, and the output register.
+A byte sampled from ``ring_in_data`` at a rising edge appears on ``ring_out_data`` after the 18th following edge, so a packet started in cycle n returns from cycle n + 19.
+A node takes a packet only when bits 6 to 4 of byte 0 are 0.
+Reads of node 15 and of nodes 9 to 14 return unchanged, and bytes after the fourth in one run of valid cycles pass unchanged and are ignored.
+Writes to ``TILE``, ``ID`` and unmapped addresses change nothing and start no handshake.
+Ring reads return the ring registers, not the core copies.
 
 .. list-table:: Tile registers (nodes 0 to 7, and 15 for writes to all tiles)
    :header-rows: 1
@@ -191,7 +228,7 @@ A node's registers are 16 bits wide.
    * - 0x0F
      - ``TILE``
      - read-only
-     - bits 3 to 0: ``tile_index``; bits 7 to 4: ``WINDOW``
+     - bits 2 to 0: ``tile_index``; bit 3: 0; bits 7 to 4: ``WINDOW``; bits 15 to 8: 0
 
 .. list-table:: Top registers (node 8)
    :header-rows: 1
@@ -208,6 +245,31 @@ A node's registers are 16 bits wide.
      - ``ID``
      - read-only
      - 0x4545
+
+Ring resets and handshakes
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Core reset alone
+     - The tiles' copies hold their defaults and ``ERROR`` reads 0 during the reset. Ring registers keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so all of its registers are sent again once the core leaves reset; a handshake that was open completes first. A clear of ``ERROR`` in flight is applied when the core leaves reset.
+   * - Ring reset alone, node pending and request not yet raised
+     - The write is lost and the copies are unchanged.
+   * - Ring reset alone, request raised but not yet taken by the core
+     - The copies take the whole snapshot or stay unchanged, depending on whether the core's synchronizer has already seen the request.
+   * - Ring reset alone, snapshot taken, acknowledge or request fall still in flight
+     - The copies hold the snapshot.
+   * - Ring reset alone, after it
+     - Ring registers read their defaults while the core keeps the copies in use, and no node sends the defaults. The next write to a tile sends all of its registers, defaults included. ``ERROR`` keeps its bits and reads them again once its synchronizers refill.
+   * - Both resets, the ring reset covering the release of the core reset
+     - Ring registers and copies end at their defaults, ``ERROR`` reads 0 and no handshake is open.
+   * - Both resets otherwise
+     - The outcomes above apply in the order in which the resets end.
+   * - An error pulse in the same cycle as a clear
+     - The error bit stays set.
 
 Requests that meet
 ------------------
@@ -243,5 +305,5 @@ Requests that meet
      - Its bytes are dropped. The remaining bytes of a packet cut in this way form a partial packet, which is ignored.
    * - A ring packet during ``rst_n``
      - Taken as usual. A tile's core copy receives it once the core has left reset.
-   * - A transfer on ``meas_*`` or ``frame_start`` during ``rst_n`` or in the four ``clk`` cycles after it rises
+   * - A transfer on ``meas_*`` or ``frame_start`` from the third edge after ``rst_n`` falls to the fourth edge after it rises
      - Not accepted: ``meas_tready`` is low and ``frame_start`` is ignored.

@@ -318,7 +318,7 @@ A pass-two map read is issued only once its step is decided, so the SRAM output 
 The first 2,048 steps each read one map word.
 Pass two then goes on with flush steps, which read no map word and feed no data, until all 2,048 layers have returned and one further step returns none.
 The row field counts on past 127 during the flush steps.
-With WINDOW = 5 pass two takes 2,131 steps.
+With WINDOW = 3 pass two takes 2,115 steps, of which 67 are flush steps.
 
 Tile interfaces
 ---------------
@@ -445,8 +445,9 @@ Request and acknowledge each cross through a two-flop synchronizer, and the snap
 A write that arrives while a handshake is busy marks the node pending, and a new snapshot with the newest values is sent once the handshake completes.
 A tile's core side takes a snapshot only while its pass one is not running, so a write during pass one takes effect in the next frame.
 
-The ring side samples the core reset through a two-flop synchronizer.
-When it sees the core leave reset, it marks the node pending, so that every register is sent again.
+The ring side of each tile node samples the core reset through a two-flop synchronizer.
+The node stays pending while it sees the core in reset, so that every register is sent again once the core leaves it.
+The top node does not resend, since its only core-side state is the clear mask of ``ERROR``.
 The top's sticky error bits reach the ring domain through a two-flop synchronizer each, and a write of ones to ``ERROR`` clears those bits in the core by the same handshake.
 
 Resets
@@ -466,7 +467,7 @@ No port accepts a transfer while the logic behind it is in reset, which includes
      - Outcome
    * - ``rst_n`` alone
      - 40 ``clk`` cycles and 4 ``ring_clk`` cycles
-     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops at once. The ring keeps its registers, and the core copies return to their defaults until each node sends them again.
+     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops at once. The ring keeps its registers, and the core copies return to their defaults until each tile node sends them again.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
      - Ring registers return to their defaults and a packet in flight is lost. The core keeps running on its copies. A handshake in flight either completes with its snapshot or is dropped, so the copies hold the values from before it or from its snapshot, never a mix.
