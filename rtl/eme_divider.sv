@@ -1,7 +1,8 @@
 module eme_divider #(
   parameter int NUMERATOR_W = 32,
   parameter int DENOMINATOR_W = 16,
-  parameter int QUOTIENT_W = 16
+  parameter int QUOTIENT_W = 16,
+  parameter int STEP_BITS = 1
 ) (
   input logic clk,
   input logic [NUMERATOR_W-1:0] numerator,
@@ -35,12 +36,13 @@ module eme_divider #(
   assign high_wide = COMPARE_W'(high_q);
   assign divisor_wide = COMPARE_W'(divisor_q);
 
-  // stage k holds the remainder, the divisor, and a word whose top QUOTIENT_W - k bits are
-  // numerator bits still to be used and whose low k bits are quotient bits found so far
-  logic [DENOMINATOR_W-1:0] remainder [QUOTIENT_W];
-  logic [DENOMINATOR_W-1:0] divisor [QUOTIENT_W];
-  logic [QUOTIENT_W-1:0] bits [QUOTIENT_W+1];
-  logic overflow_stage [QUOTIENT_W+1];
+  // step k works on the remainder, the divisor, and a word whose top QUOTIENT_W - k bits are
+  // numerator bits still to be used and whose low k bits are quotient bits found so far;
+  // a register follows every STEP_BITS steps
+  logic [DENOMINATOR_W-1:0] remainder [QUOTIENT_W] /*verilator split_var*/;
+  logic [DENOMINATOR_W-1:0] divisor [QUOTIENT_W] /*verilator split_var*/;
+  logic [QUOTIENT_W-1:0] bits [QUOTIENT_W+1] /*verilator split_var*/;
+  logic overflow_stage [QUOTIENT_W+1] /*verilator split_var*/;
 
   assign remainder[0] = high_wide[DENOMINATOR_W-1:0];
   assign divisor[0] = divisor_q;
@@ -56,16 +58,23 @@ module eme_divider #(
     assign difference = {1'b0, partial} - {2'b00, divisor[k]};
     assign take = ~difference[DENOMINATOR_W+1];
 
-    always_ff @(posedge clk) begin
-      bits[k+1] <= QUOTIENT_W'({bits[k], take});
-      overflow_stage[k+1] <= overflow_stage[k];
-    end
-
-    if (k < QUOTIENT_W - 1) begin : gen_carry
+    if ((k + 1) % STEP_BITS == 0 || k == QUOTIENT_W - 1) begin : gen_register
       always_ff @(posedge clk) begin
-        remainder[k+1] <= take ? difference[DENOMINATOR_W-1:0] : partial[DENOMINATOR_W-1:0];
-        divisor[k+1] <= divisor[k];
+        bits[k+1] <= QUOTIENT_W'({bits[k], take});
+        overflow_stage[k+1] <= overflow_stage[k];
       end
+
+      if (k < QUOTIENT_W - 1) begin : gen_carry
+        always_ff @(posedge clk) begin
+          remainder[k+1] <= take ? difference[DENOMINATOR_W-1:0] : partial[DENOMINATOR_W-1:0];
+          divisor[k+1] <= divisor[k];
+        end
+      end
+    end else begin : gen_chain
+      assign bits[k+1] = QUOTIENT_W'({bits[k], take});
+      assign overflow_stage[k+1] = overflow_stage[k];
+      assign remainder[k+1] = take ? difference[DENOMINATOR_W-1:0] : partial[DENOMINATOR_W-1:0];
+      assign divisor[k+1] = divisor[k];
     end
   end
 

@@ -9,7 +9,8 @@ module eme_kalman
 );
 
   localparam int GAIN_W = 15;
-  localparam int GAIN_LATENCY = GAIN_W + 1;
+  localparam int GAIN_STEP_BITS = 2;
+  localparam int GAIN_LATENCY = (GAIN_W + GAIN_STEP_BITS - 1) / GAIN_STEP_BITS + 1;
   localparam int PRODUCT_LATENCY = 2;
   localparam int HOLD_LAST = GAIN_LATENCY + PRODUCT_LATENCY;
 
@@ -42,7 +43,8 @@ module eme_kalman
   eme_divider #(
     .NUMERATOR_W(32),
     .DENOMINATOR_W(17),
-    .QUOTIENT_W(GAIN_W)
+    .QUOTIENT_W(GAIN_W),
+    .STEP_BITS(GAIN_STEP_BITS)
   ) gain_divider (
     .clk(clk),
     .numerator(numerator),
@@ -100,25 +102,27 @@ module eme_kalman
   logic gain_full_s2;
 
   eme_multiplier #(
-    .A_W(GAIN_W),
-    .B_W(16),
-    .PRODUCT_W(31)
+    .A_W(16),
+    .B_W(GAIN_W),
+    .PRODUCT_W(31),
+    .KEPT_ROWS(3)
   ) height_multiplier (
     .clk(clk),
-    .a(gain),
-    .b(magnitude_hold[GAIN_LATENCY]),
+    .a(magnitude_hold[GAIN_LATENCY]),
+    .b(gain),
     .addend(31'h4000),
     .product(height_product)
   );
 
   eme_multiplier #(
-    .A_W(GAIN_W),
-    .B_W(16),
-    .PRODUCT_W(31)
+    .A_W(16),
+    .B_W(GAIN_W),
+    .PRODUCT_W(31),
+    .KEPT_ROWS(3)
   ) variance_multiplier (
     .clk(clk),
-    .a(gain),
-    .b(base_hold[GAIN_LATENCY][31:16]),
+    .a(base_hold[GAIN_LATENCY][31:16]),
+    .b(gain),
     .addend(31'h4000),
     .product(variance_product)
   );

@@ -18,9 +18,12 @@ module eme_layer_encoder #(
   output logic [31:0] layer
 );
 
-  // Inputs arrive at fixed stages after the window register (centre_valid 0, step 2,
-  // conf 3, slope 8, rough 11); the layer register is stage 33.
-  localparam int LAYER_STAGE = 33;
+  // Inputs arrive at fixed stages after the window register: centre_valid 0, step 2,
+  // conf 3, slope 8 and rough 11. The roughness sets the stage of the layer register.
+  localparam int SLOPE_DIVIDED = 8 + 8 + 1;
+  localparam int ROUGH_DIVIDED = 11 + 16 + 1;
+  localparam int SLOPE_STAGE = SLOPE_DIVIDED + 1 + 4 + 1;
+  localparam int LAYER_STAGE = ROUGH_DIVIDED + 4 + 1;
 
   // slope: sx and sy over 8 bits, then the rounded root of sx² + sy²
   logic [7:0] slope_x_quotient;
@@ -46,34 +49,34 @@ module eme_layer_encoder #(
 
   logic [7:0] slope_x;
   logic [7:0] slope_y;
-  logic [16:0] slope_square_18;
+  logic [16:0] slope_square;
 
   assign slope_x = slope_x_overflow ? 8'd255 : slope_x_quotient;
   assign slope_y = slope_y_overflow ? 8'd255 : slope_y_quotient;
 
   always_ff @(posedge clk) begin
-    slope_square_18 <= 17'(slope_x) * 17'(slope_x) + 17'(slope_y) * 17'(slope_y);
+    slope_square <= 17'(slope_x) * 17'(slope_x) + 17'(slope_y) * 17'(slope_y);
   end
 
   logic [7:0] slope_root;
-  logic [7:0] slope_23;
-  logic [7:0] slope_32;
+  logic [7:0] slope_rounded;
+  logic [7:0] slope_last;
 
   eme_square_root #(.INPUT_W(17)) slope_square_root (
     .clk(clk),
-    .value(slope_square_18),
+    .value(slope_square),
     .overflow(1'b0),
     .root(slope_root)
   );
 
   always_ff @(posedge clk) begin
-    slope_23 <= slope_root;
+    slope_rounded <= slope_root;
   end
 
-  eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 24)) slope_delay (
+  eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 1 - SLOPE_STAGE)) slope_delay (
     .clk(clk),
-    .in(slope_23),
-    .out(slope_32)
+    .in(slope_rounded),
+    .out(slope_last)
   );
 
   // roughness: msr over 16 bits, then its rounded root
@@ -97,20 +100,20 @@ module eme_layer_encoder #(
   );
 
   // step, confidence and centre validity wait for the roughness
-  logic [7:0] step_32;
-  logic [7:0] conf_32;
+  logic [7:0] step_last;
+  logic [7:0] conf_last;
   logic [LAYER_STAGE-1:0] valid_stage;
 
   eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 3)) step_delay (
     .clk(clk),
     .in(step),
-    .out(step_32)
+    .out(step_last)
   );
 
   eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 4)) conf_delay (
     .clk(clk),
     .in(conf),
-    .out(conf_32)
+    .out(conf_last)
   );
 
   always_ff @(posedge clk) begin
@@ -124,7 +127,7 @@ module eme_layer_encoder #(
   assign layer_valid = valid_stage[LAYER_STAGE-1];
 
   always_ff @(posedge clk) begin
-    layer <= {conf_32, step_32, rough_root, slope_32};
+    layer <= {conf_last, step_last, rough_root, slope_last};
   end
 
 endmodule

@@ -31,7 +31,7 @@ module eme_multiplier_compressor #(
   localparam int LEVELS = level_count();
   localparam int LEFT = count_after(LEVELS);
 
-  logic [W-1:0] level [LEVELS+1][ROWS];
+  logic [W-1:0] level [LEVELS+1][ROWS] /*verilator split_var*/;
 
   for (genvar i = 0; i < ROWS; i++) begin : gen_input
     assign level[0][i] = rows_in[i];

@@ -30,8 +30,8 @@ module eme_pass_one
   output logic [31:0] writeback_cell
 );
 
-  localparam int FUSED_STAGE = 19;
-  localparam int POSITION_STAGE = FUSED_STAGE - 2;
+  localparam int FUSED_STAGE = 12;
+  localparam int POSITION_STAGE = FUSED_STAGE - 1;
   localparam int REQUEST_STAGE = PASS_ONE_DEPTH - 6;
 
   // scroll clear

@@ -16,24 +16,37 @@ module eme_plane_fit
   output logic [31:0] layer
 );
 
-  // bounds over every valid mask and heights 0 to 1023, coordinates -HALF to HALF
+  // Bounds over every valid mask and relative heights 0 to 1023, coordinates -HALF to HALF.
+  // P = sum e u with sum u = 0 and sum u² = n A, so |P| <= 1023 n sqrt(A) / 2; gx and gy
+  // follow likewise from sum g² = n C D. R is at most k (n - k) 1023², and R D - E = n D times
+  // the residual sum of squares lies in 0 to R D, so E and R D are formed modulo 2^X_W.
+  function automatic longint root_ceil(input longint value);
+    longint root;
+    root = 0;
+    while (root * root < value) begin
+      root++;
+    end
+    return root;
+  endfunction
+
   localparam longint EDGE = WINDOW;
   localparam longint SIDE = HALF;
   localparam longint CELLS = EDGE * EDGE;
+  localparam longint HEIGHT = 1023;
   localparam longint FIRST = EDGE * (SIDE * (SIDE + 1) / 2);
   localparam longint SECOND = EDGE * (SIDE * (SIDE + 1) * (2 * SIDE + 1) / 3);
   localparam longint CROSS = 2 * (SIDE * (SIDE + 1) / 2) * (SIDE * (SIDE + 1) / 2);
   localparam longint A_LIMIT = CELLS * SECOND;
   localparam longint D_LIMIT = A_LIMIT * A_LIMIT;
-  localparam longint SE_LIMIT = CELLS * 1023;
-  localparam longint SXE_LIMIT = FIRST * 1023;
-  localparam longint SEE_LIMIT = CELLS * 1023 * 1023;
-  localparam longint P_LIMIT = CELLS * SXE_LIMIT + FIRST * SE_LIMIT;
-  localparam longint R_LIMIT = CELLS * SEE_LIMIT;
-  localparam longint G_LIMIT = 2 * A_LIMIT * P_LIMIT;
+  localparam longint SE_LIMIT = CELLS * HEIGHT;
+  localparam longint SXE_LIMIT = FIRST * HEIGHT;
+  localparam longint SEE_LIMIT = CELLS * HEIGHT * HEIGHT;
+  localparam longint P_LIMIT = (HEIGHT * CELLS * root_ceil(A_LIMIT) + 1) / 2;
+  localparam longint R_LIMIT = (CELLS / 2) * ((CELLS + 1) / 2) * HEIGHT * HEIGHT;
+  localparam longint G_LIMIT = (HEIGHT * CELLS * A_LIMIT * root_ceil(A_LIMIT) + 1) / 2;
   localparam longint RD_LIMIT = R_LIMIT * D_LIMIT;
   localparam longint NND_LIMIT = CELLS * CELLS * D_LIMIT;
-  localparam longint SLOPE_LIMIT = 16 * G_LIMIT + 5 * D_LIMIT;
+  localparam longint SLOPE_LIMIT = 8 * G_LIMIT + 5 * D_LIMIT / 2;
 
   // signed widths
   localparam int N_W = $clog2(CELLS + 1) + 1;
@@ -48,7 +61,7 @@ module eme_plane_fit
   localparam int P_W = $clog2(P_LIMIT + 1) + 1;
   localparam int R_W = $clog2(R_LIMIT + 1) + 1;
   localparam int G_W = $clog2(G_LIMIT + 1) + 1;
-  localparam int RD_W = $clog2(RD_LIMIT + 1) + 1;
+  localparam int X_W = $clog2(RD_LIMIT + 1);
   localparam int NN_W = $clog2(CELLS * CELLS + 1) + 1;
   localparam int NND_W = $clog2(NND_LIMIT + 1) + 1;
 
@@ -58,8 +71,8 @@ module eme_plane_fit
   localparam int QUAD_W = $clog2(8 * 1023 * 1023 + 1);
   localparam int CONF_SUM_W = $clog2(CELLS * 4096 + 1);
   localparam int SLOPE_NUMERATOR_W = $clog2(SLOPE_LIMIT + 1);
-  localparam int SLOPE_DENOMINATOR_W = $clog2(10 * D_LIMIT + 1);
-  localparam int ROUGH_NUMERATOR_W = $clog2(RD_LIMIT + 1);
+  localparam int SLOPE_DENOMINATOR_W = $clog2(5 * D_LIMIT + 1);
+  localparam int ROUGH_NUMERATOR_W = X_W;
   localparam int ROUGH_DENOMINATOR_W = $clog2(NND_LIMIT + 1);
 
   localparam int PAIRS = (WINDOW * WINDOW + 1) / 2;
@@ -494,32 +507,35 @@ module eme_plane_fit
     .out({d_7, p_7, q_7})
   );
 
-  // stage 8: slope numerators 16 |g| + 5 D over 10 D
+  // stage 8: slope numerators 8 |g| + floor(5 D / 2) over 5 D
   logic [SLOPE_NUMERATOR_W-1:0] slope_x_numerator_8;
   logic [SLOPE_NUMERATOR_W-1:0] slope_y_numerator_8;
   logic [SLOPE_DENOMINATOR_W-1:0] slope_denominator_8;
+  logic [SLOPE_DENOMINATOR_W-1:0] slope_denominator;
+
+  assign slope_denominator = SLOPE_DENOMINATOR_W'(d_7) * SLOPE_DENOMINATOR_W'(5);
 
   function automatic logic [SLOPE_NUMERATOR_W-1:0] slope_numerator(
     input logic signed [G_W-1:0] gradient,
-    input logic signed [D_W-1:0] determinant
+    input logic [SLOPE_DENOMINATOR_W-1:0] denominator
   );
     logic [G_W-1:0] magnitude;
     magnitude = gradient[G_W-1] ? G_W'(-gradient) : G_W'(gradient);
-    return (SLOPE_NUMERATOR_W'(magnitude) << 4) + SLOPE_NUMERATOR_W'(determinant) * SLOPE_NUMERATOR_W'(5);
+    return (SLOPE_NUMERATOR_W'(magnitude) << 3) + SLOPE_NUMERATOR_W'(denominator >> 1);
   endfunction
 
   always_ff @(posedge clk) begin
-    slope_x_numerator_8 <= flat_7 ? '0 : slope_numerator(gx_7, d_7);
-    slope_y_numerator_8 <= flat_7 ? '0 : slope_numerator(gy_7, d_7);
-    slope_denominator_8 <= SLOPE_DENOMINATOR_W'(d_7) * SLOPE_DENOMINATOR_W'(10) | SLOPE_DENOMINATOR_W'(flat_7);
+    slope_x_numerator_8 <= flat_7 ? '0 : slope_numerator(gx_7, slope_denominator);
+    slope_y_numerator_8 <= flat_7 ? '0 : slope_numerator(gy_7, slope_denominator);
+    slope_denominator_8 <= slope_denominator | SLOPE_DENOMINATOR_W'(flat_7);
   end
 
   // stages 8 to 10: E = P gx + Q gy and R D
-  logic signed [RD_W-1:0] e_10;
-  logic signed [RD_W-1:0] rd_10;
+  logic signed [X_W-1:0] e_10;
+  logic signed [X_W-1:0] rd_10;
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(P_W), .MULTIPLICAND_W(G_W), .CHUNKS(4), .RESULT_W(RD_W), .SUBTRACT(1'b0)
+    .MULTIPLIER_W(P_W), .MULTIPLICAND_W(G_W), .CHUNKS(4), .RESULT_W(X_W), .SUBTRACT(1'b0)
   ) e_product (
     .clk(clk),
     .first_multiplier(p_7), .first_multiplicand(gx_7),
@@ -528,7 +544,7 @@ module eme_plane_fit
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(D_W), .MULTIPLICAND_W(R_W), .CHUNKS(4), .RESULT_W(RD_W), .SUBTRACT(1'b0)
+    .MULTIPLIER_W(D_W), .MULTIPLICAND_W(R_W), .CHUNKS(4), .RESULT_W(X_W), .SUBTRACT(1'b0)
   ) rd_product (
     .clk(clk),
     .first_multiplier(d_7), .first_multiplicand(r_7),
@@ -545,7 +561,7 @@ module eme_plane_fit
     .out({flat_10, nnd_10})
   );
 
-  // stage 11: roughness numerator R D - E over n squared D
+  // stage 11: roughness numerator R D - E over n squared D, both wrapped to X_W bits
   logic [ROUGH_NUMERATOR_W-1:0] rough_numerator_11;
   logic [ROUGH_DENOMINATOR_W-1:0] rough_denominator_11;
 

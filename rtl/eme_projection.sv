@@ -16,28 +16,32 @@ module eme_projection (
   output logic [16:0] distance
 );
 
-  // column and row lead height by two cycles, and valid lags height by twelve
+  // column and row lead height by one cycle, and valid lags height by eight
   localparam int PRODUCT_LATENCY = 2;
+  localparam int IMAGE_LATENCY = 1;
   localparam int PIXEL_W = 6;
-  localparam int QUOTIENT_LATENCY = PIXEL_W + 1;
+  localparam int PIXEL_STEP_BITS = 2;
+  localparam int QUOTIENT_LATENCY = (PIXEL_W + PIXEL_STEP_BITS - 1) / PIXEL_STEP_BITS + 1;
   localparam int CAMERA_STAGE = PRODUCT_LATENCY + 1;
-  localparam int LAST = CAMERA_STAGE + PRODUCT_LATENCY + QUOTIENT_LATENCY;
+  localparam int LAST = CAMERA_STAGE + IMAGE_LATENCY + QUOTIENT_LATENCY;
+
+  // cell centre
+  logic [12:0] position_x;
+  logic [13:0] position_y;
+
+  always_ff @(posedge clk) begin
+    position_x <= 13'({column, 5'b00000}) + 13'({column, 3'b000}) + 13'd20;
+    position_y <= 14'({row, 5'b00000}) + 14'({row, 3'b000}) + 14'd20;
+  end
 
   // rotation
-  // the cell centre is 20 (2 lc + 1, 2 r + 1), and the height enters offset by 2^15 to be
-  // unsigned, so -2^15 R(i,2) is added back with the plane term
-  logic [15:0] offset_height;
   logic [24:0] camera [3];
-
-  assign offset_height = {~height[15], height[14:0]};
 
   for (genvar i = 0; i < 3; i++) begin : gen_axis
     logic [15:0] rotation_x;
     logic [15:0] rotation_y;
     logic [15:0] rotation_z;
     logic [23:0] translation;
-    logic [31:0] plane;
-    logic [31:0] height_offset_term;
     logic [31:0] sum;
     logic round_up;
 
@@ -45,33 +49,20 @@ module eme_projection (
     assign rotation_y = transform[16*(3*i+1) +: 16];
     assign rotation_z = transform[16*(3*i+2) +: 16];
     assign translation = transform[144+24*i +: 24];
-    assign height_offset_term = -{{1{rotation_z[15]}}, rotation_z, 15'h0000};
 
     eme_multiplier #(
-      .TERMS(2),
-      .A_W(16),
-      .B_W(9),
-      .A_SIGNED(1'b1),
-      .PRODUCT_W(32)
-    ) plane_multiplier (
-      .clk(clk),
-      .a({rotation_y, rotation_x}),
-      .b({row, 1'b1, 1'b0, column, 1'b1}),
-      .addend(32'h0000_0000),
-      .product(plane)
-    );
-
-    eme_multiplier #(
+      .TERMS(3),
       .A_W(16),
       .B_W(16),
       .A_SIGNED(1'b1),
-      .ADDENDS(3),
-      .PRODUCT_W(32)
-    ) height_multiplier (
+      .B_SIGNED(1'b1),
+      .PRODUCT_W(32),
+      .KEPT_ROWS(6)
+    ) rotation_multiplier (
       .clk(clk),
-      .a(rotation_z),
-      .b(offset_height),
-      .addend({plane << 4, plane << 2, height_offset_term}),
+      .a({rotation_z, rotation_y, rotation_x}),
+      .b({height, 16'(position_y), 16'(position_x)}),
+      .addend(32'h0000_0000),
       .product(sum)
     );
 
@@ -97,11 +88,9 @@ module eme_projection (
   assign clamped = axial[23:17] != 7'h00 ? 17'h1ffff : axial[16:0];
 
   logic [23:0] denominator_s1;
-  logic [23:0] denominator_s2;
 
   always_ff @(posedge clk) begin
     denominator_s1 <= axial;
-    denominator_s2 <= denominator_s1;
   end
 
   logic [PIXEL_W-1:0] quotient [2];
@@ -124,7 +113,8 @@ module eme_projection (
       .B_W(17),
       .A_SIGNED(1'b1),
       .PRODUCT_W(43),
-      .KEPT_ROWS(6)
+      .KEPT_ROWS(4),
+      .PRODUCT_REGISTER(1'b0)
     ) image_multiplier (
       .clk(clk),
       .a({2'b00, axial, camera[i], 1'b0}),
@@ -136,22 +126,23 @@ module eme_projection (
     eme_divider #(
       .NUMERATOR_W(33),
       .DENOMINATOR_W(24),
-      .QUOTIENT_W(PIXEL_W)
+      .QUOTIENT_W(PIXEL_W),
+      .STEP_BITS(PIXEL_STEP_BITS)
     ) divider (
       .clk(clk),
       .numerator(scaled[41:9]),
-      .denominator(denominator_s2),
+      .denominator(denominator_s1),
       .quotient(quotient[i]),
       .overflow(overflow[i])
     );
 
-    logic negative_hold [CAMERA_STAGE+PRODUCT_LATENCY+1:LAST];
+    logic negative_hold [CAMERA_STAGE+IMAGE_LATENCY+1:LAST];
 
     always_ff @(posedge clk) begin
-      negative_hold[CAMERA_STAGE+PRODUCT_LATENCY+1] <= scaled[42];
+      negative_hold[CAMERA_STAGE+IMAGE_LATENCY+1] <= scaled[42];
     end
 
-    for (genvar k = CAMERA_STAGE + PRODUCT_LATENCY + 2; k <= LAST; k++) begin : gen_negative
+    for (genvar k = CAMERA_STAGE + IMAGE_LATENCY + 2; k <= LAST; k++) begin : gen_negative
       always_ff @(posedge clk) begin
         negative_hold[k] <= negative_hold[k-1];
       end

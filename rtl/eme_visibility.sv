@@ -15,7 +15,7 @@ module eme_visibility
 
   // cell, requested and distance come with the request registers, and depth answers
   // the request six cycles later, when result is loaded
-  localparam int WAIT = 3;
+  localparam int WAIT = 5;
 
   logic [31:0] cell_hold [1:WAIT];
   logic requested_hold [1:WAIT];
@@ -35,63 +35,41 @@ module eme_visibility
     end
   end
 
-  // sums
-  logic [31:0] cell_s1;
-  logic requested_s1;
-  logic [17:0] upper_s1;
-  logic [17:0] lower_s1;
-  logic [16:0] clear_sum_s1;
-  logic [16:0] drift_sum_s1;
-
-  always_ff @(posedge clk) begin
-    cell_s1 <= cell_hold[WAIT];
-    requested_s1 <= requested_hold[WAIT];
-    upper_s1 <= 18'(distance_hold[WAIT]) + 18'(margin);
-    lower_s1 <= 18'(distance_hold[WAIT]) - 18'(margin);
-    clear_sum_s1 <= 17'(cell_hold[WAIT][31:16]) + 17'(clear_step);
-    drift_sum_s1 <= 17'(cell_hold[WAIT][31:16]) + 17'(drift_step);
-  end
-
-  // saturation and clear limit
+  // sums and saturation
+  logic [31:0] waiting;
+  logic [17:0] upper;
+  logic [17:0] lower;
+  logic [16:0] clear_sum;
+  logic [16:0] drift_sum;
   logic [15:0] clear_variance;
-  logic [31:0] cell_s2;
-  logic requested_s2;
-  logic [17:0] upper_s2;
-  logic [17:0] lower_s2;
-  logic [31:0] passed_s2;
-  logic [15:0] drift_variance_s2;
+  logic [15:0] drift_variance;
 
-  assign clear_variance = clear_sum_s1[16] ? 16'hffff : clear_sum_s1[15:0];
-
-  always_ff @(posedge clk) begin
-    cell_s2 <= cell_s1;
-    requested_s2 <= requested_s1;
-    upper_s2 <= upper_s1;
-    lower_s2 <= lower_s1;
-    if (clear_variance >= clear_limit) begin
-      passed_s2 <= {16'h0000, NO_DATA};
-    end else begin
-      passed_s2 <= {clear_variance, cell_s1[15:0]};
-    end
-    drift_variance_s2 <= drift_sum_s1[16] ? 16'hffff : drift_sum_s1[15:0];
-  end
+  assign waiting = cell_hold[WAIT];
+  assign upper = 18'(distance_hold[WAIT]) + 18'(margin);
+  assign lower = 18'(distance_hold[WAIT]) - 18'(margin);
+  assign clear_sum = 17'(waiting[31:16]) + 17'(clear_step);
+  assign drift_sum = 17'(waiting[31:16]) + 17'(drift_step);
+  assign clear_variance = clear_sum[16] ? 16'hffff : clear_sum[15:0];
+  assign drift_variance = drift_sum[16] ? 16'hffff : drift_sum[15:0];
 
   // depth comparison
   logic compared;
   logic passed;
   logic occluded;
 
-  assign compared = requested_s2 && depth != 16'h0000;
-  assign passed = upper_s2 < 18'(depth);
-  assign occluded = !lower_s2[17] && lower_s2[16:0] > 17'(depth);
+  assign compared = requested_hold[WAIT] && depth != 16'h0000;
+  assign passed = upper < 18'(depth);
+  assign occluded = !lower[17] && lower[16:0] > 17'(depth);
 
   always_ff @(posedge clk) begin
-    if (compared && passed) begin
-      result <= passed_s2;
+    if (compared && passed && clear_variance >= clear_limit) begin
+      result <= {16'h0000, NO_DATA};
+    end else if (compared && passed) begin
+      result <= {clear_variance, waiting[15:0]};
     end else if (compared && occluded) begin
-      result <= {drift_variance_s2, cell_s2[15:0]};
+      result <= {drift_variance, waiting[15:0]};
     end else begin
-      result <= cell_s2;
+      result <= waiting;
     end
   end
 

@@ -827,6 +827,7 @@ module eme_tb;
   always @(negedge clk) begin
     bit window;
     bit settled;
+    // the first reset starts from an unknown state, so its outputs are judged three edges later
     window = (!rst_n && fall_count >= (core_released_once ? 3 : 6)) || (rst_n && rise_count <= 3);
     settled = rst_n && rise_count > 4;
     layer_tready = choose_ready();

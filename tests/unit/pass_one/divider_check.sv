@@ -2,6 +2,7 @@ module divider_check #(
   parameter int NUMERATOR_W = 32,
   parameter int DENOMINATOR_W = 16,
   parameter int QUOTIENT_W = 16,
+  parameter int STEP_BITS = 1,
   parameter int COUNT = 20000
 ) (
   input logic clk,
@@ -9,7 +10,7 @@ module divider_check #(
   output int errors
 );
 
-  localparam int LATENCY = QUOTIENT_W + 1;
+  localparam int LATENCY = (QUOTIENT_W + STEP_BITS - 1) / STEP_BITS + 1;
 
   logic [NUMERATOR_W-1:0] numerator;
   logic [DENOMINATOR_W-1:0] denominator;
@@ -19,7 +20,8 @@ module divider_check #(
   eme_divider #(
     .NUMERATOR_W(NUMERATOR_W),
     .DENOMINATOR_W(DENOMINATOR_W),
-    .QUOTIENT_W(QUOTIENT_W)
+    .QUOTIENT_W(QUOTIENT_W),
+    .STEP_BITS(STEP_BITS)
   ) divider (
     .clk(clk),
     .numerator(numerator),

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/pass_two
+BUILD ?= $(ROOT)/build/pass_two
 SEEDS ?= 1 2
 WINDOWS ?= 3 5 7
 

@@ -317,6 +317,14 @@ module pass_two_tb;
 
   int layers;
   int frame_windows;
+  int resets;
+
+  // a layer after a reset edge and before new data has passed the pipeline is stale
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
 
   always @(negedge clk) begin
     if (rst_n && exchange_known) begin
@@ -327,6 +335,10 @@ module pass_two_tb;
         end
         errors++;
       end
+    end
+    if (in_reset && layer_valid !== 1'b0) begin
+      $display("layer_valid %b in reset", layer_valid);
+      errors++;
     end
     if (layer_valid === 1'b1) begin
       logic [31:0] expected;
@@ -353,9 +365,12 @@ module pass_two_tb;
   initial begin
     int frames;
     int steps;
+    int reset_frame;
+    int reset_step;
     if (!$value$plusargs("frames=%d", frames)) frames = FRAMES_DEFAULT;
     if (!$value$plusargs("wrong=%s", wrong)) wrong = "";
     errors = 0;
+    resets = 0;
     exchange_known = 0;
     rst_n = 1'b0;
     tile = $urandom_range(0, 7);
@@ -382,9 +397,27 @@ module pass_two_tb;
       fill_map();
       layers = 0;
       steps = 0;
+      // every third frame takes a reset in mid-traffic and then starts again from row 0
+      reset_frame = frame % 3 == 1;
+      reset_step = $urandom_range(16, 16 * (128 + HALF + 1) + 30);
       while (layers < 2048) begin
         int r;
         int c;
+        if (reset_frame && steps == reset_step) begin
+          rst_n = 1'b0;
+          repeat ($urandom_range(1, 40)) begin
+            cell_valid = 1'($urandom);
+            map_cell = $urandom;
+            row = 8'($urandom);
+            col = 4'($urandom);
+            @(negedge clk);
+          end
+          rst_n = 1'b1;
+          reset_frame = 0;
+          resets++;
+          layers = 0;
+          steps = 0;
+        end
         r = steps / 16;
         c = steps % 16;
         tile_index = 3'(tile);
@@ -415,7 +448,7 @@ module pass_two_tb;
              WINDOW, windows, empty_windows, sparse_windows, flat_fit_windows, collinear_windows, level_windows,
              clamped_windows, high_variance_windows, seam_windows, slope_between, slope_saturated, rough_between, rough_saturated, step_saturated);
     if (errors == 0) begin
-      $display("PASS pass_two window %0d: %0d frames", WINDOW, frames);
+      $display("PASS pass_two window %0d: %0d frames, %0d resets in mid-traffic", WINDOW, frames, resets);
     end else begin
       $display("FAIL pass_two window %0d: %0d mismatches", WINDOW, errors);
     end
