@@ -89,7 +89,8 @@
   "spec": "doc/specification.rst",
   "model": "model/eme_model.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "eme_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,140 @@
+# Each stage reruns when the content of what it reads changes: its stamp
+# holds a hash of those inputs and is rewritten only when the hash moves.
+# OpenROAD stages run 4 threads, so make -j3 keeps within 15 cores.
+
+include flow/top.mk
+
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+TILE := eme_tile
+TILE_OUT := build/$(TILE)
+TILE_DESIGN ?= designs/$(TILE).json
+TILE_RTL = $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN))
+TILE_FUNC_SDC := constraints/$(TILE).func.sdc
+TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
+TILE_CLOCK_PS := 1000
+TILE_PLACE_DENSITY := 0.60
+# die width in um, from the first full synthesis at 54% utilization
+TILE_WIDTH :=
+
+OPENROAD_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
+TILE_ENV = OUT=$(TILE_OUT) TOP=$(TILE) SDC=$(TILE_FUNC_SDC) CLOCK_PS=$(TILE_CLOCK_PS) \
+	PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_WIDTH=$(TILE_WIDTH)
+
+# run a stage, keep its log and its run time
+define run_stage
+	@mkdir -p $(TILE_OUT)/logs
+	@echo "$(TILE) $(1)"
+	@start=$$(date +%s); \
+	if $(TILE_ENV) $(2) > $(TILE_OUT)/logs/$(1).log 2>&1; then \
+		echo "$$(( $$(date +%s) - start ))" > $(TILE_OUT)/logs/$(1).seconds; \
+	else \
+		grep -E 'FLOW-FAIL|ERROR|Error' $(TILE_OUT)/logs/$(1).log | head -20; \
+		tail -5 $(TILE_OUT)/logs/$(1).log; exit 1; \
+	fi
+endef
+
+FORCE:
+
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-global tile-place tile-checks \
+	tile-pins tile-settings tile-vt tile-scan-shift tile-early tile-bench tile-times
+
+tile-synth: $(TILE_OUT)/1_synth.v
+tile-floorplan: $(TILE_OUT)/2_floorplan.odb
+tile-pdn: $(TILE_OUT)/3_pdn.odb
+tile-global: $(TILE_OUT)/4_global.odb
+tile-place: $(TILE_OUT)/5_place.odb
+
+$(TILE_OUT)/1_synth.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/common/platform.tcl flow/tile/synth.tcl $(TILE_DESIGN) $(TILE_RTL) \
+		-- CLOCK_PS=$(TILE_CLOCK_PS)
+$(TILE_OUT)/1_synth.v: $(TILE_OUT)/1_synth.stamp
+	$(call run_stage,1_synth,RTL_FILES="$(TILE_RTL)" yosys -c flow/tile/synth.tcl)
+
+$(TILE_OUT)/2_floorplan.stamp: $(TILE_OUT)/1_synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/floorplan.tcl flow/tile/scan_swap.tcl \
+		flow/tile/pins.tcl -- TILE_WIDTH=$(TILE_WIDTH)
+$(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/2_floorplan.stamp
+	$(call run_stage,2_floorplan,openroad -exit -no_init flow/tile/floorplan.tcl)
+
+$(TILE_OUT)/3_pdn.stamp: $(TILE_OUT)/2_floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/pdn.tcl
+$(TILE_OUT)/3_pdn.odb: $(TILE_OUT)/3_pdn.stamp
+	$(call run_stage,3_pdn,openroad -exit -no_init flow/tile/pdn.tcl)
+
+$(TILE_OUT)/4_global.stamp: $(TILE_OUT)/3_pdn.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/global.tcl flow/tile/scan_stitch.tcl \
+		$(TILE_FUNC_SDC) -- PLACE_DENSITY=$(TILE_PLACE_DENSITY)
+$(TILE_OUT)/4_global.odb: $(TILE_OUT)/4_global.stamp
+	$(call run_stage,4_global,openroad -exit -no_init flow/tile/global.tcl)
+
+$(TILE_OUT)/5_place.stamp: $(TILE_OUT)/4_global.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/place.tcl scripts/vt_share.tcl $(TILE_FUNC_SDC)
+$(TILE_OUT)/5_place.odb: $(TILE_OUT)/5_place.stamp
+	$(call run_stage,5_place,openroad -exit -no_init flow/tile/place.tcl)
+
+# project checks on the tile
+tile-checks: tile-pins tile-settings tile-vt tile-scan-shift
+
+tile-pins: $(TILE_OUT)/2_floorplan.odb
+	DB=$< openroad -exit -no_init scripts/pin_twins.tcl
+
+tile-settings: $(TILE_OUT)/4_global.odb
+	DB=$< FLOORPLAN_DB=$(TILE_OUT)/2_floorplan.odb openroad -exit -no_init scripts/tile_settings.tcl
+
+tile-vt: $(TILE_OUT)/4_global.odb
+	DB=$< openroad -exit -no_init scripts/vt_share.tcl
+
+tile-scan-shift: $(TILE_OUT)/4_global.odb
+	$(PYTHON) scripts/scan_shift.py --odb $< --top $(TILE) --out $(TILE_OUT)/scan_shift
+
+tile-early: $(TILE_OUT)/4_global.odb
+	signoff run signoff/$(TILE).toml --early $<
+
+tile-bench:
+	signoff run signoff/$(TILE).toml --only lock,design,bench
+
+tile-times:
+	@for stage in 1_synth 2_floorplan 3_pdn 4_global 5_place; do \
+		test -f $(TILE_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TILE_OUT)/logs/$$stage.seconds) s"; \
+	done; true
+
+# continuous integration: two groups side by side, every step runs, and the
+# last line counts them
+CI_OUT := build/ci
+CI_TILE_STEPS := tile-global tile-early tile-pins tile-settings tile-vt tile-scan-shift
+CI_OTHER_STEPS := top-bench tile-bench model-tests top-early-synth
+
+define ci_steps
+	@for step in $(1); do \
+		if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+			echo "CI PASS $$step"; touch $(CI_OUT)/$$step.pass; \
+		else \
+			echo "CI FAIL $$step"; tail -30 $(CI_OUT)/$$step.log; touch $(CI_OUT)/$$step.fail; \
+		fi; \
+	done
+endef
+
+.PHONY: ci ci-tile ci-other top-bench top-early-synth model-tests
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory -j2 ci-tile ci-other
+	@passed=$$(ls $(CI_OUT) | grep -c '\.pass$$'); failed=$$(ls $(CI_OUT) | grep -c '\.fail$$'); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-tile:
+	$(call ci_steps,$(CI_TILE_STEPS))
+
+ci-other:
+	$(call ci_steps,$(CI_OTHER_STEPS))
+
+top-bench:
+	signoff run signoff/eme_top.toml --only lock,design,bench
+
+# the top level is held to its constraints on its synthesized netlist
+top-early-synth: build/eme_top/1_synth.v
+	signoff run signoff/eme_top.toml --early $<
+
+model-tests:
+	$(PYTHON) -m pytest tests/model -q

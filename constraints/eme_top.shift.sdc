@@ -1,0 +1,66 @@
+# times in ps, loads in fF
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# shift mode holds scan and test on
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# fakeram7_256x256 has a typical view only, so its delays get 10% either way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# The functional ports carry no data while shifting, and eme_top.func.sdc holds
+# them to their budgets. Here each is bounded like an asynchronous port, with no
+# hold check.
+set functional_inputs [get_ports {meas_tvalid meas_tdata* meas_tlast layer_tready frame_start ring_in_*}]
+set functional_outputs [get_ports {meas_tready layer_tvalid layer_tdata* layer_tlast frame_done ring_out_*}]
+set_max_delay 1000 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
+
+# scan, chains 0 to 14 on clk and chain 15 on ring_clk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 4500 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 4500 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+
+# Both resets assert asynchronously into their synchronizers. The bound keeps
+# the release within 1 ns of the pin, and hold has no meaning here.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clk and ring_clk are asynchronous. Every path between them ends in a two-flop
+# synchronizer or in a register that a synchronized request enables while the
+# snapshot is held, so each is bounded to 1 ns and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

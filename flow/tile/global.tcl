@@ -1,0 +1,34 @@
+source flow/common/openroad.tcl
+read_db $::env(OUT)/3_pdn.odb
+read_liberties SS
+read_constraints $::env(SDC)
+set_wire_parasitics
+set_dont_use $dont_use
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+source flow/tile/scan_stitch.tcl
+
+# macros must be fixed inside the core and apart; the tile holds none today
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    require {[$inst isFixed]} "macro [$inst getName] is not fixed"
+    require {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
+        "macro [$inst getName] lies outside the core"
+    foreach other $macros {
+        set other_box [$other getBBox]
+        require {[$box xMax] <= [$other_box xMin] || [$other_box xMax] <= [$box xMin] || [$box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$box yMin]} \
+            "macros [$inst getName] and [$other getName] overlap"
+    }
+    lappend macros $inst
+}
+puts "macros: [llength $macros]"
+check_constrained
+global_connect
+check_supplies
+
+save_stage 4_global

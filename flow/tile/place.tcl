@@ -1,0 +1,47 @@
+source flow/common/openroad.tcl
+read_db $::env(OUT)/4_global.odb
+read_liberties SS
+read_constraints $::env(SDC)
+set_wire_parasitics
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports at SS
+estimate_parasitics -placement
+set reports $::env(OUT)/5_place
+report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports.hold.rpt
+set block [ord::get_db_block]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set summary [open $reports.summary w]
+foreach line [list \
+    [format "cells %d" $cells] \
+    [format "cell_area_um2 %.1f" $cell_area] \
+    [format "core_area_um2 %.1f" $core_area] \
+    [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]] \
+    [format "setup_wns_ps %.1f" [sta::worst_slack -max]] \
+    [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
+    [format "hold_wns_ps %.1f" [sta::worst_slack -min]]] {
+    puts $line
+    puts $summary $line
+}
+close $summary
+source scripts/vt_share.tcl
+
+write_verilog $::env(OUT)/5_place.v
+save_stage 5_place

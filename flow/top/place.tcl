@@ -1,0 +1,51 @@
+source flow/common/openroad.tcl
+source flow/top/views.tcl
+source flow/top/placeable.tcl
+
+read_db $::env(OUT)/4_global.odb
+read_top_liberties SS
+read_constraints $::env(SDC)
+set_wire_parasitics
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# reports at SS
+estimate_parasitics -placement
+set reports $::env(OUT)/5_place
+report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        incr cells
+    }
+}
+set cell_area [cell_area_um2 $block]
+set rows [placeable_area_um2 $block]
+set summary [open $reports.summary w]
+foreach line [list \
+    [format "cells %d" $cells] \
+    [format "cell_area_um2 %.1f" $cell_area] \
+    [format "placeable_rows_um2 %.1f" $rows] \
+    [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $rows}]] \
+    [format "setup_wns_ps %.1f" [sta::worst_slack -max]] \
+    [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
+    [format "hold_wns_ps %.1f" [sta::worst_slack -min]]] {
+    puts $line
+    puts $summary $line
+}
+close $summary
+
+write_verilog $::env(OUT)/5_place.v
+save_stage 5_place

@@ -1,0 +1,43 @@
+yosys -import
+source flow/common/platform.tcl
+
+set out $::env(OUT)
+set rtl_files $::env(RTL_FILES)
+set libraries [liberty_files SS]
+set flop_library [lindex [glob $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib] 0]
+
+foreach library $libraries {
+    read_liberty -lib -ignore_miss_dir $library
+}
+read_liberty -lib $library_dir/fakeram7_256x256.lib
+
+# the tile is hardened apart, so its ports come from its RTL and its body stays out
+read_slang --top eme_top --blackboxed-module eme_tile {*}$rtl_files
+hierarchy -check -top eme_top
+synth -top eme_top -flatten -noabc
+
+# flip-flops take the names of the registers they hold
+splitnets
+yosys rename -wire t:\$_*DFF*
+opt_clean -purge
+
+dfflibmap -liberty $flop_library -dont_use DFFHQx4*
+set abc_dont_use {}
+foreach pattern $dont_use {
+    lappend abc_dont_use -dont_use $pattern
+}
+set abc_liberty {}
+foreach library $libraries {
+    lappend abc_liberty -liberty $library
+}
+abc {*}$abc_liberty {*}$abc_dont_use -D $::env(CLOCK_PS)
+opt_clean -purge
+
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+setundef -zero
+insbuf -buf {*}$buffer_cell
+opt_clean -purge
+check -assert
+
+tee -o $out/1_synth.stat stat -liberty $flop_library {*}$abc_liberty
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

@@ -1,0 +1,23 @@
+# share of SLVT cells among the standard cells of a placed tile or top;
+# fails above the specification's 28%
+# usage: openroad -exit -no_init scripts/vt_share.tcl with DB set to an odb
+if {[info exists ::env(DB)]} {
+    read_db $::env(DB)
+}
+set limit 28.0
+set counts {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+        dict incr counts $flavor
+    }
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
+puts [format "vt share: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%, limit %.0f%%)" \
+    $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $share $limit]
+if {$share > $limit} {
+    puts "FAIL SLVT share above $limit%"
+    exit 1
+}

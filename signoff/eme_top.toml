@@ -1,0 +1,879 @@
+include = "signoff/eme_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/eme_top/1_synth.v"
+odb = "build/eme_top/6_final.odb"
+gds = "build/eme_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eme_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eme_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["model/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "eme_tile"
+lef = "build/eme_top/tile_views/eme_tile.lef"
+gds = "build/eme_tile/6_final.gds"
+lib = { slow = "build/eme_top/tile_views/eme_tile_SS.lib", typical = "build/eme_top/tile_views/eme_tile_TT.lib", fast = "build/eme_top/tile_views/eme_tile_FF.lib" }
+
+[power]
+# bump sites, written by scripts/eme_top_bumps.tcl
+sources.VDD = [
+    ["M9", 30.080, 17.000],
+    ["M9", 30.080, 25.000],
+    ["M9", 30.080, 33.000],
+    ["M9", 22.080, 17.000],
+    ["M9", 22.080, 25.000],
+    ["M9", 22.080, 33.000],
+    ["M9", 30.080, 67.000],
+    ["M9", 30.080, 75.000],
+    ["M9", 30.080, 83.000],
+    ["M9", 22.080, 67.000],
+    ["M9", 22.080, 75.000],
+    ["M9", 22.080, 83.000],
+    ["M9", 30.080, 117.000],
+    ["M9", 30.080, 125.000],
+    ["M9", 30.080, 133.000],
+    ["M9", 22.080, 117.000],
+    ["M9", 22.080, 125.000],
+    ["M9", 22.080, 133.000],
+    ["M9", 78.080, 17.000],
+    ["M9", 78.080, 25.000],
+    ["M9", 78.080, 33.000],
+    ["M9", 70.080, 17.000],
+    ["M9", 70.080, 25.000],
+    ["M9", 70.080, 33.000],
+    ["M9", 78.080, 67.000],
+    ["M9", 78.080, 75.000],
+    ["M9", 78.080, 83.000],
+    ["M9", 70.080, 67.000],
+    ["M9", 70.080, 75.000],
+    ["M9", 70.080, 83.000],
+    ["M9", 78.080, 117.000],
+    ["M9", 78.080, 125.000],
+    ["M9", 78.080, 133.000],
+    ["M9", 70.080, 117.000],
+    ["M9", 70.080, 125.000],
+    ["M9", 70.080, 133.000],
+    ["M9", 126.080, 17.000],
+    ["M9", 126.080, 25.000],
+    ["M9", 126.080, 33.000],
+    ["M9", 118.080, 17.000],
+    ["M9", 118.080, 25.000],
+    ["M9", 118.080, 33.000],
+    ["M9", 126.080, 67.000],
+    ["M9", 126.080, 75.000],
+    ["M9", 126.080, 83.000],
+    ["M9", 118.080, 67.000],
+    ["M9", 118.080, 75.000],
+    ["M9", 118.080, 83.000],
+    ["M9", 126.080, 117.000],
+    ["M9", 126.080, 125.000],
+    ["M9", 126.080, 133.000],
+    ["M9", 118.080, 117.000],
+    ["M9", 118.080, 125.000],
+    ["M9", 118.080, 133.000],
+    ["M9", 182.080, 17.000],
+    ["M9", 182.080, 25.000],
+    ["M9", 182.080, 33.000],
+    ["M9", 174.080, 17.000],
+    ["M9", 174.080, 25.000],
+    ["M9", 174.080, 33.000],
+    ["M9", 182.080, 67.000],
+    ["M9", 182.080, 75.000],
+    ["M9", 182.080, 83.000],
+    ["M9", 174.080, 67.000],
+    ["M9", 174.080, 75.000],
+    ["M9", 174.080, 83.000],
+    ["M9", 182.080, 117.000],
+    ["M9", 182.080, 125.000],
+    ["M9", 182.080, 133.000],
+    ["M9", 174.080, 117.000],
+    ["M9", 174.080, 125.000],
+    ["M9", 174.080, 133.000],
+    ["M9", 230.080, 17.000],
+    ["M9", 230.080, 25.000],
+    ["M9", 230.080, 33.000],
+    ["M9", 222.080, 17.000],
+    ["M9", 222.080, 25.000],
+    ["M9", 222.080, 33.000],
+    ["M9", 230.080, 67.000],
+    ["M9", 230.080, 75.000],
+    ["M9", 230.080, 83.000],
+    ["M9", 222.080, 67.000],
+    ["M9", 222.080, 75.000],
+    ["M9", 222.080, 83.000],
+    ["M9", 230.080, 117.000],
+    ["M9", 230.080, 125.000],
+    ["M9", 230.080, 133.000],
+    ["M9", 222.080, 117.000],
+    ["M9", 222.080, 125.000],
+    ["M9", 222.080, 133.000],
+    ["M9", 278.080, 17.000],
+    ["M9", 278.080, 25.000],
+    ["M9", 278.080, 33.000],
+    ["M9", 270.080, 17.000],
+    ["M9", 270.080, 25.000],
+    ["M9", 270.080, 33.000],
+    ["M9", 278.080, 67.000],
+    ["M9", 278.080, 75.000],
+    ["M9", 278.080, 83.000],
+    ["M9", 270.080, 67.000],
+    ["M9", 270.080, 75.000],
+    ["M9", 270.080, 83.000],
+    ["M9", 278.080, 117.000],
+    ["M9", 278.080, 125.000],
+    ["M9", 278.080, 133.000],
+    ["M9", 270.080, 117.000],
+    ["M9", 270.080, 125.000],
+    ["M9", 270.080, 133.000],
+    ["M9", 326.080, 17.000],
+    ["M9", 326.080, 25.000],
+    ["M9", 326.080, 33.000],
+    ["M9", 318.080, 17.000],
+    ["M9", 318.080, 25.000],
+    ["M9", 318.080, 33.000],
+    ["M9", 326.080, 67.000],
+    ["M9", 326.080, 75.000],
+    ["M9", 326.080, 83.000],
+    ["M9", 318.080, 67.000],
+    ["M9", 318.080, 75.000],
+    ["M9", 318.080, 83.000],
+    ["M9", 326.080, 117.000],
+    ["M9", 326.080, 125.000],
+    ["M9", 326.080, 133.000],
+    ["M9", 318.080, 117.000],
+    ["M9", 318.080, 125.000],
+    ["M9", 318.080, 133.000],
+    ["M9", 382.080, 17.000],
+    ["M9", 382.080, 25.000],
+    ["M9", 382.080, 33.000],
+    ["M9", 374.080, 17.000],
+    ["M9", 374.080, 25.000],
+    ["M9", 374.080, 33.000],
+    ["M9", 382.080, 67.000],
+    ["M9", 382.080, 75.000],
+    ["M9", 382.080, 83.000],
+    ["M9", 374.080, 67.000],
+    ["M9", 374.080, 75.000],
+    ["M9", 374.080, 83.000],
+    ["M9", 382.080, 117.000],
+    ["M9", 382.080, 125.000],
+    ["M9", 382.080, 133.000],
+    ["M9", 374.080, 117.000],
+    ["M9", 374.080, 125.000],
+    ["M9", 374.080, 133.000],
+    ["M9", 430.080, 17.000],
+    ["M9", 430.080, 25.000],
+    ["M9", 430.080, 33.000],
+    ["M9", 422.080, 17.000],
+    ["M9", 422.080, 25.000],
+    ["M9", 422.080, 33.000],
+    ["M9", 430.080, 67.000],
+    ["M9", 430.080, 75.000],
+    ["M9", 430.080, 83.000],
+    ["M9", 422.080, 67.000],
+    ["M9", 422.080, 75.000],
+    ["M9", 422.080, 83.000],
+    ["M9", 430.080, 117.000],
+    ["M9", 430.080, 125.000],
+    ["M9", 430.080, 133.000],
+    ["M9", 422.080, 117.000],
+    ["M9", 422.080, 125.000],
+    ["M9", 422.080, 133.000],
+    ["M9", 478.080, 17.000],
+    ["M9", 478.080, 25.000],
+    ["M9", 478.080, 33.000],
+    ["M9", 470.080, 17.000],
+    ["M9", 470.080, 25.000],
+    ["M9", 470.080, 33.000],
+    ["M9", 478.080, 67.000],
+    ["M9", 478.080, 75.000],
+    ["M9", 478.080, 83.000],
+    ["M9", 470.080, 67.000],
+    ["M9", 470.080, 75.000],
+    ["M9", 470.080, 83.000],
+    ["M9", 478.080, 117.000],
+    ["M9", 478.080, 125.000],
+    ["M9", 478.080, 133.000],
+    ["M9", 470.080, 117.000],
+    ["M9", 470.080, 125.000],
+    ["M9", 470.080, 133.000],
+    ["M9", 526.080, 17.000],
+    ["M9", 526.080, 25.000],
+    ["M9", 526.080, 33.000],
+    ["M9", 518.080, 17.000],
+    ["M9", 518.080, 25.000],
+    ["M9", 518.080, 33.000],
+    ["M9", 526.080, 67.000],
+    ["M9", 526.080, 75.000],
+    ["M9", 526.080, 83.000],
+    ["M9", 518.080, 67.000],
+    ["M9", 518.080, 75.000],
+    ["M9", 518.080, 83.000],
+    ["M9", 526.080, 117.000],
+    ["M9", 526.080, 125.000],
+    ["M9", 526.080, 133.000],
+    ["M9", 518.080, 117.000],
+    ["M9", 518.080, 125.000],
+    ["M9", 518.080, 133.000],
+    ["M9", 582.080, 17.000],
+    ["M9", 582.080, 25.000],
+    ["M9", 582.080, 33.000],
+    ["M9", 574.080, 17.000],
+    ["M9", 574.080, 25.000],
+    ["M9", 574.080, 33.000],
+    ["M9", 582.080, 67.000],
+    ["M9", 582.080, 75.000],
+    ["M9", 582.080, 83.000],
+    ["M9", 574.080, 67.000],
+    ["M9", 574.080, 75.000],
+    ["M9", 574.080, 83.000],
+    ["M9", 582.080, 117.000],
+    ["M9", 582.080, 125.000],
+    ["M9", 582.080, 133.000],
+    ["M9", 574.080, 117.000],
+    ["M9", 574.080, 125.000],
+    ["M9", 574.080, 133.000],
+    ["M9", 630.080, 17.000],
+    ["M9", 630.080, 25.000],
+    ["M9", 630.080, 33.000],
+    ["M9", 622.080, 17.000],
+    ["M9", 622.080, 25.000],
+    ["M9", 622.080, 33.000],
+    ["M9", 630.080, 67.000],
+    ["M9", 630.080, 75.000],
+    ["M9", 630.080, 83.000],
+    ["M9", 622.080, 67.000],
+    ["M9", 622.080, 75.000],
+    ["M9", 622.080, 83.000],
+    ["M9", 630.080, 117.000],
+    ["M9", 630.080, 125.000],
+    ["M9", 630.080, 133.000],
+    ["M9", 622.080, 117.000],
+    ["M9", 622.080, 125.000],
+    ["M9", 622.080, 133.000],
+    ["M9", 678.080, 17.000],
+    ["M9", 678.080, 25.000],
+    ["M9", 678.080, 33.000],
+    ["M9", 670.080, 17.000],
+    ["M9", 670.080, 25.000],
+    ["M9", 670.080, 33.000],
+    ["M9", 678.080, 67.000],
+    ["M9", 678.080, 75.000],
+    ["M9", 678.080, 83.000],
+    ["M9", 670.080, 67.000],
+    ["M9", 670.080, 75.000],
+    ["M9", 670.080, 83.000],
+    ["M9", 678.080, 117.000],
+    ["M9", 678.080, 125.000],
+    ["M9", 678.080, 133.000],
+    ["M9", 670.080, 117.000],
+    ["M9", 670.080, 125.000],
+    ["M9", 670.080, 133.000],
+    ["M9", 726.080, 17.000],
+    ["M9", 726.080, 25.000],
+    ["M9", 726.080, 33.000],
+    ["M9", 718.080, 17.000],
+    ["M9", 718.080, 25.000],
+    ["M9", 718.080, 33.000],
+    ["M9", 726.080, 67.000],
+    ["M9", 726.080, 75.000],
+    ["M9", 726.080, 83.000],
+    ["M9", 718.080, 67.000],
+    ["M9", 718.080, 75.000],
+    ["M9", 718.080, 83.000],
+    ["M9", 726.080, 117.000],
+    ["M9", 726.080, 125.000],
+    ["M9", 726.080, 133.000],
+    ["M9", 718.080, 117.000],
+    ["M9", 718.080, 125.000],
+    ["M9", 718.080, 133.000],
+    ["M9", 782.080, 17.000],
+    ["M9", 782.080, 25.000],
+    ["M9", 782.080, 33.000],
+    ["M9", 774.080, 17.000],
+    ["M9", 774.080, 25.000],
+    ["M9", 774.080, 33.000],
+    ["M9", 782.080, 67.000],
+    ["M9", 782.080, 75.000],
+    ["M9", 782.080, 83.000],
+    ["M9", 774.080, 67.000],
+    ["M9", 774.080, 75.000],
+    ["M9", 774.080, 83.000],
+    ["M9", 782.080, 117.000],
+    ["M9", 782.080, 125.000],
+    ["M9", 782.080, 133.000],
+    ["M9", 774.080, 117.000],
+    ["M9", 774.080, 125.000],
+    ["M9", 774.080, 133.000],
+    ["M9", 830.080, 17.000],
+    ["M9", 830.080, 25.000],
+    ["M9", 830.080, 33.000],
+    ["M9", 822.080, 17.000],
+    ["M9", 822.080, 25.000],
+    ["M9", 822.080, 33.000],
+    ["M9", 830.080, 67.000],
+    ["M9", 830.080, 75.000],
+    ["M9", 830.080, 83.000],
+    ["M9", 822.080, 67.000],
+    ["M9", 822.080, 75.000],
+    ["M9", 822.080, 83.000],
+    ["M9", 830.080, 117.000],
+    ["M9", 830.080, 125.000],
+    ["M9", 830.080, 133.000],
+    ["M9", 822.080, 117.000],
+    ["M9", 822.080, 125.000],
+    ["M9", 822.080, 133.000],
+    ["M9", 878.080, 17.000],
+    ["M9", 878.080, 25.000],
+    ["M9", 878.080, 33.000],
+    ["M9", 870.080, 17.000],
+    ["M9", 870.080, 25.000],
+    ["M9", 870.080, 33.000],
+    ["M9", 878.080, 67.000],
+    ["M9", 878.080, 75.000],
+    ["M9", 878.080, 83.000],
+    ["M9", 870.080, 67.000],
+    ["M9", 870.080, 75.000],
+    ["M9", 870.080, 83.000],
+    ["M9", 878.080, 117.000],
+    ["M9", 878.080, 125.000],
+    ["M9", 878.080, 133.000],
+    ["M9", 870.080, 117.000],
+    ["M9", 870.080, 125.000],
+    ["M9", 870.080, 133.000],
+    ["M9", 926.080, 17.000],
+    ["M9", 926.080, 25.000],
+    ["M9", 926.080, 33.000],
+    ["M9", 918.080, 17.000],
+    ["M9", 918.080, 25.000],
+    ["M9", 918.080, 33.000],
+    ["M9", 926.080, 67.000],
+    ["M9", 926.080, 75.000],
+    ["M9", 926.080, 83.000],
+    ["M9", 918.080, 67.000],
+    ["M9", 918.080, 75.000],
+    ["M9", 918.080, 83.000],
+    ["M9", 926.080, 117.000],
+    ["M9", 926.080, 125.000],
+    ["M9", 926.080, 133.000],
+    ["M9", 918.080, 117.000],
+    ["M9", 918.080, 125.000],
+    ["M9", 918.080, 133.000],
+    ["M9", 982.080, 17.000],
+    ["M9", 982.080, 25.000],
+    ["M9", 982.080, 33.000],
+    ["M9", 974.080, 17.000],
+    ["M9", 974.080, 25.000],
+    ["M9", 974.080, 33.000],
+    ["M9", 982.080, 67.000],
+    ["M9", 982.080, 75.000],
+    ["M9", 982.080, 83.000],
+    ["M9", 974.080, 67.000],
+    ["M9", 974.080, 75.000],
+    ["M9", 974.080, 83.000],
+    ["M9", 982.080, 117.000],
+    ["M9", 982.080, 125.000],
+    ["M9", 982.080, 133.000],
+    ["M9", 974.080, 117.000],
+    ["M9", 974.080, 125.000],
+    ["M9", 974.080, 133.000],
+    ["M9", 1030.080, 17.000],
+    ["M9", 1030.080, 25.000],
+    ["M9", 1030.080, 33.000],
+    ["M9", 1022.080, 17.000],
+    ["M9", 1022.080, 25.000],
+    ["M9", 1022.080, 33.000],
+    ["M9", 1030.080, 67.000],
+    ["M9", 1030.080, 75.000],
+    ["M9", 1030.080, 83.000],
+    ["M9", 1022.080, 67.000],
+    ["M9", 1022.080, 75.000],
+    ["M9", 1022.080, 83.000],
+    ["M9", 1030.080, 117.000],
+    ["M9", 1030.080, 125.000],
+    ["M9", 1030.080, 133.000],
+    ["M9", 1022.080, 117.000],
+    ["M9", 1022.080, 125.000],
+    ["M9", 1022.080, 133.000],
+    ["M9", 1078.080, 17.000],
+    ["M9", 1078.080, 25.000],
+    ["M9", 1078.080, 33.000],
+    ["M9", 1070.080, 17.000],
+    ["M9", 1070.080, 25.000],
+    ["M9", 1070.080, 33.000],
+    ["M9", 1078.080, 67.000],
+    ["M9", 1078.080, 75.000],
+    ["M9", 1078.080, 83.000],
+    ["M9", 1070.080, 67.000],
+    ["M9", 1070.080, 75.000],
+    ["M9", 1070.080, 83.000],
+    ["M9", 1078.080, 117.000],
+    ["M9", 1078.080, 125.000],
+    ["M9", 1078.080, 133.000],
+    ["M9", 1070.080, 117.000],
+    ["M9", 1070.080, 125.000],
+    ["M9", 1070.080, 133.000],
+    ["M9", 1126.080, 17.000],
+    ["M9", 1126.080, 25.000],
+    ["M9", 1126.080, 33.000],
+    ["M9", 1118.080, 17.000],
+    ["M9", 1118.080, 25.000],
+    ["M9", 1118.080, 33.000],
+    ["M9", 1126.080, 67.000],
+    ["M9", 1126.080, 75.000],
+    ["M9", 1126.080, 83.000],
+    ["M9", 1118.080, 67.000],
+    ["M9", 1118.080, 75.000],
+    ["M9", 1118.080, 83.000],
+    ["M9", 1126.080, 117.000],
+    ["M9", 1126.080, 125.000],
+    ["M9", 1126.080, 133.000],
+    ["M9", 1118.080, 117.000],
+    ["M9", 1118.080, 125.000],
+    ["M9", 1118.080, 133.000],
+    ["M9", 1182.080, 17.000],
+    ["M9", 1182.080, 25.000],
+    ["M9", 1182.080, 33.000],
+    ["M9", 1174.080, 17.000],
+    ["M9", 1174.080, 25.000],
+    ["M9", 1174.080, 33.000],
+    ["M9", 1182.080, 67.000],
+    ["M9", 1182.080, 75.000],
+    ["M9", 1182.080, 83.000],
+    ["M9", 1174.080, 67.000],
+    ["M9", 1174.080, 75.000],
+    ["M9", 1174.080, 83.000],
+    ["M9", 1182.080, 117.000],
+    ["M9", 1182.080, 125.000],
+    ["M9", 1182.080, 133.000],
+    ["M9", 1174.080, 117.000],
+    ["M9", 1174.080, 125.000],
+    ["M9", 1174.080, 133.000],
+]
+sources.VSS = [
+    ["M9", 50.080, 42.000],
+    ["M9", 50.080, 50.000],
+    ["M9", 50.080, 58.000],
+    ["M9", 42.080, 42.000],
+    ["M9", 42.080, 50.000],
+    ["M9", 42.080, 58.000],
+    ["M9", 50.080, 92.000],
+    ["M9", 50.080, 100.000],
+    ["M9", 50.080, 108.000],
+    ["M9", 42.080, 92.000],
+    ["M9", 42.080, 100.000],
+    ["M9", 42.080, 108.000],
+    ["M9", 50.080, 142.000],
+    ["M9", 50.080, 150.000],
+    ["M9", 50.080, 158.000],
+    ["M9", 42.080, 142.000],
+    ["M9", 42.080, 150.000],
+    ["M9", 42.080, 158.000],
+    ["M9", 106.080, 42.000],
+    ["M9", 106.080, 50.000],
+    ["M9", 106.080, 58.000],
+    ["M9", 98.080, 42.000],
+    ["M9", 98.080, 50.000],
+    ["M9", 98.080, 58.000],
+    ["M9", 106.080, 92.000],
+    ["M9", 106.080, 100.000],
+    ["M9", 106.080, 108.000],
+    ["M9", 98.080, 92.000],
+    ["M9", 98.080, 100.000],
+    ["M9", 98.080, 108.000],
+    ["M9", 106.080, 142.000],
+    ["M9", 106.080, 150.000],
+    ["M9", 106.080, 158.000],
+    ["M9", 98.080, 142.000],
+    ["M9", 98.080, 150.000],
+    ["M9", 98.080, 158.000],
+    ["M9", 154.080, 42.000],
+    ["M9", 154.080, 50.000],
+    ["M9", 154.080, 58.000],
+    ["M9", 146.080, 42.000],
+    ["M9", 146.080, 50.000],
+    ["M9", 146.080, 58.000],
+    ["M9", 154.080, 92.000],
+    ["M9", 154.080, 100.000],
+    ["M9", 154.080, 108.000],
+    ["M9", 146.080, 92.000],
+    ["M9", 146.080, 100.000],
+    ["M9", 146.080, 108.000],
+    ["M9", 154.080, 142.000],
+    ["M9", 154.080, 150.000],
+    ["M9", 154.080, 158.000],
+    ["M9", 146.080, 142.000],
+    ["M9", 146.080, 150.000],
+    ["M9", 146.080, 158.000],
+    ["M9", 202.080, 42.000],
+    ["M9", 202.080, 50.000],
+    ["M9", 202.080, 58.000],
+    ["M9", 194.080, 42.000],
+    ["M9", 194.080, 50.000],
+    ["M9", 194.080, 58.000],
+    ["M9", 202.080, 92.000],
+    ["M9", 202.080, 100.000],
+    ["M9", 202.080, 108.000],
+    ["M9", 194.080, 92.000],
+    ["M9", 194.080, 100.000],
+    ["M9", 194.080, 108.000],
+    ["M9", 202.080, 142.000],
+    ["M9", 202.080, 150.000],
+    ["M9", 202.080, 158.000],
+    ["M9", 194.080, 142.000],
+    ["M9", 194.080, 150.000],
+    ["M9", 194.080, 158.000],
+    ["M9", 250.080, 42.000],
+    ["M9", 250.080, 50.000],
+    ["M9", 250.080, 58.000],
+    ["M9", 242.080, 42.000],
+    ["M9", 242.080, 50.000],
+    ["M9", 242.080, 58.000],
+    ["M9", 250.080, 92.000],
+    ["M9", 250.080, 100.000],
+    ["M9", 250.080, 108.000],
+    ["M9", 242.080, 92.000],
+    ["M9", 242.080, 100.000],
+    ["M9", 242.080, 108.000],
+    ["M9", 250.080, 142.000],
+    ["M9", 250.080, 150.000],
+    ["M9", 250.080, 158.000],
+    ["M9", 242.080, 142.000],
+    ["M9", 242.080, 150.000],
+    ["M9", 242.080, 158.000],
+    ["M9", 306.080, 42.000],
+    ["M9", 306.080, 50.000],
+    ["M9", 306.080, 58.000],
+    ["M9", 298.080, 42.000],
+    ["M9", 298.080, 50.000],
+    ["M9", 298.080, 58.000],
+    ["M9", 306.080, 92.000],
+    ["M9", 306.080, 100.000],
+    ["M9", 306.080, 108.000],
+    ["M9", 298.080, 92.000],
+    ["M9", 298.080, 100.000],
+    ["M9", 298.080, 108.000],
+    ["M9", 306.080, 142.000],
+    ["M9", 306.080, 150.000],
+    ["M9", 306.080, 158.000],
+    ["M9", 298.080, 142.000],
+    ["M9", 298.080, 150.000],
+    ["M9", 298.080, 158.000],
+    ["M9", 354.080, 42.000],
+    ["M9", 354.080, 50.000],
+    ["M9", 354.080, 58.000],
+    ["M9", 346.080, 42.000],
+    ["M9", 346.080, 50.000],
+    ["M9", 346.080, 58.000],
+    ["M9", 354.080, 92.000],
+    ["M9", 354.080, 100.000],
+    ["M9", 354.080, 108.000],
+    ["M9", 346.080, 92.000],
+    ["M9", 346.080, 100.000],
+    ["M9", 346.080, 108.000],
+    ["M9", 354.080, 142.000],
+    ["M9", 354.080, 150.000],
+    ["M9", 354.080, 158.000],
+    ["M9", 346.080, 142.000],
+    ["M9", 346.080, 150.000],
+    ["M9", 346.080, 158.000],
+    ["M9", 402.080, 42.000],
+    ["M9", 402.080, 50.000],
+    ["M9", 402.080, 58.000],
+    ["M9", 394.080, 42.000],
+    ["M9", 394.080, 50.000],
+    ["M9", 394.080, 58.000],
+    ["M9", 402.080, 92.000],
+    ["M9", 402.080, 100.000],
+    ["M9", 402.080, 108.000],
+    ["M9", 394.080, 92.000],
+    ["M9", 394.080, 100.000],
+    ["M9", 394.080, 108.000],
+    ["M9", 402.080, 142.000],
+    ["M9", 402.080, 150.000],
+    ["M9", 402.080, 158.000],
+    ["M9", 394.080, 142.000],
+    ["M9", 394.080, 150.000],
+    ["M9", 394.080, 158.000],
+    ["M9", 450.080, 42.000],
+    ["M9", 450.080, 50.000],
+    ["M9", 450.080, 58.000],
+    ["M9", 442.080, 42.000],
+    ["M9", 442.080, 50.000],
+    ["M9", 442.080, 58.000],
+    ["M9", 450.080, 92.000],
+    ["M9", 450.080, 100.000],
+    ["M9", 450.080, 108.000],
+    ["M9", 442.080, 92.000],
+    ["M9", 442.080, 100.000],
+    ["M9", 442.080, 108.000],
+    ["M9", 450.080, 142.000],
+    ["M9", 450.080, 150.000],
+    ["M9", 450.080, 158.000],
+    ["M9", 442.080, 142.000],
+    ["M9", 442.080, 150.000],
+    ["M9", 442.080, 158.000],
+    ["M9", 506.080, 42.000],
+    ["M9", 506.080, 50.000],
+    ["M9", 506.080, 58.000],
+    ["M9", 498.080, 42.000],
+    ["M9", 498.080, 50.000],
+    ["M9", 498.080, 58.000],
+    ["M9", 506.080, 92.000],
+    ["M9", 506.080, 100.000],
+    ["M9", 506.080, 108.000],
+    ["M9", 498.080, 92.000],
+    ["M9", 498.080, 100.000],
+    ["M9", 498.080, 108.000],
+    ["M9", 506.080, 142.000],
+    ["M9", 506.080, 150.000],
+    ["M9", 506.080, 158.000],
+    ["M9", 498.080, 142.000],
+    ["M9", 498.080, 150.000],
+    ["M9", 498.080, 158.000],
+    ["M9", 554.080, 42.000],
+    ["M9", 554.080, 50.000],
+    ["M9", 554.080, 58.000],
+    ["M9", 546.080, 42.000],
+    ["M9", 546.080, 50.000],
+    ["M9", 546.080, 58.000],
+    ["M9", 554.080, 92.000],
+    ["M9", 554.080, 100.000],
+    ["M9", 554.080, 108.000],
+    ["M9", 546.080, 92.000],
+    ["M9", 546.080, 100.000],
+    ["M9", 546.080, 108.000],
+    ["M9", 554.080, 142.000],
+    ["M9", 554.080, 150.000],
+    ["M9", 554.080, 158.000],
+    ["M9", 546.080, 142.000],
+    ["M9", 546.080, 150.000],
+    ["M9", 546.080, 158.000],
+    ["M9", 602.080, 42.000],
+    ["M9", 602.080, 50.000],
+    ["M9", 602.080, 58.000],
+    ["M9", 594.080, 42.000],
+    ["M9", 594.080, 50.000],
+    ["M9", 594.080, 58.000],
+    ["M9", 602.080, 92.000],
+    ["M9", 602.080, 100.000],
+    ["M9", 602.080, 108.000],
+    ["M9", 594.080, 92.000],
+    ["M9", 594.080, 100.000],
+    ["M9", 594.080, 108.000],
+    ["M9", 602.080, 142.000],
+    ["M9", 602.080, 150.000],
+    ["M9", 602.080, 158.000],
+    ["M9", 594.080, 142.000],
+    ["M9", 594.080, 150.000],
+    ["M9", 594.080, 158.000],
+    ["M9", 650.080, 42.000],
+    ["M9", 650.080, 50.000],
+    ["M9", 650.080, 58.000],
+    ["M9", 642.080, 42.000],
+    ["M9", 642.080, 50.000],
+    ["M9", 642.080, 58.000],
+    ["M9", 650.080, 92.000],
+    ["M9", 650.080, 100.000],
+    ["M9", 650.080, 108.000],
+    ["M9", 642.080, 92.000],
+    ["M9", 642.080, 100.000],
+    ["M9", 642.080, 108.000],
+    ["M9", 650.080, 142.000],
+    ["M9", 650.080, 150.000],
+    ["M9", 650.080, 158.000],
+    ["M9", 642.080, 142.000],
+    ["M9", 642.080, 150.000],
+    ["M9", 642.080, 158.000],
+    ["M9", 706.080, 42.000],
+    ["M9", 706.080, 50.000],
+    ["M9", 706.080, 58.000],
+    ["M9", 698.080, 42.000],
+    ["M9", 698.080, 50.000],
+    ["M9", 698.080, 58.000],
+    ["M9", 706.080, 92.000],
+    ["M9", 706.080, 100.000],
+    ["M9", 706.080, 108.000],
+    ["M9", 698.080, 92.000],
+    ["M9", 698.080, 100.000],
+    ["M9", 698.080, 108.000],
+    ["M9", 706.080, 142.000],
+    ["M9", 706.080, 150.000],
+    ["M9", 706.080, 158.000],
+    ["M9", 698.080, 142.000],
+    ["M9", 698.080, 150.000],
+    ["M9", 698.080, 158.000],
+    ["M9", 754.080, 42.000],
+    ["M9", 754.080, 50.000],
+    ["M9", 754.080, 58.000],
+    ["M9", 746.080, 42.000],
+    ["M9", 746.080, 50.000],
+    ["M9", 746.080, 58.000],
+    ["M9", 754.080, 92.000],
+    ["M9", 754.080, 100.000],
+    ["M9", 754.080, 108.000],
+    ["M9", 746.080, 92.000],
+    ["M9", 746.080, 100.000],
+    ["M9", 746.080, 108.000],
+    ["M9", 754.080, 142.000],
+    ["M9", 754.080, 150.000],
+    ["M9", 754.080, 158.000],
+    ["M9", 746.080, 142.000],
+    ["M9", 746.080, 150.000],
+    ["M9", 746.080, 158.000],
+    ["M9", 802.080, 42.000],
+    ["M9", 802.080, 50.000],
+    ["M9", 802.080, 58.000],
+    ["M9", 794.080, 42.000],
+    ["M9", 794.080, 50.000],
+    ["M9", 794.080, 58.000],
+    ["M9", 802.080, 92.000],
+    ["M9", 802.080, 100.000],
+    ["M9", 802.080, 108.000],
+    ["M9", 794.080, 92.000],
+    ["M9", 794.080, 100.000],
+    ["M9", 794.080, 108.000],
+    ["M9", 802.080, 142.000],
+    ["M9", 802.080, 150.000],
+    ["M9", 802.080, 158.000],
+    ["M9", 794.080, 142.000],
+    ["M9", 794.080, 150.000],
+    ["M9", 794.080, 158.000],
+    ["M9", 850.080, 42.000],
+    ["M9", 850.080, 50.000],
+    ["M9", 850.080, 58.000],
+    ["M9", 842.080, 42.000],
+    ["M9", 842.080, 50.000],
+    ["M9", 842.080, 58.000],
+    ["M9", 850.080, 92.000],
+    ["M9", 850.080, 100.000],
+    ["M9", 850.080, 108.000],
+    ["M9", 842.080, 92.000],
+    ["M9", 842.080, 100.000],
+    ["M9", 842.080, 108.000],
+    ["M9", 850.080, 142.000],
+    ["M9", 850.080, 150.000],
+    ["M9", 850.080, 158.000],
+    ["M9", 842.080, 142.000],
+    ["M9", 842.080, 150.000],
+    ["M9", 842.080, 158.000],
+    ["M9", 906.080, 42.000],
+    ["M9", 906.080, 50.000],
+    ["M9", 906.080, 58.000],
+    ["M9", 898.080, 42.000],
+    ["M9", 898.080, 50.000],
+    ["M9", 898.080, 58.000],
+    ["M9", 906.080, 92.000],
+    ["M9", 906.080, 100.000],
+    ["M9", 906.080, 108.000],
+    ["M9", 898.080, 92.000],
+    ["M9", 898.080, 100.000],
+    ["M9", 898.080, 108.000],
+    ["M9", 906.080, 142.000],
+    ["M9", 906.080, 150.000],
+    ["M9", 906.080, 158.000],
+    ["M9", 898.080, 142.000],
+    ["M9", 898.080, 150.000],
+    ["M9", 898.080, 158.000],
+    ["M9", 954.080, 42.000],
+    ["M9", 954.080, 50.000],
+    ["M9", 954.080, 58.000],
+    ["M9", 946.080, 42.000],
+    ["M9", 946.080, 50.000],
+    ["M9", 946.080, 58.000],
+    ["M9", 954.080, 92.000],
+    ["M9", 954.080, 100.000],
+    ["M9", 954.080, 108.000],
+    ["M9", 946.080, 92.000],
+    ["M9", 946.080, 100.000],
+    ["M9", 946.080, 108.000],
+    ["M9", 954.080, 142.000],
+    ["M9", 954.080, 150.000],
+    ["M9", 954.080, 158.000],
+    ["M9", 946.080, 142.000],
+    ["M9", 946.080, 150.000],
+    ["M9", 946.080, 158.000],
+    ["M9", 1002.080, 42.000],
+    ["M9", 1002.080, 50.000],
+    ["M9", 1002.080, 58.000],
+    ["M9", 994.080, 42.000],
+    ["M9", 994.080, 50.000],
+    ["M9", 994.080, 58.000],
+    ["M9", 1002.080, 92.000],
+    ["M9", 1002.080, 100.000],
+    ["M9", 1002.080, 108.000],
+    ["M9", 994.080, 92.000],
+    ["M9", 994.080, 100.000],
+    ["M9", 994.080, 108.000],
+    ["M9", 1002.080, 142.000],
+    ["M9", 1002.080, 150.000],
+    ["M9", 1002.080, 158.000],
+    ["M9", 994.080, 142.000],
+    ["M9", 994.080, 150.000],
+    ["M9", 994.080, 158.000],
+    ["M9", 1050.080, 42.000],
+    ["M9", 1050.080, 50.000],
+    ["M9", 1050.080, 58.000],
+    ["M9", 1042.080, 42.000],
+    ["M9", 1042.080, 50.000],
+    ["M9", 1042.080, 58.000],
+    ["M9", 1050.080, 92.000],
+    ["M9", 1050.080, 100.000],
+    ["M9", 1050.080, 108.000],
+    ["M9", 1042.080, 92.000],
+    ["M9", 1042.080, 100.000],
+    ["M9", 1042.080, 108.000],
+    ["M9", 1050.080, 142.000],
+    ["M9", 1050.080, 150.000],
+    ["M9", 1050.080, 158.000],
+    ["M9", 1042.080, 142.000],
+    ["M9", 1042.080, 150.000],
+    ["M9", 1042.080, 158.000],
+    ["M9", 1106.080, 42.000],
+    ["M9", 1106.080, 50.000],
+    ["M9", 1106.080, 58.000],
+    ["M9", 1098.080, 42.000],
+    ["M9", 1098.080, 50.000],
+    ["M9", 1098.080, 58.000],
+    ["M9", 1106.080, 92.000],
+    ["M9", 1106.080, 100.000],
+    ["M9", 1106.080, 108.000],
+    ["M9", 1098.080, 92.000],
+    ["M9", 1098.080, 100.000],
+    ["M9", 1098.080, 108.000],
+    ["M9", 1106.080, 142.000],
+    ["M9", 1106.080, 150.000],
+    ["M9", 1106.080, 158.000],
+    ["M9", 1098.080, 142.000],
+    ["M9", 1098.080, 150.000],
+    ["M9", 1098.080, 158.000],
+    ["M9", 1154.080, 42.000],
+    ["M9", 1154.080, 50.000],
+    ["M9", 1154.080, 58.000],
+    ["M9", 1146.080, 42.000],
+    ["M9", 1146.080, 50.000],
+    ["M9", 1146.080, 58.000],
+    ["M9", 1154.080, 92.000],
+    ["M9", 1154.080, 100.000],
+    ["M9", 1154.080, 108.000],
+    ["M9", 1146.080, 92.000],
+    ["M9", 1146.080, 100.000],
+    ["M9", 1146.080, 108.000],
+    ["M9", 1154.080, 142.000],
+    ["M9", 1154.080, 150.000],
+    ["M9", 1154.080, 158.000],
+    ["M9", 1146.080, 142.000],
+    ["M9", 1146.080, 150.000],
+    ["M9", 1146.080, 158.000],
+]
