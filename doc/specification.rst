@@ -500,6 +500,91 @@ The two clocks are asynchronous.
 The handshake, the reset sample and the error bits are the only crossings.
 Shift mode holds ``scan_en`` and ``test_mode`` at 1, and func mode holds them at 0.
 
+Timing budgets
+--------------
+
+The tiles share one layout, so each tile port carries the budget of the worst position.
+The lane from the lane head to tile 7 sets the feed and control budgets: 60 ps from the lane head register, 30 ps to tile 0 and seven feed-throughs of 80 ps bring the own lane to tile 7 650 ps into the cycle.
+The own return slot needs the same 560 ps back, 30 ps to the lane head and 10 ps of setup there, so 600 ps of the cycle lie outside the tile.
+The control broadcast is captured and fed through, so ``east_control_out`` leaves 80 ps after the 650 ps arrival, within the 30 ps setup uncertainty of the cycle.
+The wrap link between tile 7 and tile 0 runs about 630 um along the south channel and takes about 440 ps, and the two tiles share the remaining 530 ps of a neighbor transfer evenly, so each side sees 705 ps outside the tile.
+
+.. list-table:: Tile port budgets at SS, in ps from the mean clock arrival
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - feed slots 1 to 7, return slots 0 to 6, scan return: input to output
+     - 80
+   * - own feed slot and control broadcast: input delay
+     - 650
+   * - own return slot: output delay
+     - 600
+   * - ``east_control_out``: output delay
+     - 240
+   * - neighbor ports, scan chains 0 to 14 in func: input and output delay
+     - 705
+   * - ``rst_n``: input delay
+     - 500
+   * - ``tile_index``: input delay
+     - 100
+   * - ring ports, scan chain 15: input and output delay on ``ring_clk``
+     - 4,500
+
+The crossings between ``clk`` and ``ring_clk`` are bounded by one ``clk`` period without clock latency and carry no hold check.
+Each such path starts at a register that holds its value for at least two ``clk`` periods: the snapshot, the request and acknowledge, the error bits and the sampled core reset.
+
+Floorplan
+---------
+
+The outline is a strip with the SRAMs and feeders at its west end and the tile row to the east, as the data flow runs: the streams and the ring enter at the west edge, the map and depth fields sit beside the feeders, and the lane head joins the fields to tile 0.
+A south channel of about 3.3 um runs the full length and carries the clock trunks, the wrap link and the reset distribution.
+From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - Feeder strip
+     - 10 um
+     - stream and ring ports, ingress and egress registers, layer FIFO, reset synchronizers
+   * - Map field
+     - 153 um
+     - map banks in two pairs of columns, two SRAMs high; each pair's pins face its 10 um channel, which holds the bank registers and the read select
+   * - Depth field
+     - 153 um
+     - depth banks in the same arrangement, pixel select registers in the channels
+   * - Lane head
+     - 10 um
+     - lane registers, depth server capture and launch, control broadcaster
+   * - Tile row
+     - 8 tiles and 3.5 um channels
+     - tiles abutting in one row; the channels hold only straight-across wires
+   * - East strip
+     - about 5 um
+     - ties for tile 7's east return inputs, ring and scan loop-backs, the wrap link's turn
+
+The SRAM is 33.25 x 84 um with all its pins on the west edge on M4.
+In each column the north SRAM is mirrored, so that the control pins of both SRAMs meet at mid-height, and two SRAMs with a core margin and the south channel set the die height of about 176 um.
+A tile spans the core height, 170.1 um, and its width follows from its cell area at 54% utilization.
+The top's own cells sit in placeable rows only (feeder strip, lane head, the central band of each SRAM channel and the south channel), sized from the top's cell area for 52% utilization; the rest carries placement blockages.
+
+Tiles route and supply on M1 to M6, with supply pins on M6.
+The top routes signals on M1 to M7, only M5 to M7 over the SRAMs, and carries its supply mesh on M8 and M9, joined to the tiles' M6 by M7 straps and to the SRAMs' M4 pins by M5 straps.
+The 3% static drop is shared out as 0.5% inside a tile, fed at its pins, and 2.5% in the top, with 3 mW for each SRAM.
+Each supply bump, on a 50 um pitch for each rail, is modelled as the M9 strap points under its 16 um pad.
+
+Clock plan
+----------
+
+``clk`` enters at the south-west corner and runs east in the south channel as a balanced tree with one tap at each tile's clock pin (south edge, centre) and one at each local tree of the SRAM field and feeders.
+The trunk to tile 7 takes about 300 ps at SS, so a tile's own tree gets at most 250 ps of the 600 ps insertion limit, and the local trees in the top are delayed to match the tiles' internal insertion.
+Skew across the block is held to 100 ps.
+SRAM clock pins hang on the register tree beside their input registers, so that the SRAM inputs meet their 50 ps hold with few buffers.
+``ring_clk`` follows the same route with its own tree.
+
 Scan
 ----
 
