@@ -60,6 +60,7 @@ Frame
 A frame begins with a ``frame_start`` pulse.
 The measurement stream then brings 2,241 beats: one header beat, 192 depth beats and 2,048 measurement beats, with ``meas_tlast`` on the last.
 Measurement beats, like layer beats, come in logical row order (r = 0 to 127), and within a row in strip column order (c = 0 to 15).
+In pass one the logical row and column of a cell therefore never exceed 127.
 Lane k of a beat, bits 32k + 31 to 32k, belongs to physical column 16k + c.
 
 .. list-table:: Header beat
@@ -318,7 +319,7 @@ A pass-two map read is issued only once its step is decided, so the SRAM output 
 The first 2,048 steps each read one map word.
 Pass two then goes on with flush steps, which read no map word and feed no data, until all 2,048 layers have returned and one further step returns none.
 The row field counts on past 127 during the flush steps.
-With WINDOW = 3 pass two takes 2,115 steps, of which 67 are flush steps.
+With WINDOW = 3 pass two takes 2,123 steps, of which 75 are flush steps.
 
 Tile interfaces
 ---------------

@@ -43,6 +43,9 @@ module eme_divider #(
   logic [DENOMINATOR_W-1:0] divisor [QUOTIENT_W] /*verilator split_var*/;
   logic [QUOTIENT_W-1:0] bits [QUOTIENT_W+1] /*verilator split_var*/;
   logic overflow_stage [QUOTIENT_W+1] /*verilator split_var*/;
+  logic [DENOMINATOR_W:0] partial [QUOTIENT_W] /*verilator split_var*/;
+  logic [DENOMINATOR_W+1:0] difference [QUOTIENT_W] /*verilator split_var*/;
+  logic take [QUOTIENT_W] /*verilator split_var*/;
 
   assign remainder[0] = high_wide[DENOMINATOR_W-1:0];
   assign divisor[0] = divisor_q;
@@ -50,30 +53,41 @@ module eme_divider #(
   assign overflow_stage[0] = high_wide >= divisor_wide;
 
   for (genvar k = 0; k < QUOTIENT_W; k++) begin : gen_step
-    logic [DENOMINATOR_W:0] partial;
-    logic [DENOMINATOR_W+1:0] difference;
-    logic take;
+    if (k % STEP_BITS == 0) begin : gen_first
+      assign partial[k] = {remainder[k], bits[k][QUOTIENT_W-1]};
+      assign difference[k] = {1'b0, partial[k]} - {2'b00, divisor[k]};
+    end else begin : gen_select
+      // both outcomes of the step before are tried at once, and its decision picks one
+      logic [DENOMINATOR_W:0] partial_taken;
+      logic [DENOMINATOR_W:0] partial_kept;
+      logic [DENOMINATOR_W+1:0] difference_taken;
+      logic [DENOMINATOR_W+1:0] difference_kept;
 
-    assign partial = {remainder[k], bits[k][QUOTIENT_W-1]};
-    assign difference = {1'b0, partial} - {2'b00, divisor[k]};
-    assign take = ~difference[DENOMINATOR_W+1];
+      assign partial_taken = {difference[k-1][DENOMINATOR_W-1:0], bits[k][QUOTIENT_W-1]};
+      assign partial_kept = {partial[k-1][DENOMINATOR_W-1:0], bits[k][QUOTIENT_W-1]};
+      assign difference_taken = {1'b0, partial_taken} - {2'b00, divisor[k]};
+      assign difference_kept = {1'b0, partial_kept} - {2'b00, divisor[k]};
+      assign partial[k] = take[k-1] ? partial_taken : partial_kept;
+      assign difference[k] = take[k-1] ? difference_taken : difference_kept;
+    end
+
+    assign take[k] = ~difference[k][DENOMINATOR_W+1];
 
     if ((k + 1) % STEP_BITS == 0 || k == QUOTIENT_W - 1) begin : gen_register
       always_ff @(posedge clk) begin
-        bits[k+1] <= QUOTIENT_W'({bits[k], take});
+        bits[k+1] <= QUOTIENT_W'({bits[k], take[k]});
         overflow_stage[k+1] <= overflow_stage[k];
       end
 
       if (k < QUOTIENT_W - 1) begin : gen_carry
         always_ff @(posedge clk) begin
-          remainder[k+1] <= take ? difference[DENOMINATOR_W-1:0] : partial[DENOMINATOR_W-1:0];
+          remainder[k+1] <= take[k] ? difference[k][DENOMINATOR_W-1:0] : partial[k][DENOMINATOR_W-1:0];
           divisor[k+1] <= divisor[k];
         end
       end
     end else begin : gen_chain
-      assign bits[k+1] = QUOTIENT_W'({bits[k], take});
+      assign bits[k+1] = QUOTIENT_W'({bits[k], take[k]});
       assign overflow_stage[k+1] = overflow_stage[k];
-      assign remainder[k+1] = take ? difference[DENOMINATOR_W-1:0] : partial[DENOMINATOR_W-1:0];
       assign divisor[k+1] = divisor[k];
     end
   end

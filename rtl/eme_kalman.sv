@@ -11,7 +11,7 @@ module eme_kalman
   localparam int GAIN_W = 15;
   localparam int GAIN_STEP_BITS = 2;
   localparam int GAIN_LATENCY = (GAIN_W + GAIN_STEP_BITS - 1) / GAIN_STEP_BITS + 1;
-  localparam int PRODUCT_LATENCY = 2;
+  localparam int PRODUCT_LATENCY = 3;
   localparam int HOLD_LAST = GAIN_LATENCY + PRODUCT_LATENCY;
 
   logic [15:0] height;
@@ -95,20 +95,20 @@ module eme_kalman
     end
   end
 
-  // gain products, rounded at bit 15
+  // gain products, rounded at bit 15, with the gain a cycle ahead of the other factor
   logic [30:0] height_product;
   logic [30:0] variance_product;
-  logic gain_full_s1;
-  logic gain_full_s2;
+  logic gain_full_hold [1:PRODUCT_LATENCY];
 
   eme_multiplier #(
     .A_W(16),
     .B_W(GAIN_W),
     .PRODUCT_W(31),
-    .KEPT_ROWS(3)
+    .KEPT_ROWS(4),
+    .SELECT_REGISTER(1'b1)
   ) height_multiplier (
     .clk(clk),
-    .a(magnitude_hold[GAIN_LATENCY]),
+    .a(magnitude_hold[GAIN_LATENCY+1]),
     .b(gain),
     .addend(31'h4000),
     .product(height_product)
@@ -118,18 +118,24 @@ module eme_kalman
     .A_W(16),
     .B_W(GAIN_W),
     .PRODUCT_W(31),
-    .KEPT_ROWS(3)
+    .KEPT_ROWS(4),
+    .SELECT_REGISTER(1'b1)
   ) variance_multiplier (
     .clk(clk),
-    .a(base_hold[GAIN_LATENCY][31:16]),
+    .a(base_hold[GAIN_LATENCY+1][31:16]),
     .b(gain),
     .addend(31'h4000),
     .product(variance_product)
   );
 
   always_ff @(posedge clk) begin
-    gain_full_s1 <= gain_full;
-    gain_full_s2 <= gain_full_s1;
+    gain_full_hold[1] <= gain_full;
+  end
+
+  for (genvar k = 2; k <= PRODUCT_LATENCY; k++) begin : gen_gain_full
+    always_ff @(posedge clk) begin
+      gain_full_hold[k] <= gain_full_hold[k-1];
+    end
   end
 
   // update
@@ -137,12 +143,18 @@ module eme_kalman
   logic [15:0] new_height;
   logic [15:0] new_variance;
 
-  assign step = gain_full_s2 ? magnitude_hold[HOLD_LAST] : height_product[30:15];
+  assign step = gain_full_hold[PRODUCT_LATENCY] ? magnitude_hold[HOLD_LAST] : height_product[30:15];
   assign new_height = negative_hold[HOLD_LAST] ? prior_hold[HOLD_LAST] - step : prior_hold[HOLD_LAST] + step;
-  assign new_variance = gain_full_s2 ? base_hold[HOLD_LAST][31:16] : variance_product[30:15];
+  assign new_variance = gain_full_hold[PRODUCT_LATENCY] ? base_hold[HOLD_LAST][31:16] : variance_product[30:15];
+
+  logic update;
 
   always_ff @(posedge clk) begin
-    fused <= prior_hold[HOLD_LAST] != NO_DATA ? {new_variance, new_height} : base_hold[HOLD_LAST];
+    update <= prior_hold[HOLD_LAST-1] != NO_DATA;
+  end
+
+  always_ff @(posedge clk) begin
+    fused <= update ? {new_variance, new_height} : base_hold[HOLD_LAST];
   end
 
 endmodule

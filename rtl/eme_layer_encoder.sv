@@ -2,7 +2,11 @@ module eme_layer_encoder #(
   parameter int SLOPE_NUMERATOR_W = 36,
   parameter int SLOPE_DENOMINATOR_W = 25,
   parameter int ROUGH_NUMERATOR_W = 50,
-  parameter int ROUGH_DENOMINATOR_W = 30
+  parameter int ROUGH_DENOMINATOR_W = 30,
+  parameter int STEP_STAGE = 2,
+  parameter int CONF_STAGE = 3,
+  parameter int SLOPE_INPUT_STAGE = 8,
+  parameter int ROUGH_INPUT_STAGE = 11
 ) (
   input logic clk,
   input logic rst_n,
@@ -18,12 +22,12 @@ module eme_layer_encoder #(
   output logic [31:0] layer
 );
 
-  // Inputs arrive at fixed stages after the window register: centre_valid 0, step 2,
-  // conf 3, slope 8 and rough 11. The roughness sets the stage of the layer register.
-  localparam int SLOPE_DIVIDED = 8 + 8 + 1;
-  localparam int ROUGH_DIVIDED = 11 + 16 + 1;
-  localparam int SLOPE_STAGE = SLOPE_DIVIDED + 1 + 4 + 1;
-  localparam int LAYER_STAGE = ROUGH_DIVIDED + 4 + 1;
+  // Inputs arrive at the given stages after the window register, centre_valid at 0.
+  // The roughness sets the stage of the layer register.
+  localparam int SLOPE_DIVIDED = SLOPE_INPUT_STAGE + 8 + 1;
+  localparam int ROUGH_DIVIDED = ROUGH_INPUT_STAGE + 16 + 1;
+  localparam int SLOPE_STAGE = SLOPE_DIVIDED + 3 + 8 + 1;
+  localparam int LAYER_STAGE = ROUGH_DIVIDED + 8 + 1;
 
   // slope: sx and sy over 8 bits, then the rounded root of sx² + sy²
   logic [7:0] slope_x_quotient;
@@ -47,16 +51,20 @@ module eme_layer_encoder #(
     .overflow(slope_y_overflow)
   );
 
-  logic [7:0] slope_x;
-  logic [7:0] slope_y;
+  logic [1:0][7:0] slope_component;
   logic [16:0] slope_square;
 
-  assign slope_x = slope_x_overflow ? 8'd255 : slope_x_quotient;
-  assign slope_y = slope_y_overflow ? 8'd255 : slope_y_quotient;
+  assign slope_component[0] = slope_x_overflow ? 8'd255 : slope_x_quotient;
+  assign slope_component[1] = slope_y_overflow ? 8'd255 : slope_y_quotient;
 
-  always_ff @(posedge clk) begin
-    slope_square <= 17'(slope_x) * 17'(slope_x) + 17'(slope_y) * 17'(slope_y);
-  end
+  eme_plane_fit_product #(
+    .TERMS(2), .MULTIPLIER_W(8), .MULTIPLICAND_W(8), .RESULT_W(17), .SQUARE(1'b1)
+  ) slope_square_product (
+    .clk(clk),
+    .multiplier(slope_component),
+    .multiplicand(slope_component),
+    .result(slope_square)
+  );
 
   logic [7:0] slope_root;
   logic [7:0] slope_rounded;
@@ -104,13 +112,13 @@ module eme_layer_encoder #(
   logic [7:0] conf_last;
   logic [LAYER_STAGE-1:0] valid_stage;
 
-  eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 3)) step_delay (
+  eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 1 - STEP_STAGE)) step_delay (
     .clk(clk),
     .in(step),
     .out(step_last)
   );
 
-  eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 4)) conf_delay (
+  eme_pass_two_delay #(.WIDTH(8), .DEPTH(LAYER_STAGE - 1 - CONF_STAGE)) conf_delay (
     .clk(clk),
     .in(conf),
     .out(conf_last)

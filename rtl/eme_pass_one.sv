@@ -30,7 +30,7 @@ module eme_pass_one
   output logic [31:0] writeback_cell
 );
 
-  localparam int FUSED_STAGE = 12;
+  localparam int FUSED_STAGE = 13;
   localparam int POSITION_STAGE = FUSED_STAGE - 1;
   localparam int REQUEST_STAGE = PASS_ONE_DEPTH - 6;
 

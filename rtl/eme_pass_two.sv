@@ -92,18 +92,24 @@ module eme_pass_two
     .column_conf(column_conf)
   );
 
+  // the window former holds its column summaries one step before the window register
+  logic [WINDOW-1:0] stored_col_ok;
   logic [WINDOW-1:0] window_col_ok;
+  logic stored_centre_ok;
   logic window_centre_ok;
 
   always_ff @(posedge clk) begin
-    window_col_ok <= col_ok;
+    stored_col_ok <= col_ok;
+    window_col_ok <= stored_col_ok;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stored_centre_ok <= 1'b0;
       window_centre_ok <= 1'b0;
     end else begin
-      window_centre_ok <= centre_ok;
+      stored_centre_ok <= centre_ok;
+      window_centre_ok <= stored_centre_ok;
     end
   end
 

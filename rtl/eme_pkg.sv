@@ -68,7 +68,7 @@ package eme_pkg;
   localparam logic [3:0] NODE_TOP = 4'd8;
   localparam logic [3:0] NODE_ALL_TILES = 4'd15;
 
-  localparam int PASS_ONE_DEPTH = 27;
+  localparam int PASS_ONE_DEPTH = 32;
 
   localparam int MAP_LATENCY = PASS_ONE_DEPTH + 6;
 

@@ -67,17 +67,13 @@ module eme_plane_fit
 
   // unsigned widths
   localparam int COLUMN_E_W = $clog2(WINDOW * 1023 + 1);
-  localparam int PAIR_W = $clog2(2 * 1023 * 1023 + 1);
-  localparam int QUAD_W = $clog2(8 * 1023 * 1023 + 1);
-  localparam int CONF_SUM_W = $clog2(CELLS * 4096 + 1);
   localparam int SLOPE_NUMERATOR_W = $clog2(SLOPE_LIMIT + 1);
   localparam int SLOPE_DENOMINATOR_W = $clog2(5 * D_LIMIT + 1);
   localparam int ROUGH_NUMERATOR_W = X_W;
   localparam int ROUGH_DENOMINATOR_W = $clog2(NND_LIMIT + 1);
 
-  localparam int PAIRS = (WINDOW * WINDOW + 1) / 2;
-  localparam int QUADS = (PAIRS + 3) / 4;
   localparam int KW = (2 * 255 * 256 + WINDOW * WINDOW) / (2 * WINDOW * WINDOW);
+  localparam int KW_W = $clog2(KW + 1) + 1;
 
   // stage 1: extremes, masks and column counts
   logic [WINDOW-1:0][15:0] masked_minimum;
@@ -100,19 +96,9 @@ module eme_plane_fit
     .result(window_maximum)
   );
 
-  logic [CONF_SUM_W-1:0] conf_sum;
   logic [WINDOW-1:0][N_W-1:0] count;
   logic signed [WINDOW-1:0][FIRST_W-1:0] row_sum;
   logic [WINDOW-1:0][SECOND_W-1:0] row_square_sum;
-
-  always_comb begin
-    conf_sum = '0;
-    for (int x = 0; x < WINDOW; x++) begin
-      if (col_ok[x]) begin
-        conf_sum = conf_sum + CONF_SUM_W'(column_conf[x]);
-      end
-    end
-  end
 
   always_comb begin
     for (int x = 0; x < WINDOW; x++) begin
@@ -133,7 +119,7 @@ module eme_plane_fit
   logic [15:0] maximum_1;
   logic [WINDOW-1:0][WINDOW-1:0] valid_1;
   logic [WINDOW-1:0][WINDOW-1:0][15:0] key_1;
-  logic [CONF_SUM_W-1:0] conf_sum_1;
+  logic [WINDOW-1:0][CONF_W:0] conf_1;
   logic [WINDOW-1:0][N_W-1:0] count_1;
   logic [WINDOW-1:0][FIRST_W-1:0] row_sum_1;
   logic [WINDOW-1:0][SECOND_W-1:0] row_square_sum_1;
@@ -142,16 +128,37 @@ module eme_plane_fit
     minimum_1 <= window_minimum;
     maximum_1 <= window_maximum;
     key_1 <= window_key;
-    conf_sum_1 <= conf_sum;
     for (int x = 0; x < WINDOW; x++) begin
       valid_1[x] <= window_valid[x] & {WINDOW{col_ok[x]}};
+      conf_1[x] <= col_ok[x] ? {1'b0, column_conf[x]} : '0;
       count_1[x] <= col_ok[x] ? count[x] : '0;
       row_sum_1[x] <= col_ok[x] ? row_sum[x] : '0;
       row_square_sum_1[x] <= col_ok[x] ? row_square_sum[x] : '0;
     end
   end
 
-  // stage 2: relative heights, mask moments, step height, confidence product
+  // stages 2 to 6: confidence, KW times the weight sum rounded at bit 20
+  logic [WINDOW-1:0][KW_W-1:0] conf_scale;
+  logic [28:0] conf_product_5;
+  logic [7:0] conf_6;
+
+  assign conf_scale = {WINDOW{KW_W'(KW)}};
+
+  eme_plane_fit_product #(
+    .TERMS(WINDOW), .MULTIPLIER_W(KW_W), .MULTIPLICAND_W(CONF_W + 1), .RESULT_W(29),
+    .OFFSET(1 << 19), .COMPRESS_STAGES(2), .GROUP(22)
+  ) conf_product (
+    .clk(clk),
+    .multiplier(conf_scale),
+    .multiplicand(conf_1),
+    .result(conf_product_5)
+  );
+
+  always_ff @(posedge clk) begin
+    conf_6 <= conf_product_5[28] ? 8'd255 : conf_product_5[27:20];
+  end
+
+  // stage 2: relative heights, mask moments, step height
   logic [WINDOW-1:0][WINDOW-1:0][9:0] height;
   logic [16:0] spread;
   logic [N_W-1:0] n;
@@ -205,7 +212,6 @@ module eme_plane_fit
   logic [SECOND_W-1:0] sum_yy_2;
   logic signed [CROSS_W-1:0] sum_xy_2;
   logic [7:0] step_2;
-  logic [8:0] conf_scaled_2;
 
   always_ff @(posedge clk) begin
     height_2 <= height;
@@ -222,38 +228,11 @@ module eme_plane_fit
     end else begin
       step_2 <= spread[8:1];
     end
-    conf_scaled_2 <= 9'((29'(KW) * 29'(conf_sum_1) + 29'(1 << 19)) >> 20);
   end
 
-  // stage 3: squares in pairs, column and row sums, mask moments A B C and n squared
-  logic [WINDOW*WINDOW-1:0][9:0] height_list;
-  logic [PAIRS-1:0][PAIR_W-1:0] pair;
+  // stage 3: column and row sums of e
   logic [WINDOW-1:0][COLUMN_E_W-1:0] column_e;
   logic [WINDOW-1:0][COLUMN_E_W-1:0] row_e;
-
-  assign height_list = height_2;
-
-  // squares from their distinct partial products, about half those of a multiplier
-  function automatic logic [PAIR_W-1:0] square(input logic [9:0] value);
-    logic [PAIR_W-1:0] sum;
-    sum = '0;
-    for (int i = 0; i < 10; i++) begin
-      sum = sum + (PAIR_W'(value[i]) << (2 * i));
-      for (int j = i + 1; j < 10; j++) begin
-        sum = sum + (PAIR_W'(value[i] & value[j]) << (i + j + 1));
-      end
-    end
-    return sum;
-  endfunction
-
-  always_comb begin
-    for (int i = 0; i < PAIRS; i++) begin
-      pair[i] = square(height_list[2*i]);
-      if (2 * i + 1 < WINDOW * WINDOW) begin
-        pair[i] = pair[i] + square(height_list[2*i+1]);
-      end
-    end
-  end
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
@@ -266,60 +245,75 @@ module eme_plane_fit
     end
   end
 
-  logic [PAIRS-1:0][PAIR_W-1:0] pair_3;
   logic [WINDOW-1:0][COLUMN_E_W-1:0] column_e_3;
   logic [WINDOW-1:0][COLUMN_E_W-1:0] row_e_3;
-  logic [7:0] conf_3;
 
   always_ff @(posedge clk) begin
-    pair_3 <= pair;
     column_e_3 <= column_e;
     row_e_3 <= row_e;
-    conf_3 <= conf_scaled_2[8] ? 8'd255 : conf_scaled_2[7:0];
   end
 
+  // stages 3 to 6: sum of e squared
+  logic [WINDOW*WINDOW-1:0][9:0] height_term;
+  logic signed [SEE_W-1:0] sum_ee_6;
+
+  for (genvar i = 0; i < WINDOW * WINDOW; i++) begin : gen_height_term
+    assign height_term[i] = height_2[i / WINDOW][i % WINDOW];
+  end
+
+  eme_plane_fit_product #(
+    .TERMS(WINDOW * WINDOW), .MULTIPLIER_W(10), .MULTIPLICAND_W(10), .RESULT_W(SEE_W), .COMPRESS_STAGES(2),
+    .SQUARE(1'b1)
+  ) ee_product (
+    .clk(clk),
+    .multiplier(height_term),
+    .multiplicand(height_term),
+    .result(sum_ee_6)
+  );
+
+  // stages 3 to 5: mask moments A B C and n squared
   localparam int MOMENT_W = N_W > FIRST_W ? N_W : FIRST_W;
   localparam int MOMENT_CAND_W = SECOND_W + 1 > CROSS_W ? SECOND_W + 1 : CROSS_W;
 
-  logic signed [A_W-1:0] a_3;
-  logic signed [A_W-1:0] b_3;
-  logic signed [A_W-1:0] c_3;
-  logic signed [NN_W-1:0] nn_3;
+  logic signed [A_W-1:0] a_5;
+  logic signed [A_W-1:0] b_5;
+  logic signed [A_W-1:0] c_5;
+  logic signed [NN_W-1:0] nn_5;
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(MOMENT_W), .MULTIPLICAND_W(MOMENT_CAND_W), .CHUNKS(1), .RESULT_W(A_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(MOMENT_W), .MULTIPLICAND_W(MOMENT_CAND_W), .RESULT_W(A_W), .NEGATE(2'b10)
   ) a_product (
     .clk(clk),
-    .first_multiplier(MOMENT_W'(n_2)), .first_multiplicand(MOMENT_CAND_W'(sum_xx_2)),
-    .second_multiplier(MOMENT_W'(sum_x_2)), .second_multiplicand(MOMENT_CAND_W'(sum_x_2)),
-    .result(a_3)
+    .multiplier({MOMENT_W'(sum_x_2), MOMENT_W'(n_2)}),
+    .multiplicand({MOMENT_CAND_W'(sum_x_2), MOMENT_CAND_W'(sum_xx_2)}),
+    .result(a_5)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(MOMENT_W), .MULTIPLICAND_W(MOMENT_CAND_W), .CHUNKS(1), .RESULT_W(A_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(MOMENT_W), .MULTIPLICAND_W(MOMENT_CAND_W), .RESULT_W(A_W), .NEGATE(2'b10)
   ) b_product (
     .clk(clk),
-    .first_multiplier(MOMENT_W'(n_2)), .first_multiplicand(MOMENT_CAND_W'(sum_xy_2)),
-    .second_multiplier(MOMENT_W'(sum_x_2)), .second_multiplicand(MOMENT_CAND_W'(sum_y_2)),
-    .result(b_3)
+    .multiplier({MOMENT_W'(sum_x_2), MOMENT_W'(n_2)}),
+    .multiplicand({MOMENT_CAND_W'(sum_y_2), MOMENT_CAND_W'(sum_xy_2)}),
+    .result(b_5)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(MOMENT_W), .MULTIPLICAND_W(MOMENT_CAND_W), .CHUNKS(1), .RESULT_W(A_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(MOMENT_W), .MULTIPLICAND_W(MOMENT_CAND_W), .RESULT_W(A_W), .NEGATE(2'b10)
   ) c_product (
     .clk(clk),
-    .first_multiplier(MOMENT_W'(n_2)), .first_multiplicand(MOMENT_CAND_W'(sum_yy_2)),
-    .second_multiplier(MOMENT_W'(sum_y_2)), .second_multiplicand(MOMENT_CAND_W'(sum_y_2)),
-    .result(c_3)
+    .multiplier({MOMENT_W'(sum_y_2), MOMENT_W'(n_2)}),
+    .multiplicand({MOMENT_CAND_W'(sum_y_2), MOMENT_CAND_W'(sum_yy_2)}),
+    .result(c_5)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(N_W), .MULTIPLICAND_W(N_W), .CHUNKS(1), .RESULT_W(NN_W), .SUBTRACT(1'b0)
+    .TERMS(1), .MULTIPLIER_W(N_W), .MULTIPLICAND_W(N_W), .RESULT_W(NN_W)
   ) nn_product (
     .clk(clk),
-    .first_multiplier(n_2), .first_multiplicand(n_2),
-    .second_multiplier('0), .second_multiplicand('0),
-    .result(nn_3)
+    .multiplier(n_2),
+    .multiplicand(n_2),
+    .result(nn_5)
   );
 
   logic [N_W-1:0] n_4;
@@ -332,11 +326,10 @@ module eme_plane_fit
     .out({n_4, sum_x_4, sum_y_4})
   );
 
-  // stage 4: sums of e, x e and y e; quarter sums of e squared; D begins
+  // stage 4: sums of e, x e and y e
   logic [SE_W-1:0] sum_e;
   logic signed [SXE_W-1:0] sum_xe;
   logic signed [SXE_W-1:0] sum_ye;
-  logic [QUADS-1:0][QUAD_W-1:0] quad;
 
   always_comb begin
     sum_e = '0;
@@ -347,245 +340,277 @@ module eme_plane_fit
       sum_xe = sum_xe + SXE_W'($signed({1'b0, column_e_3[i]}) * (i - HALF));
       sum_ye = sum_ye + SXE_W'($signed({1'b0, row_e_3[i]}) * (i - HALF));
     end
-    for (int j = 0; j < QUADS; j++) begin
-      quad[j] = '0;
-      for (int i = 4 * j; i < 4 * j + 4; i++) begin
-        if (i < PAIRS) begin
-          quad[j] = quad[j] + QUAD_W'(pair_3[i]);
-        end
-      end
-    end
   end
 
   logic [SE_W-1:0] sum_e_4;
   logic signed [SXE_W-1:0] sum_xe_4;
   logic signed [SXE_W-1:0] sum_ye_4;
-  logic [QUADS-1:0][QUAD_W-1:0] quad_4;
 
   always_ff @(posedge clk) begin
     sum_e_4 <= sum_e;
     sum_xe_4 <= sum_xe;
     sum_ye_4 <= sum_ye;
-    quad_4 <= quad;
   end
 
-  logic signed [D_W-1:0] d_5;
+  // stages 6 to 8: D
+  logic signed [D_W-1:0] d_8;
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(A_W), .MULTIPLICAND_W(A_W), .CHUNKS(2), .RESULT_W(D_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(A_W), .MULTIPLICAND_W(A_W), .RESULT_W(D_W), .NEGATE(2'b10)
   ) d_product (
     .clk(clk),
-    .first_multiplier(a_3), .first_multiplicand(c_3),
-    .second_multiplier(b_3), .second_multiplicand(b_3),
-    .result(d_5)
+    .multiplier({b_5, a_5}),
+    .multiplicand({b_5, c_5}),
+    .result(d_8)
   );
 
-  // stage 5: sum of e squared, P and Q
-  logic [SEE_W-1:0] sum_ee;
-
-  always_comb begin
-    sum_ee = '0;
-    for (int j = 0; j < QUADS; j++) begin
-      sum_ee = sum_ee + SEE_W'(quad_4[j]);
-    end
-  end
-
-  logic signed [SEE_W-1:0] sum_ee_5;
-  logic signed [SE_W-1:0] sum_e_5;
-  logic signed [P_W-1:0] p_5;
-  logic signed [P_W-1:0] q_5;
-
-  always_ff @(posedge clk) begin
-    sum_ee_5 <= sum_ee;
-    sum_e_5 <= sum_e_4;
-  end
-
+  // stages 5 to 7: P and Q
   localparam int PQ_W = N_W > FIRST_W ? N_W : FIRST_W;
   localparam int PQ_CAND_W = SE_W > SXE_W ? SE_W : SXE_W;
 
+  logic signed [P_W-1:0] p_7;
+  logic signed [P_W-1:0] q_7;
+
   eme_plane_fit_product #(
-    .MULTIPLIER_W(PQ_W), .MULTIPLICAND_W(PQ_CAND_W), .CHUNKS(1), .RESULT_W(P_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(PQ_W), .MULTIPLICAND_W(PQ_CAND_W), .RESULT_W(P_W), .NEGATE(2'b10)
   ) p_product (
     .clk(clk),
-    .first_multiplier(PQ_W'(n_4)), .first_multiplicand(PQ_CAND_W'(sum_xe_4)),
-    .second_multiplier(PQ_W'(sum_x_4)), .second_multiplicand(PQ_CAND_W'(sum_e_4)),
-    .result(p_5)
+    .multiplier({PQ_W'(sum_x_4), PQ_W'(n_4)}),
+    .multiplicand({PQ_CAND_W'(sum_e_4), PQ_CAND_W'(sum_xe_4)}),
+    .result(p_7)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(PQ_W), .MULTIPLICAND_W(PQ_CAND_W), .CHUNKS(1), .RESULT_W(P_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(PQ_W), .MULTIPLICAND_W(PQ_CAND_W), .RESULT_W(P_W), .NEGATE(2'b10)
   ) q_product (
     .clk(clk),
-    .first_multiplier(PQ_W'(n_4)), .first_multiplicand(PQ_CAND_W'(sum_ye_4)),
-    .second_multiplier(PQ_W'(sum_y_4)), .second_multiplicand(PQ_CAND_W'(sum_e_4)),
-    .result(q_5)
+    .multiplier({PQ_W'(sum_y_4), PQ_W'(n_4)}),
+    .multiplicand({PQ_CAND_W'(sum_e_4), PQ_CAND_W'(sum_ye_4)}),
+    .result(q_7)
   );
 
-  // stages 6 and 7: R, gx, gy and n squared D
-  logic [N_W-1:0] n_5;
-  logic signed [A_W-1:0] a_5;
-  logic signed [A_W-1:0] b_5;
-  logic signed [A_W-1:0] c_5;
-  logic signed [NN_W-1:0] nn_5;
+  // stages 7 to 10: R, gx and gy
+  logic [N_W-1:0] n_6;
+  logic [SE_W-1:0] sum_e_6;
+  logic signed [A_W-1:0] a_7;
+  logic signed [A_W-1:0] b_7;
+  logic signed [A_W-1:0] c_7;
 
-  eme_pass_two_delay #(.WIDTH(N_W), .DEPTH(1)) n_delay (
+  eme_pass_two_delay #(.WIDTH(N_W + SE_W), .DEPTH(2)) sum_delay (
     .clk(clk),
-    .in(n_4),
-    .out(n_5)
+    .in({n_4, sum_e_4}),
+    .out({n_6, sum_e_6})
   );
 
-  eme_pass_two_delay #(.WIDTH(3 * A_W + NN_W), .DEPTH(2)) moment_fit_delay (
+  eme_pass_two_delay #(.WIDTH(3 * A_W), .DEPTH(2)) moment_fit_delay (
     .clk(clk),
-    .in({a_3, b_3, c_3, nn_3}),
-    .out({a_5, b_5, c_5, nn_5})
+    .in({a_5, b_5, c_5}),
+    .out({a_7, b_7, c_7})
   );
 
   localparam int R_CAND_W = SEE_W > SE_W ? SEE_W : SE_W;
 
-  logic signed [R_W-1:0] r_7;
-  logic signed [G_W-1:0] gx_7;
-  logic signed [G_W-1:0] gy_7;
-  logic signed [NND_W-1:0] nnd_7;
+  logic signed [R_W-1:0] r_10;
+  logic signed [G_W-1:0] gx_10;
+  logic signed [G_W-1:0] gy_10;
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(SE_W), .MULTIPLICAND_W(R_CAND_W), .CHUNKS(2), .RESULT_W(R_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(SE_W), .MULTIPLICAND_W(R_CAND_W), .RESULT_W(R_W), .NEGATE(2'b10), .COMPRESS_STAGES(2),
+    .TERM_W({8'(SE_W), 8'(SEE_W)})
   ) r_product (
     .clk(clk),
-    .first_multiplier(SE_W'(n_5)), .first_multiplicand(R_CAND_W'(sum_ee_5)),
-    .second_multiplier(sum_e_5), .second_multiplicand(R_CAND_W'(sum_e_5)),
-    .result(r_7)
+    .multiplier({sum_e_6, SE_W'(n_6)}),
+    .multiplicand({R_CAND_W'(sum_e_6), R_CAND_W'(sum_ee_6)}),
+    .result(r_10)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(A_W), .MULTIPLICAND_W(P_W), .CHUNKS(2), .RESULT_W(G_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(A_W), .MULTIPLICAND_W(P_W), .RESULT_W(G_W), .NEGATE(2'b10)
   ) gx_product (
     .clk(clk),
-    .first_multiplier(c_5), .first_multiplicand(p_5),
-    .second_multiplier(b_5), .second_multiplicand(q_5),
-    .result(gx_7)
+    .multiplier({b_7, c_7}),
+    .multiplicand({q_7, p_7}),
+    .result(gx_10)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(A_W), .MULTIPLICAND_W(P_W), .CHUNKS(2), .RESULT_W(G_W), .SUBTRACT(1'b1)
+    .MULTIPLIER_W(A_W), .MULTIPLICAND_W(P_W), .RESULT_W(G_W), .NEGATE(2'b10)
   ) gy_product (
     .clk(clk),
-    .first_multiplier(a_5), .first_multiplicand(q_5),
-    .second_multiplier(b_5), .second_multiplicand(p_5),
-    .result(gy_7)
+    .multiplier({b_7, a_7}),
+    .multiplicand({p_7, q_7}),
+    .result(gy_10)
+  );
+
+  // stages 9 to 11: n squared D
+  logic signed [NN_W-1:0] nn_8;
+  logic signed [NND_W-1:0] nnd_11;
+
+  eme_pass_two_delay #(.WIDTH(NN_W), .DEPTH(3)) nn_delay (
+    .clk(clk),
+    .in(nn_5),
+    .out(nn_8)
   );
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(NN_W), .MULTIPLICAND_W(D_W), .CHUNKS(2), .RESULT_W(NND_W), .SUBTRACT(1'b0)
+    .TERMS(1), .MULTIPLIER_W(NN_W), .MULTIPLICAND_W(D_W), .RESULT_W(NND_W)
   ) nnd_product (
     .clk(clk),
-    .first_multiplier(nn_5), .first_multiplicand(d_5),
-    .second_multiplier('0), .second_multiplicand('0),
-    .result(nnd_7)
+    .multiplier(nn_8),
+    .multiplicand(d_8),
+    .result(nnd_11)
   );
 
   // n < 3 always gives D = 0, so D = 0 alone switches slope and roughness off
-  logic flat_6;
+  logic flat_9;
 
   always_ff @(posedge clk) begin
-    flat_6 <= d_5 == '0;
+    flat_9 <= d_8 == '0;
   end
 
-  logic flat_7;
-  logic signed [D_W-1:0] d_7;
-  logic signed [P_W-1:0] p_7;
-  logic signed [P_W-1:0] q_7;
+  logic flat_10;
+  logic flat_12;
+  logic flat_13;
+  logic signed [D_W-1:0] d_9;
+  logic signed [D_W-1:0] d_10;
+  logic signed [P_W-1:0] p_10;
+  logic signed [P_W-1:0] q_10;
 
   eme_pass_two_delay #(.WIDTH(1), .DEPTH(1)) flat_delay (
     .clk(clk),
-    .in(flat_6),
-    .out(flat_7)
+    .in(flat_9),
+    .out(flat_10)
   );
 
-  eme_pass_two_delay #(.WIDTH(D_W + 2 * P_W), .DEPTH(2)) plane_delay (
+  eme_pass_two_delay #(.WIDTH(1), .DEPTH(3)) denominator_flat_delay (
     .clk(clk),
-    .in({d_5, p_5, q_5}),
-    .out({d_7, p_7, q_7})
+    .in(flat_10),
+    .out(flat_13)
   );
 
-  // stage 8: slope numerators 8 |g| + floor(5 D / 2) over 5 D
-  logic [SLOPE_NUMERATOR_W-1:0] slope_x_numerator_8;
-  logic [SLOPE_NUMERATOR_W-1:0] slope_y_numerator_8;
-  logic [SLOPE_DENOMINATOR_W-1:0] slope_denominator_8;
-  logic [SLOPE_DENOMINATOR_W-1:0] slope_denominator;
-
-  assign slope_denominator = SLOPE_DENOMINATOR_W'(d_7) * SLOPE_DENOMINATOR_W'(5);
-
-  function automatic logic [SLOPE_NUMERATOR_W-1:0] slope_numerator(
-    input logic signed [G_W-1:0] gradient,
-    input logic [SLOPE_DENOMINATOR_W-1:0] denominator
+  eme_pass_two_delay #(.WIDTH(1), .DEPTH(2)) slope_flat_delay (
+    .clk(clk),
+    .in(flat_10),
+    .out(flat_12)
   );
-    logic [G_W-1:0] magnitude;
-    magnitude = gradient[G_W-1] ? G_W'(-gradient) : G_W'(gradient);
-    return (SLOPE_NUMERATOR_W'(magnitude) << 3) + SLOPE_NUMERATOR_W'(denominator >> 1);
+
+  eme_pass_two_delay #(.WIDTH(D_W), .DEPTH(1)) d_delay (
+    .clk(clk),
+    .in(d_8),
+    .out(d_9)
+  );
+
+  eme_pass_two_delay #(.WIDTH(D_W), .DEPTH(1)) d_fit_delay (
+    .clk(clk),
+    .in(d_9),
+    .out(d_10)
+  );
+
+  eme_pass_two_delay #(.WIDTH(2 * P_W), .DEPTH(3)) plane_delay (
+    .clk(clk),
+    .in({p_7, q_7}),
+    .out({p_10, q_10})
+  );
+
+  // stages 11 to 13: slope numerators 8 |g| + 2 D + floor(D / 2) over 5 D
+  localparam int SLOPE_CAND_W = G_W > D_W ? G_W : D_W;
+
+  logic [SLOPE_NUMERATOR_W-1:0] slope_x_numerator_13;
+  logic [SLOPE_NUMERATOR_W-1:0] slope_y_numerator_13;
+  logic [SLOPE_DENOMINATOR_W-1:0] five_d_12;
+  logic [SLOPE_DENOMINATOR_W-1:0] slope_denominator_13;
+
+  function automatic logic [2:0][4:0] slope_scale(input logic negative, input logic flat);
+    if (flat) begin
+      return '0;
+    end
+    return {5'sd1, 5'sd2, negative ? -5'sd8 : 5'sd8};
   endfunction
 
+  eme_plane_fit_product #(
+    .TERMS(3), .MULTIPLIER_W(5), .MULTIPLICAND_W(SLOPE_CAND_W), .RESULT_W(SLOPE_NUMERATOR_W)
+  ) slope_x_product (
+    .clk(clk),
+    .multiplier(slope_scale(gx_10[G_W-1], flat_10)),
+    .multiplicand({SLOPE_CAND_W'(d_10 >>> 1), SLOPE_CAND_W'(d_10), SLOPE_CAND_W'(gx_10)}),
+    .result(slope_x_numerator_13)
+  );
+
+  eme_plane_fit_product #(
+    .TERMS(3), .MULTIPLIER_W(5), .MULTIPLICAND_W(SLOPE_CAND_W), .RESULT_W(SLOPE_NUMERATOR_W)
+  ) slope_y_product (
+    .clk(clk),
+    .multiplier(slope_scale(gy_10[G_W-1], flat_10)),
+    .multiplicand({SLOPE_CAND_W'(d_10 >>> 1), SLOPE_CAND_W'(d_10), SLOPE_CAND_W'(gy_10)}),
+    .result(slope_y_numerator_13)
+  );
+
+  eme_plane_fit_product #(
+    .TERMS(1), .MULTIPLIER_W(4), .MULTIPLICAND_W(D_W), .RESULT_W(SLOPE_DENOMINATOR_W)
+  ) five_d_product (
+    .clk(clk),
+    .multiplier(4'sd5),
+    .multiplicand(d_9),
+    .result(five_d_12)
+  );
+
   always_ff @(posedge clk) begin
-    slope_x_numerator_8 <= flat_7 ? '0 : slope_numerator(gx_7, slope_denominator);
-    slope_y_numerator_8 <= flat_7 ? '0 : slope_numerator(gy_7, slope_denominator);
-    slope_denominator_8 <= slope_denominator | SLOPE_DENOMINATOR_W'(flat_7);
+    slope_denominator_13 <= five_d_12 | SLOPE_DENOMINATOR_W'(flat_12);
   end
 
-  // stages 8 to 10: E = P gx + Q gy and R D
-  logic signed [X_W-1:0] e_10;
-  logic signed [X_W-1:0] rd_10;
+  // stages 11 to 14: roughness numerator R D - P gx - Q gy over n squared D, both wrapped
+  // to X_W bits
+  localparam int ROUGH_W = D_W > P_W ? D_W : P_W;
+  localparam int ROUGH_CAND_W = R_W > G_W ? R_W : G_W;
+
+  logic [2:0][ROUGH_W-1:0] rough_multiplier;
+  logic [ROUGH_NUMERATOR_W-1:0] rough_numerator_14;
+  logic signed [NND_W-1:0] nnd_13;
+  logic [ROUGH_DENOMINATOR_W-1:0] rough_denominator_14;
+
+  // D is never negative, so its rows above D_W are zero
+  assign rough_multiplier = flat_10 ? '0 : {ROUGH_W'(q_10), ROUGH_W'(p_10), ROUGH_W'($unsigned(d_10))};
 
   eme_plane_fit_product #(
-    .MULTIPLIER_W(P_W), .MULTIPLICAND_W(G_W), .CHUNKS(4), .RESULT_W(X_W), .SUBTRACT(1'b0)
-  ) e_product (
+    .TERMS(3), .MULTIPLIER_W(ROUGH_W), .MULTIPLICAND_W(ROUGH_CAND_W), .RESULT_W(ROUGH_NUMERATOR_W),
+    .NEGATE(3'b110), .COMPRESS_STAGES(2), .TERM_W({8'(G_W), 8'(G_W), 8'(R_W)})
+  ) rough_product (
     .clk(clk),
-    .first_multiplier(p_7), .first_multiplicand(gx_7),
-    .second_multiplier(q_7), .second_multiplicand(gy_7),
-    .result(e_10)
+    .multiplier(rough_multiplier),
+    .multiplicand({ROUGH_CAND_W'(gy_10), ROUGH_CAND_W'(gx_10), ROUGH_CAND_W'(r_10)}),
+    .result(rough_numerator_14)
   );
 
-  eme_plane_fit_product #(
-    .MULTIPLIER_W(D_W), .MULTIPLICAND_W(R_W), .CHUNKS(4), .RESULT_W(X_W), .SUBTRACT(1'b0)
-  ) rd_product (
+  eme_pass_two_delay #(.WIDTH(NND_W), .DEPTH(2)) nnd_delay (
     .clk(clk),
-    .first_multiplier(d_7), .first_multiplicand(r_7),
-    .second_multiplier('0), .second_multiplicand('0),
-    .result(rd_10)
+    .in(nnd_11),
+    .out(nnd_13)
   );
-
-  logic flat_10;
-  logic signed [NND_W-1:0] nnd_10;
-
-  eme_pass_two_delay #(.WIDTH(1 + NND_W), .DEPTH(3)) rough_delay (
-    .clk(clk),
-    .in({flat_7, nnd_7}),
-    .out({flat_10, nnd_10})
-  );
-
-  // stage 11: roughness numerator R D - E over n squared D, both wrapped to X_W bits
-  logic [ROUGH_NUMERATOR_W-1:0] rough_numerator_11;
-  logic [ROUGH_DENOMINATOR_W-1:0] rough_denominator_11;
 
   always_ff @(posedge clk) begin
-    rough_numerator_11 <= flat_10 ? '0 : ROUGH_NUMERATOR_W'(rd_10 - e_10);
-    rough_denominator_11 <= ROUGH_DENOMINATOR_W'(nnd_10) | ROUGH_DENOMINATOR_W'(flat_10);
+    rough_denominator_14 <= ROUGH_DENOMINATOR_W'(nnd_13) | ROUGH_DENOMINATOR_W'(flat_13);
   end
 
   eme_layer_encoder #(
     .SLOPE_NUMERATOR_W(SLOPE_NUMERATOR_W),
     .SLOPE_DENOMINATOR_W(SLOPE_DENOMINATOR_W),
     .ROUGH_NUMERATOR_W(ROUGH_NUMERATOR_W),
-    .ROUGH_DENOMINATOR_W(ROUGH_DENOMINATOR_W)
+    .ROUGH_DENOMINATOR_W(ROUGH_DENOMINATOR_W),
+    .STEP_STAGE(2),
+    .CONF_STAGE(6),
+    .SLOPE_INPUT_STAGE(13),
+    .ROUGH_INPUT_STAGE(14)
   ) encoder (
     .clk(clk),
     .rst_n(rst_n),
     .centre_valid(centre_valid),
     .step(step_2),
-    .conf(conf_3),
-    .slope_x_numerator(slope_x_numerator_8),
-    .slope_y_numerator(slope_y_numerator_8),
-    .slope_denominator(slope_denominator_8),
-    .rough_numerator(rough_numerator_11),
-    .rough_denominator(rough_denominator_11),
+    .conf(conf_6),
+    .slope_x_numerator(slope_x_numerator_13),
+    .slope_y_numerator(slope_y_numerator_13),
+    .slope_denominator(slope_denominator_13),
+    .rough_numerator(rough_numerator_14),
+    .rough_denominator(rough_denominator_14),
     .layer_valid(layer_valid),
     .layer(layer)
   );

@@ -16,11 +16,11 @@ module eme_projection (
   output logic [16:0] distance
 );
 
-  // column and row lead height by one cycle, and valid lags height by eight
-  localparam int PRODUCT_LATENCY = 2;
+  // column and row lead height by one cycle, and valid lags height by twelve
+  localparam int PRODUCT_LATENCY = 3;
   localparam int IMAGE_LATENCY = 1;
   localparam int PIXEL_W = 6;
-  localparam int PIXEL_STEP_BITS = 2;
+  localparam int PIXEL_STEP_BITS = 1;
   localparam int QUOTIENT_LATENCY = (PIXEL_W + PIXEL_STEP_BITS - 1) / PIXEL_STEP_BITS + 1;
   localparam int CAMERA_STAGE = PRODUCT_LATENCY + 1;
   localparam int LAST = CAMERA_STAGE + IMAGE_LATENCY + QUOTIENT_LATENCY;
@@ -34,7 +34,8 @@ module eme_projection (
     position_y <= 14'({row, 5'b00000}) + 14'({row, 3'b000}) + 14'd20;
   end
 
-  // rotation
+  // rotation, where the centre of a cell in logical rows and columns 0 to 127 fits in
+  // seven booth digits
   logic [24:0] camera [3];
 
   for (genvar i = 0; i < 3; i++) begin : gen_axis
@@ -57,7 +58,9 @@ module eme_projection (
       .A_SIGNED(1'b1),
       .B_SIGNED(1'b1),
       .PRODUCT_W(32),
-      .KEPT_ROWS(6)
+      .KEPT_ROWS(8),
+      .SELECT_REGISTER(1'b1),
+      .TERM_DIGITS({4'd0, 4'd7, 4'd7})
     ) rotation_multiplier (
       .clk(clk),
       .a({rotation_z, rotation_y, rotation_x}),

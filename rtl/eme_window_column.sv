@@ -1,8 +1,7 @@
 module eme_window_column
   import eme_pkg::*;
 #(
-  parameter int RECORD_W = 29,
-  parameter int CONF_W = 15
+  parameter int RECORD_W = 29
 ) (
   input logic [WINDOW-1:0][RECORD_W-1:0] records,
   input logic [WINDOW-1:0] row_ok,
@@ -10,7 +9,7 @@ module eme_window_column
   output logic [WINDOW-1:0][15:0] key,
   output logic [15:0] minimum,
   output logic [15:0] maximum,
-  output logic [CONF_W-1:0] conf
+  output logic [WINDOW-1:0][11:0] weight
 );
 
   // record fields
@@ -25,6 +24,7 @@ module eme_window_column
     assign key[i] = records[i][KEY_LSB +: 16];
     assign minimum_candidate[i] = valid[i] ? key[i] : 16'hffff;
     assign maximum_candidate[i] = valid[i] ? key[i] : 16'h0000;
+    assign weight[i] = valid[i] ? records[i][11:0] : 12'd0;
   end
 
   eme_window_extremum #(.COUNT(WINDOW), .WIDTH(16), .MAXIMUM(0)) minimum_tree (
@@ -36,15 +36,5 @@ module eme_window_column
     .values(maximum_candidate),
     .result(maximum)
   );
-
-  // weight is 4095 - min(variance, 4095), so each valid cell adds weight + 1
-  always_comb begin
-    conf = '0;
-    for (int i = 0; i < WINDOW; i++) begin
-      if (valid[i]) begin
-        conf = conf + CONF_W'(records[i][11:0]) + CONF_W'(1);
-      end
-    end
-  end
 
 endmodule

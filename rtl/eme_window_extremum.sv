@@ -7,29 +7,33 @@ module eme_window_extremum #(
   output logic [WIDTH-1:0] result
 );
 
-  // heap order: node i combines nodes 2i and 2i + 1, leaves at COUNT to 2 COUNT - 1
-  logic [WIDTH-1:0] node [1:2*COUNT-1];
+  // Every pair is compared at once, and the first value that wins all its comparisons is
+  // selected, so that one comparator delay separates the values from the result.
+  logic [COUNT-1:0][COUNT-1:0] beats;
+  logic [COUNT-1:0] winner;
 
-  for (genvar i = 0; i < COUNT; i++) begin : gen_leaf
-    assign node[COUNT+i] = values[i];
-  end
-
-  for (genvar i = 1; i < COUNT; i++) begin : gen_node
-    logic first_wins;
-
-    if (MAXIMUM) begin : gen_maximum
-      assign first_wins = node[2*i] > node[2*i+1];
-    end else begin : gen_minimum
-      assign first_wins = node[2*i] < node[2*i+1];
+  for (genvar i = 0; i < COUNT; i++) begin : gen_row
+    for (genvar j = 0; j < COUNT; j++) begin : gen_column
+      if (i < j) begin : gen_upper
+        if (MAXIMUM) begin : gen_maximum
+          assign beats[i][j] = values[i] >= values[j];
+        end else begin : gen_minimum
+          assign beats[i][j] = values[i] <= values[j];
+        end
+      end else if (i > j) begin : gen_lower
+        assign beats[i][j] = !beats[j][i];
+      end else begin : gen_self
+        assign beats[i][j] = 1'b1;
+      end
     end
-
-    assign node[i] = first_wins ? node[2*i] : node[2*i+1];
+    assign winner[i] = &beats[i];
   end
 
-  if (COUNT == 1) begin : gen_single
-    assign result = values[0];
-  end else begin : gen_tree
-    assign result = node[1];
+  always_comb begin
+    result = '0;
+    for (int i = 0; i < COUNT; i++) begin
+      result = result | (winner[i] ? values[i] : '0);
+    end
   end
 
 endmodule

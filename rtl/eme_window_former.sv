@@ -92,29 +92,58 @@ module eme_window_former
   logic [PRELOAD:0][WINDOW-1:0][15:0] source_key;
   logic [PRELOAD:0][15:0] source_minimum;
   logic [PRELOAD:0][15:0] source_maximum;
-  logic [PRELOAD:0][CONF_W-1:0] source_conf;
+  logic [PRELOAD:0][WINDOW-1:0][11:0] source_weight;
 
   for (genvar j = 0; j <= PRELOAD; j++) begin : gen_source
-    eme_window_column #(.RECORD_W(RECORD_W), .CONF_W(CONF_W)) column (
+    eme_window_column #(.RECORD_W(RECORD_W)) column (
       .records(j == PRELOAD ? tap_records : preload_records[j]),
       .row_ok(row_ok),
       .valid(source_valid[j]),
       .key(source_key[j]),
       .minimum(source_minimum[j]),
       .maximum(source_maximum[j]),
-      .conf(source_conf[j])
+      .weight(source_weight[j])
     );
+  end
+
+  // column summaries wait one step in a register, so the window register sees only a
+  // registered load select beside them
+  logic [PRELOAD:0][WINDOW-1:0] stored_valid;
+  logic [PRELOAD:0][WINDOW-1:0][15:0] stored_key;
+  logic [PRELOAD:0][15:0] stored_minimum;
+  logic [PRELOAD:0][15:0] stored_maximum;
+  logic [PRELOAD:0][WINDOW-1:0][11:0] stored_weight;
+  logic [PRELOAD:0][CONF_W-1:0] stored_conf;
+  logic load;
+
+  always_ff @(posedge clk) begin
+    stored_valid <= source_valid;
+    stored_key <= source_key;
+    stored_minimum <= source_minimum;
+    stored_maximum <= source_maximum;
+    stored_weight <= source_weight;
+    load <= col == 4'd1;
+  end
+
+  // weight is 4095 - min(variance, 4095), so each valid cell adds weight + 1
+  always_comb begin
+    for (int j = 0; j <= PRELOAD; j++) begin
+      stored_conf[j] = '0;
+      for (int i = 0; i < WINDOW; i++) begin
+        stored_conf[j] = stored_conf[j] + CONF_W'(stored_weight[j][i]) + CONF_W'(stored_valid[j][i]);
+      end
+    end
   end
 
   // window register, shifted one column a step
   always_ff @(posedge clk) begin
     for (int x = 0; x < WINDOW - 1; x++) begin
-      if (col == 4'd1) begin
-        window_valid[x] <= source_valid[x];
-        window_key[x] <= source_key[x];
-        column_minimum[x] <= source_minimum[x];
-        column_maximum[x] <= source_maximum[x];
-        column_conf[x] <= source_conf[x];
+      if (load) begin
+        window_valid[x] <= stored_valid[x];
+        window_key[x] <= stored_key[x];
+        column_minimum[x] <= stored_minimum[x];
+        column_maximum[x] <= stored_maximum[x];
+        column_conf[x] <= stored_conf[x];
       end else begin
         window_valid[x] <= window_valid[x+1];
         window_key[x] <= window_key[x+1];
@@ -123,11 +152,11 @@ module eme_window_former
         column_conf[x] <= column_conf[x+1];
       end
     end
-    window_valid[WINDOW-1] <= source_valid[PRELOAD];
-    window_key[WINDOW-1] <= source_key[PRELOAD];
-    column_minimum[WINDOW-1] <= source_minimum[PRELOAD];
-    column_maximum[WINDOW-1] <= source_maximum[PRELOAD];
-    column_conf[WINDOW-1] <= source_conf[PRELOAD];
+    window_valid[WINDOW-1] <= stored_valid[PRELOAD];
+    window_key[WINDOW-1] <= stored_key[PRELOAD];
+    column_minimum[WINDOW-1] <= stored_minimum[PRELOAD];
+    column_maximum[WINDOW-1] <= stored_maximum[PRELOAD];
+    column_conf[WINDOW-1] <= stored_conf[PRELOAD];
   end
 
 endmodule
