@@ -19,6 +19,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # drivers and loads
+# The tile views carry no slew limit on their pins, so the kit's 320 ps applies
+# to every pin, the tile inputs too.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports meas_tready]
 set_load 10 [get_ports {layer_tvalid layer_tdata* layer_tlast frame_done ring_out_* scan_out*}]
@@ -53,12 +56,32 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
+# scan
 # The scan ports carry no functional data, and eme_top.shift.sdc holds them to
-# their budgets. Here each is bounded like an asynchronous port, with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+# their budgets. The inputs hold still here but are timed on the clock of their
+# chain with the frame and ring budgets: tile 0's scan inputs have setup checks,
+# and OpenSTA counts a check that only an unclocked maximum delay reaches as
+# unconstrained.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 500 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$ring_outside -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+
+# The scan outputs are read only in shift mode, at a tenth of the clk rate, and
+# their return runs back through all eight tiles. They keep the shift budget
+# here, so the clk chains get ten cycles for setup and hold stays at the launch edge.
+set_output_delay {*}$core_outside -max 4500 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$ring_outside -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
+set_multicycle_path -setup 10 -to $core_scan_outputs
+set_multicycle_path -hold 9 -to $core_scan_outputs
 
 # Both resets assert asynchronously into their synchronizers. The bound keeps
 # the release within 1 ns of the pin, and hold has no meaning here.

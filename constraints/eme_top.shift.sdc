@@ -19,6 +19,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # drivers and loads
+# The tile views carry no slew limit on their pins, so the kit's 320 ps applies
+# to every pin, the tile inputs too.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 

@@ -70,12 +70,13 @@ $(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/3_pdn.stamp
 
 $(TOP_OUT)/4_global.stamp: $(TOP_OUT)/3_pdn.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/global.tcl $(TOP_FUNC_SDC) \
-		-- PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib -- PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 $(TOP_OUT)/4_global.odb: $(TOP_OUT)/4_global.stamp
 	$(call run_top_stage,4_global,openroad -exit -no_init flow/top/global.tcl)
 
 $(TOP_OUT)/5_place.stamp: $(TOP_OUT)/4_global.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/placeable.tcl flow/top/place.tcl $(TOP_FUNC_SDC)
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/placeable.tcl flow/top/place.tcl $(TOP_FUNC_SDC) \
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/5_place.stamp
 	$(call run_top_stage,5_place,openroad -exit -no_init flow/top/place.tcl)
 
@@ -94,8 +95,13 @@ top-bumps: $(TOP_OUT)/3_pdn.odb
 top-early: $(TOP_OUT)/5_place.odb
 	signoff run signoff/$(TOP).toml --early $<
 
-top-flat:
-	openroad -exit -no_init scripts/flat_timing.tcl
+# flat timing of the placed top with the placed tile, wires from placement
+top-flat: $(TOP_OUT)/5_place.odb
+	@status=0; for corner in SS FF; do \
+		CORNER=$$corner TOP_SPEF=$(TOP_OUT)/5_place.spef TILE_SPEF=$(TOP_TILE_VIEWS)/eme_tile.spef \
+			sta -no_init -exit scripts/flat_timing.tcl > $(TOP_OUT)/flat_$$corner.log 2>&1 || status=1; \
+		grep -E '^(corner|setup_wns|hold_wns|control|feed|return|wrap|neighbor|PASS|FAIL)' $(TOP_OUT)/flat_$$corner.log; \
+	done; exit $$status
 
 top-times:
 	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place; do \

@@ -1,5 +1,6 @@
-# sta -no_init -exit scripts/flat_timing.tcl, with CORNER, TOP_NETLIST, TILE_NETLIST, SDC, TOP_SPEF and TILE_SPEF
-# set where the defaults below don't serve. A tile's SPEF is read once for each copy.
+# sta -no_init -exit scripts/flat_timing.tcl, with CORNER, TOP_NETLIST, TILE_NETLIST, SDC, TOP_SPEF, TILE_SPEF
+# and CLOCKS (ideal or propagated) set where the defaults below don't serve. A tile's SPEF is read once
+# for each copy.
 
 source flow/common/platform.tcl
 
@@ -42,12 +43,14 @@ if {[setting TOP_SPEF ""] ne ""} {
     }
 }
 
+# clocks stay ideal until both levels have their trees
+set clocks [setting CLOCKS ideal]
 read_sdc $sdc
-if {[setting TOP_SPEF ""] ne ""} {
+if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
-puts "corner $corner, parasitics $parasitics"
+puts "corner $corner, parasitics $parasitics, clocks $clocks"
 puts [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -66,6 +69,28 @@ foreach tile $tiles {
                 [sta::time_sta_ui [[lindex $path 0] slack]] \
                 [get_full_name [[[[lindex $path 0] path] start_path] pin]] [get_full_name [[lindex $path 0] pin]]]
         }
+    }
+}
+
+# each kind of boundary path, at the tile where it is longest
+set last [get_full_name [lindex $tiles 7]]
+set first [get_full_name [lindex $tiles 0]]
+foreach {kind through} [list \
+    control_to_tile_7 [get_pins $last/west_control_in*] \
+    feed_to_tile_7 [get_pins $last/west_feed_in*] \
+    return_from_tile_0 [get_pins $first/west_return_out*] \
+    wrap_link [get_pins $first/west_neighbor_in*] \
+    neighbor_west_to_east [get_pins $last/west_neighbor_in*] \
+    neighbor_east_to_west [get_pins $first/east_neighbor_in*]] {
+    foreach side {max min} {
+        set path [find_timing_paths -through $through -path_delay $side -group_path_count 1]
+        if {[llength $path] == 0} {
+            puts [format "%-26s %-3s unconstrained" $kind $side]
+            continue
+        }
+        puts [format "%-26s %-3s slack %8.1f ps  %s -> %s" $kind $side \
+            [sta::time_sta_ui [[lindex $path 0] slack]] \
+            [get_full_name [[[[lindex $path 0] path] start_path] pin]] [get_full_name [[lindex $path 0] pin]]]
     }
 }
 

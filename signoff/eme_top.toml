@@ -25,6 +25,56 @@ lef = "build/eme_top/tile_views/eme_tile.lef"
 gds = "build/eme_tile/6_final.gds"
 lib = { slow = "build/eme_top/tile_views/eme_tile_SS.lib", typical = "build/eme_top/tile_views/eme_tile_TT.lib", fast = "build/eme_top/tile_views/eme_tile_FF.lib" }
 
+# scan ports in functional mode, timed on the clock of their chain
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+# clk and ring_clk crossings at the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_ring.sender.request"]
+reason = "handshake request into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_ring.core.acknowledge"]
+reason = "handshake acknowledge back to the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["top_ring.sender.snapshot"]
+reason = "the error clear mask holds still while the request is high, and the core takes it only after the request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_ring.error"]
+reason = "sticky error bits, each set and cleared on its own, read by the ring through a two-flop synchronizer a bit"
+
+# both resets assert asynchronously and release through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset enters only its own two-flop reset synchronizer"
+
+# shift mode bounds the functional inputs like asynchronous ports
+[[crossing]]
+scheme = "static"
+from = ["meas_tvalid", "meas_tdata", "meas_tlast", "layer_tready", "frame_start", "ring_in_valid", "ring_in_data"]
+modes = ["shift"]
+reason = "the functional inputs are held still while the chains shift"
+
 [power]
 # bump sites, written by scripts/eme_top_bumps.tcl
 sources.VDD = [

@@ -17,8 +17,30 @@ rename set_driving_cell_skipped set_driving_cell
 
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name eme_tile_$corner $views/eme_tile_$corner.lib
+set library $views/eme_tile_$corner.lib
+write_timing_model -library_name eme_tile_$corner $library
 
+# Before its tree is built, the tile's clk net drives every register directly,
+# and the insertion that write_timing_model measures on it (about 14 ns at SS)
+# would move every output arc at the top. Such a view states no insertion, as
+# the top's clocks are ideal until its own tree.
+set block [ord::get_db_block]
+set sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
+if {$sinks > 100} {
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+} \
+        $text {\10.00000\20.00000} text]
+    require {$count == 2} "expected two clock insertion arcs in $library, found $count"
+    set handle [open $library w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "clk drives $sinks pins directly: insertion left out of $library"
+}
+
+# the placed tile's wire estimate serves flat timing at every corner
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/eme_tile.lef
+    estimate_parasitics -placement -spef_file $views/eme_tile.spef
 }

@@ -38,12 +38,13 @@ proc instances_of {master_name} {
     return $found
 }
 
-# instances ordered by the first index in their names, which must run 0 to 7
-proc by_index {instances} {
+# instances whose names match a pattern with one index, ordered by it; the
+# indices must run 0 to 7, and the database may escape the brackets
+proc by_index {instances pattern} {
     set keyed {}
     foreach inst $instances {
-        set found [regexp {(\d+)} [$inst getName] -> index]
-        require {$found} "[$inst getName] has no index in its name"
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp $pattern $name -> index]} continue
         lappend keyed [list $index $inst]
     }
     set keyed [lsort -integer -index 0 $keyed]
@@ -52,20 +53,11 @@ proc by_index {instances} {
     return [lmap pair $keyed {lindex $pair 1}]
 }
 
-# macros by master, banks by name
+# macros by master, banks and tiles by their place in the RTL's hierarchy
 set srams [instances_of fakeram7_256x256]
-set tiles [by_index [instances_of eme_tile]]
-set map_banks {}
-set depth_banks {}
-foreach inst $srams {
-    if {[string match *map* [$inst getName]]} {
-        lappend map_banks $inst
-    } elseif {[string match *depth* [$inst getName]]} {
-        lappend depth_banks $inst
-    }
-}
-set map_banks [by_index $map_banks]
-set depth_banks [by_index $depth_banks]
+set tiles [by_index [instances_of eme_tile] {^position\[(\d)\]\.tile$}]
+set map_banks [by_index $srams {^map_controller\.bank\[(\d)\]\.sram\.macro$}]
+set depth_banks [by_index $srams {^depth_bank\[(\d)\]\.server\.sram\.macro$}]
 
 set sram_master [[ord::get_db] findMaster fakeram7_256x256]
 set sram_width [um [$sram_master getWidth]]

@@ -7,10 +7,14 @@ read_constraints $::env(SDC)
 set_wire_parasitics
 set_dont_use $dont_use
 
-# a buffer at every port that switches
+# a buffer at every port that switches; buffer_ports leaves out the inputs
+# under case analysis, which reach every tile and clock gate
 buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell [lindex $buffer_cell 0] -net $port -buffer_name input_$port
+}
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # every macro fixed, inside the core and apart from the others
 set block [ord::get_db_block]

@@ -8,9 +8,21 @@ read_constraints $::env(SDC)
 set_wire_parasitics
 set_dont_use $dont_use
 
+# synthesis leaves one tie cell a polarity for the whole die
+foreach tie [list $tie_high $tie_low] {
+    repair_tie_fanout -separation 1.0 [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+}
 estimate_parasitics -placement
+
+# repair_design passes over nets under case analysis, but scan_en and test_mode
+# reach every tile and clock gate and switch in the other modes
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# repeaters on nets along the tile row can land over a tile, up to the die's
+# height from the south channel's rows
+detailed_placement -max_displacement {200 200}
 check_placement -verbose
 global_connect
 check_supplies
@@ -19,8 +31,8 @@ foreach net {VDD VSS} {
 }
 
 # reports at SS
-estimate_parasitics -placement
 set reports $::env(OUT)/5_place
+estimate_parasitics -placement -spef_file $reports.spef
 report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $reports.paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
