@@ -70,7 +70,8 @@ $(TILE_OUT)/4_global.odb: $(TILE_OUT)/4_global.stamp
 	$(call run_stage,4_global,openroad -exit -no_init flow/tile/global.tcl)
 
 $(TILE_OUT)/5_place.stamp: $(TILE_OUT)/4_global.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/place.tcl scripts/vt_share.tcl $(TILE_FUNC_SDC)
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/place.tcl flow/tile/feed_through.tcl \
+		scripts/vt_share.tcl $(TILE_FUNC_SDC)
 $(TILE_OUT)/5_place.odb: $(TILE_OUT)/5_place.stamp
 	$(call run_stage,5_place,openroad -exit -no_init flow/tile/place.tcl)
 
@@ -89,11 +90,13 @@ tile-vt: $(TILE_OUT)/4_global.odb
 tile-scan-shift: $(TILE_OUT)/4_global.odb
 	$(PYTHON) scripts/scan_shift.py --odb $< --top $(TILE) --out $(TILE_OUT)/scan_shift
 
+SIGNOFF_OUT ?= build/signoff
+
 tile-early: $(TILE_OUT)/4_global.odb
-	signoff run signoff/$(TILE).toml --early $<
+	signoff run signoff/$(TILE).toml --early $< --out $(SIGNOFF_OUT)/$(TILE).early
 
 tile-bench:
-	signoff run signoff/$(TILE).toml --only lock,design,bench
+	signoff run signoff/$(TILE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TILE).bench
 
 tile-times:
 	@for stage in 1_synth 2_floorplan 3_pdn 4_global 5_place; do \
@@ -119,7 +122,7 @@ endef
 .PHONY: ci ci-tile ci-other top-bench top-early-synth model-tests
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory -j2 ci-tile ci-other
+	@$(MAKE) --no-print-directory -j2 SIGNOFF_OUT=$(CI_OUT)/signoff ci-tile ci-other
 	@passed=$$(ls $(CI_OUT) | grep -c '\.pass$$'); failed=$$(ls $(CI_OUT) | grep -c '\.fail$$'); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -130,11 +133,11 @@ ci-other:
 	$(call ci_steps,$(CI_OTHER_STEPS))
 
 top-bench:
-	signoff run signoff/eme_top.toml --only lock,design,bench
+	signoff run signoff/eme_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eme_top.bench
 
 # the top level is held to its constraints on its synthesized netlist
 top-early-synth: build/eme_top/1_synth.v
-	signoff run signoff/eme_top.toml --early $<
+	signoff run signoff/eme_top.toml --early $< --out $(SIGNOFF_OUT)/eme_top.early
 
 model-tests:
 	$(PYTHON) -m pytest tests/model -q

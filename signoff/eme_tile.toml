@@ -6,6 +6,11 @@ synth = "build/eme_tile/1_synth.v"
 odb = "build/eme_tile/6_final.odb"
 gds = "build/eme_tile/6_final.gds"
 
+# the bench runs the tile inside the top, whose map and depth banks need a model
+[[macro]]
+name = "fakeram7_256x256"
+model = ["model/fakeram7_256x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eme_tile.func.sdc"]

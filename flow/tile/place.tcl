@@ -7,6 +7,14 @@ set_dont_use $dont_use
 
 estimate_parasitics -placement
 repair_design
+
+# feed-throughs, legalized with the rest
+source flow/tile/feed_through.tcl
+detailed_placement
+
+# setup repair on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

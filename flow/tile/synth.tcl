@@ -14,9 +14,10 @@ foreach library $libraries {
 
 read_slang --top $top {*}$rtl_files
 hierarchy -check -top $top
-# Adders stay plain gates (no full-adder map) and ABC runs once, for delay,
-# after mapping. Booth multipliers came out about 100 ps faster than arrays.
-synth -top $top -flatten -noabc -booth
+# Adders become Kogge-Stone prefix trees instead of full-adder cells, and ABC
+# runs once after mapping. Booth multipliers came out about 100 ps faster than
+# arrays.
+synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 
 # flip-flops take the names of the registers they hold
 splitnets
@@ -32,12 +33,16 @@ set abc_liberty {}
 foreach library $libraries {
     lappend abc_liberty -liberty $library
 }
-abc {*}$abc_liberty {*}$abc_dont_use -D $::env(CLOCK_PS)
+# ABC maps with structural choices for 70% of the period, which leaves the
+# rest of the cycle to wires and placement, then buffers and sizes
+set abc_target [expr {int(0.7 * $::env(CLOCK_PS))}]
+set abc_script "+strash;&get,-n;&dch,-f;&nf,-D,$abc_target;&put;buffer,-p;upsize,-D,$abc_target;dnsize,-D,$abc_target;stime,-p"
+abc {*}$abc_liberty {*}$abc_dont_use -script $abc_script
 opt_clean -purge
 
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-# each feed-through becomes one low-Vt buffer
+# each feed-through becomes one buffer, which placement sizes and moves
 insbuf -buf {*}$buffer_cell
 opt_clean -purge
 check -assert
