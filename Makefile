@@ -98,6 +98,12 @@ tile-early: $(TILE_OUT)/4_global.odb
 tile-bench:
 	signoff run signoff/$(TILE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TILE).bench
 
+tile-image: $(TILE_OUT)/5_place.png
+
+$(TILE_OUT)/5_place.png: $(TILE_OUT)/5_place.odb flow/top/image.tcl flow/top/image.py
+	OUT=$(TILE_OUT) STAGE=5_place openroad -exit -no_init flow/top/image.tcl > $(TILE_OUT)/logs/image.log 2>&1
+	OUT=$(TILE_OUT) STAGE=5_place klayout -zz -r flow/top/image.py
+
 tile-times:
 	@for stage in 1_synth 2_floorplan 3_pdn 4_global 5_place; do \
 		test -f $(TILE_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TILE_OUT)/logs/$$stage.seconds) s"; \
@@ -133,7 +139,7 @@ ci-other:
 	$(call ci_steps,$(CI_OTHER_STEPS))
 
 top-bench:
-	signoff run signoff/eme_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eme_top.bench
+	signoff run signoff/eme_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/eme_top.bench
 
 # the top level is held to its constraints on its synthesized netlist
 top-early-synth: build/eme_top/1_synth.v

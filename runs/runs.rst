@@ -1,0 +1,110 @@
+Runs
+====
+
+Timing is at SS, after placement, with ideal clocks; no run has reached the clock tree or routing, so overflow and DRC counts do not exist yet.
+Each record explains the runs it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Cell area, um²
+   * - 001
+     - tile, WINDOW 5
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,860
+   * - 001
+     - tile, WINDOW 3
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 9,773
+   * - 002 run 1
+     - tile
+     - placement
+     - -526.8
+     - -258,017
+     - -9.7
+     - not run
+     - not run
+     - 10,280
+   * - 002 run 2
+     - tile
+     - placement
+     - -294.8
+     - -97,945
+     - -9.3
+     - not run
+     - not run
+     - 11,162
+   * - 002 run 3
+     - tile
+     - placement
+     - -58.4
+     - -34,219
+     - -9.3
+     - not run
+     - not run
+     - 11,425
+   * - 002 run 4
+     - tile
+     - placement
+     - +2.3
+     - 0
+     - -9.3
+     - not run
+     - not run
+     - 11,397
+   * - 002 run 5
+     - tile
+     - placement
+     - +3.7
+     - 0
+     - -10.2
+     - not run
+     - not run
+     - 11,197
+   * - 003 run 1
+     - top
+     - placement
+     - -1,317.5
+     - -44,864
+     - -1.9
+     - not run
+     - not run
+     - 5,838
+   * - 003 run 2
+     - top
+     - placement
+     - -95.1
+     - -2,934
+     - -0.1
+     - not run
+     - not run
+     - 5,605
+   * - 004
+     - top, RTL
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+The pictures ``eme_tile_place.png`` and ``eme_top_place.png`` show record 002 run 5 and record 003 run 2.
