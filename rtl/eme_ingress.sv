@@ -59,6 +59,7 @@ module eme_ingress
   logic ready_next;
   logic number_checked;
   logic [7:0] last_number;
+  logic header_checked;
   logic header_loaded;
   logic header_clock;
   logic [247:0] shadow;
@@ -79,7 +80,7 @@ module eme_ingress
   assign missing = open & accept & at_last & ~meas_tlast;
   assign complete = open & accept & at_last & meas_tlast;
   assign dropped = discard & accept;
-  assign sequence_error = open & accept & at_header & number_checked & (meas_tdata[255:248] != last_number + 8'd1);
+  assign sequence_error = header_checked & (beat_data[255:248] != last_number + 8'd1);
 
   always_comb begin
     open_next = open;
@@ -155,9 +156,19 @@ module eme_ingress
     end
   end
 
+  // The number is checked and kept one cycle after its beat, from the port register,
+  // because meas_tvalid arrives late in the cycle.
   always_ff @(posedge clk) begin
-    if (open && accept && at_header) begin
-      last_number <= meas_tdata[255:248];
+    if (!rst_n) begin
+      header_checked <= 1'b0;
+    end else begin
+      header_checked <= open & accept & at_header & number_checked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_loaded) begin
+      last_number <= beat_data[255:248];
     end
   end
 

@@ -101,11 +101,21 @@ module eme_layer_egress
   end
 
   // places reserved by steps in flight, the FIFO and the port register
+  // The count is formed without the port transfer, which then only selects one of two values,
+  // because layer_tready arrives late in the cycle.
+  logic [3:0] reserved_kept;
+  logic [3:0] reserved_freed;
+
+  assign reserved_kept = reserved + 4'(step_decided) - 4'(return_strobe && !return_valid);
+  assign reserved_freed = reserved_kept - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= 4'd0;
+    end else if (transfer) begin
+      reserved <= reserved_freed;
     end else begin
-      reserved <= reserved + 4'(step_decided) - 4'(return_strobe && !return_valid) - 4'(transfer);
+      reserved <= reserved_kept;
     end
   end
 

@@ -97,6 +97,24 @@ Each record explains the runs it names.
      - not run
      - not run
      - 5,605
+   * - 003 run 3
+     - top
+     - placement
+     - -97.5
+     - -2,518
+     - -0.9
+     - not run
+     - not run
+     - 5,618
+   * - 003 run 4
+     - top
+     - placement
+     - -96.1
+     - -6,243
+     - -0.9
+     - not run
+     - not run
+     - 5,632
    * - 004
      - top, RTL
      - bench, coverage, mutants
@@ -107,4 +125,4 @@ Each record explains the runs it names.
      - n/a
      - n/a
 
-The pictures ``eme_tile_place.png`` and ``eme_top_place.png`` show record 002 run 5 and record 003 run 2.
+The pictures ``eme_tile_place.png`` and ``eme_top_place.png`` show record 002 run 5 and record 003 run 4.

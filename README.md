@@ -10,13 +10,13 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +3.7 ps, top -95.1 ps, flat -113.1 ps (placed, ideal clocks) | runs/002, runs/003 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +3.7 ps, top -96.1 ps, flat -114.0 ps (placed, ideal clocks) | runs/002, runs/003 |
 | Hold at FF | >= 0 | not measured: no clock tree yet | |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded; the crossings check needs a final netlist | |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; `signoff --early` passes sdc | CI |
 | Insertion delay, skew | 600 ps, 100 ps | not measured: no clock tree yet | |
-| Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; `layer_tready` path -95.1 ps placed | runs/003 |
-| Utilization | tile 54%, top 52% | tile 55.2%, top 47.9% of placeable rows (placed, not frozen) | runs/002, runs/003 |
+| Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; `layer_tready` path -82.8 ps placed | runs/003 |
+| Utilization | tile 54%, top 52% | tile 55.2%, top 48.1% of placeable rows (placed, not frozen) | runs/002, runs/003 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.456 um | runs/003 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | grids built so; no routing yet | |
 | SLVT share | at most 28% | tile 2.3% | runs/002 |
@@ -27,7 +27,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 | Mutants | 85% and 70% | 93% (28 of 30), 75% (15 of 20); 7 survivors open | runs/004 |
 | Pin twins | each east pin on its west twin's track | 1,123 pairs, 0 mismatches | CI |
 | Tile size | about 26,000 cells | 70,117 synthesized at WINDOW 3 | runs/001, runs/002 |
-| Top size | about 17,000 cells | 33,367 synthesized | runs/003 |
+| Top size | about 17,000 cells | 33,358 synthesized | runs/003 |
 
 ## Building
 
@@ -68,8 +68,8 @@ The list of checks that are not yet met stands in `signoff/pending`, each with i
 The main items:
 
 - The tile holds 70,117 cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001). The tile is therefore 121.8 um wide and the die 1,330.6 um, against 38 um and about 660 um in the plan.
-- The wrap link between tile 7 and tile 0 is about 1,000 um long at this tile width and misses the one-cycle neighbor transfer by 113 ps in flat timing; it closes only with narrower tiles or a changed neighbor contract.
-- The `layer_tready` input misses its 550 ps budget by 95 ps at the egress credit registers.
+- The wrap link between tile 7 and tile 0 is about 1,000 um long at this tile width and misses the one-cycle neighbor transfer by 114 ps in flat timing; it closes only with narrower tiles or a changed neighbor contract.
+- The `layer_tready` input misses its 550 ps budget by 83 ps at the enables of the layer port register.
 - Clock tree, routing, hand-off views (GDS, LEF, Liberty, SPEF) and every sign-off check after placement are not built yet, so no level is signed off.
 - The top's own flip-flops are not yet stitched into the scan chains.
 - Seven mutants survive the bench (runs/004).
