@@ -26,13 +26,13 @@ Timing is at SS with the placement wire estimate and ideal clocks.
      - -2,934
      - 47.9%
    * - 3
-     - as 2; egress credit count selected by the port transfer
+     - as 2; egress credit count selected by the port transfer (RTL of commit 261906e less the ingress change)
      - 1,330.6 x 175.8
      - -97.5
      - -2,518
      - 48.0%
    * - 4
-     - as 3; frame number checked from the port register
+     - as 3; frame number checked from the port register (commit 261906e)
      - 1,330.6 x 175.8
      - -96.1
      - -6,243

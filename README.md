@@ -41,7 +41,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-place` | tile: synthesis, floorplan with pins, power grid, scan, placement |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-flat` | flat timing of the top with all eight tiles, at SS and FF |
+| `make top-flat` | flat timing of the top with all eight tiles |
 | `python3 model/gen_cases.py` | rewrites the bench cases in `tests/cases/` from the model |
 
 Stages rebuild when the content of their inputs changes.
