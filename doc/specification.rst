@@ -468,7 +468,7 @@ No port accepts a transfer while the logic behind it is in reset, which includes
      - Outcome
    * - ``rst_n`` alone
      - 40 ``clk`` cycles and 4 ``ring_clk`` cycles
-     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops at once. The ring keeps its registers, and the core copies return to their defaults until each tile node sends them again.
+     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops from the third ``clk`` edge after ``rst_n`` falls. The ring keeps its registers, and the core copies return to their defaults until each tile node sends them again.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
      - Ring registers return to their defaults and a packet in flight is lost. The core keeps running on its copies. A handshake in flight either completes with its snapshot or is dropped, so the copies hold the values from before it or from its snapshot, never a mix.
