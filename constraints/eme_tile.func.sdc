@@ -66,12 +66,14 @@ set_output_delay {*}$core -max [expr {1000 - 30 - $lane_arrival - $feed_through}
 set_output_delay {*}$core -min 0 [get_ports east_control_out*]
 
 # neighbor exchange, clk
-# The wrap link from tile 7 to tile 0 takes 440 ps of the cycle, and the two
-# tiles share the other 530 ps evenly.
-set neighbor_outside 705
-set_input_delay {*}$core -max $neighbor_outside [get_ports {west_neighbor_in* east_neighbor_in*}]
+# The wrap link from tile 7 to tile 0 takes 700 ps of the cycle. The sending
+# tile keeps 160 ps from its clock to the port, and the receiving tile 110 ps
+# from the port to its register, which the word reaches through one select.
+set neighbor_send 160
+set neighbor_receive 110
+set_input_delay {*}$core -max [expr {1000 - 30 - $neighbor_receive}] [get_ports {west_neighbor_in* east_neighbor_in*}]
 set_input_delay {*}$core -min 0 [get_ports {west_neighbor_in* east_neighbor_in*}]
-set_output_delay {*}$core -max $neighbor_outside [get_ports {west_neighbor_out* east_neighbor_out*}]
+set_output_delay {*}$core -max [expr {1000 - 30 - $neighbor_send}] [get_ports {west_neighbor_out* east_neighbor_out*}]
 set_output_delay {*}$core -min 0 [get_ports {west_neighbor_out* east_neighbor_out*}]
 
 # reset and position, clk
@@ -84,8 +86,9 @@ set_input_delay {*}$core -max 100 [get_ports tile_index*]
 set_input_delay {*}$core -min 0 [get_ports tile_index*]
 
 # scan chains 0 to 14, clk
-# Scan paths hop from the last flip-flop of one tile to the first of the next,
-# and share the cycle like the neighbor exchange.
+# Scan paths hop from the last flip-flop of one tile to the first of the next
+# across the channel, and the two tiles share the cycle evenly.
+set neighbor_outside 705
 set core_chains {}
 set core_chain_outputs {}
 set ring_chains {}

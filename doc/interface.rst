@@ -8,7 +8,8 @@ Top ports
 ---------
 
 Every top port is on the west edge, and ``clk`` enters at the south-west corner.
-Every output is driven straight from a register.
+Every output is driven straight from a register, except ``layer_tdata``.
+It comes from one of two port registers through a 2:1 select whose control is a register, so that ``layer_tready`` steers only a few flip-flops.
 
 .. list-table::
    :header-rows: 1

@@ -314,6 +314,8 @@ Pass two is the only phase that the layer stream can stall.
 The top advances it by a registered ``step`` broadcast that reaches every tile in the same cycle.
 Every pass-two register in the tiles and the top is clock-gated by ``step``, with the gate enabled by ``step`` or reset, so that gated registers see their reset.
 The layer FIFO's read side, ``frame_done`` and the ``layer_tlast`` count are not gated by ``step``.
+A step is decided only while fewer than 12 layer beats are reserved, which counts the steps in flight, the 10 FIFO entries and the two port registers.
+The port registers take turns at ``layer_tdata``, and a FIFO entry moves only into a port register that was already empty in the previous cycle, so ``layer_tready`` selects the turn and never enables the data registers.
 A pass-two map read is issued only once its step is decided, so the SRAM output is captured in the next cycle whatever happens later.
 
 The first 2,048 steps each read one map word.
@@ -399,9 +401,23 @@ A pass-two step is a cycle with ``step`` high while the operation is 5.
 Neighbor exchange
 ~~~~~~~~~~~~~~~~~
 
-``west_neighbor_out`` and ``east_neighbor_out`` are 32-bit registers.
-At a pass-two step whose feed cell has strip column c, the tile loads ``west_neighbor_out`` with that cell when c < HALF, and ``east_neighbor_out`` when c >= 16 - HALF.
-The neighbor takes the word at the next step.
+``west_neighbor_out`` and ``east_neighbor_out`` are 29-bit registers.
+At a pass-two step whose feed cell has strip column c, the tile loads ``west_neighbor_out`` with that cell's window record when c < HALF, and ``east_neighbor_out`` when c >= 16 - HALF.
+The neighbor takes the word at the next step straight into its window buffer.
+
+.. list-table:: Window record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 28
+     - valid: the step carried a map word and its height is not no data
+   * - 27 to 12
+     - height key, the height with its sign bit inverted, so that keys order as heights
+   * - 11 to 0
+     - weight, 4095 - min(variance, 4095)
+
+The sending tile forms the record ahead of its register, so the receiving tile needs no logic between its port and its buffer.
 Over the wrap link, tile 7's east neighbor is tile 0.
 
 Register ring
@@ -508,7 +524,8 @@ The tiles share one layout, so each tile port carries the budget of the worst po
 The lane from the lane head to tile 7 sets the feed and control budgets: 60 ps from the lane head register, 30 ps to tile 0 and seven feed-throughs of 80 ps bring the own lane to tile 7 650 ps into the cycle.
 The own return slot needs the same 560 ps back, 30 ps to the lane head and 10 ps of setup there, so 600 ps of the cycle lie outside the tile.
 The control broadcast is captured and fed through, so ``east_control_out`` leaves 80 ps after the 650 ps arrival, within the 30 ps setup uncertainty of the cycle.
-The wrap link between tile 7 and tile 0 runs about 630 um along the south channel and takes about 440 ps, and the two tiles share the remaining 530 ps of a neighbor transfer evenly, so each side sees 705 ps outside the tile.
+The wrap link between tile 7 and tile 0 runs about 1,000 um along the south channel with tiles 121.8 um wide, and its repeaters take about 700 ps at placement.
+Of the remaining 270 ps of a neighbor transfer, the sending tile gets 160 ps from its clock to the port and the receiving tile 110 ps from the port to its register, so ``*_neighbor_out`` has an output delay of 810 ps and ``*_neighbor_in`` an input delay of 860 ps.
 
 .. list-table:: Tile port budgets at SS, in ps from the mean clock arrival
    :header-rows: 1
@@ -523,7 +540,11 @@ The wrap link between tile 7 and tile 0 runs about 630 um along the south channe
      - 600
    * - ``east_control_out``: output delay
      - 240
-   * - neighbor ports, scan chains 0 to 14 in func: input and output delay
+   * - neighbor ports: input delay
+     - 860
+   * - neighbor ports: output delay
+     - 810
+   * - scan chains 0 to 14 in func: input and output delay
      - 705
    * - ``rst_n``: input delay
      - 500

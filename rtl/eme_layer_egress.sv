@@ -17,9 +17,9 @@ module eme_layer_egress
 );
 
   // A decided step holds its place from the decision edge until its beat leaves the port, ten cycles at full rate.
-  // The FIFO and the output register together must cover that, so that steps can follow every cycle.
+  // The FIFO and the two port registers together must cover that, so that steps can follow every cycle.
   localparam int DEPTH = 10;
-  localparam int CAPACITY = DEPTH + 1;
+  localparam int CAPACITY = DEPTH + 2;
 
   logic strobe_clock;
   logic [3:0] write_index;
@@ -28,7 +28,6 @@ module eme_layer_egress
   logic read_wrap;
   logic [255:0] entry [DEPTH];
   logic empty;
-  logic load;
   logic transfer;
   logic [10:0] beat_count;
   logic [3:0] reserved;
@@ -61,17 +60,45 @@ module eme_layer_egress
     end
   end
 
-  // read side and port register
+  // read side and port registers
+  // Two port registers take turns at the port, and a FIFO beat loads only a register that was
+  // already empty in the previous cycle. layer_tready, which arrives late in the cycle, then
+  // steers only the turn and the full flags, never the enables of the 512 data flip-flops.
+  logic [1:0] held;
+  logic [1:0][255:0] held_data;
+  logic [1:0] held_last;
+  logic shown;
+  logic fill_slot;
+  logic load;
+  logic [1:0] loaded;
+  logic [1:0] freed;
+  logic [1:0] held_next;
+  logic [1:0] held_last_next;
+  logic last_beat;
+
   assign empty = write_index == read_index && write_wrap == read_wrap;
-  assign transfer = layer_tvalid & layer_tready;
-  assign load = ~empty & (~layer_tvalid | layer_tready);
+  assign fill_slot = held[shown] ? ~shown : shown;
+  assign load = ~empty & ~held[fill_slot];
+  assign loaded = load ? 2'(1 << fill_slot) : 2'b00;
+  assign transfer = held[shown] & layer_tready;
+  assign freed = transfer ? 2'(1 << shown) : 2'b00;
+  assign held_next = (held & ~freed) | loaded;
+  assign last_beat = beat_count == 11'(MEAS_BEATS - 1);
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      held_last_next[slot] = loaded[slot] ? last_beat : held_last[slot];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_index <= 4'd0;
       read_wrap <= 1'b0;
-      layer_tvalid <= 1'b0;
       beat_count <= 11'd0;
+      held <= 2'b00;
+      shown <= 1'b0;
+      layer_tvalid <= 1'b0;
       layer_tlast <= 1'b0;
       frame_done <= 1'b0;
     end else begin
@@ -83,24 +110,39 @@ module eme_layer_egress
           read_index <= read_index + 4'd1;
         end
         beat_count <= beat_count + 11'd1;
-        layer_tlast <= beat_count == 11'(MEAS_BEATS - 1);
       end
-      if (load) begin
-        layer_tvalid <= 1'b1;
-      end else if (layer_tready) begin
-        layer_tvalid <= 1'b0;
+      held <= held_next;
+      if (transfer) begin
+        shown <= ~shown;
+        layer_tvalid <= held_next[~shown];
+        layer_tlast <= held_last_next[~shown];
+      end else begin
+        layer_tvalid <= held_next[shown];
+        layer_tlast <= held_last_next[shown];
       end
       frame_done <= transfer & layer_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      layer_tdata <= entry[read_index];
+    for (int slot = 0; slot < 2; slot++) begin
+      if (loaded[slot]) begin
+        held_data[slot] <= entry[read_index];
+      end
     end
   end
 
-  // places reserved by steps in flight, the FIFO and the port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_last <= 2'b00;
+    end else begin
+      held_last <= held_last_next;
+    end
+  end
+
+  assign layer_tdata = held_data[shown];
+
+  // places reserved by steps in flight, the FIFO and the port registers
   // The count is formed without the port transfer, which then only selects one of two values,
   // because layer_tready arrives late in the cycle.
   logic [3:0] reserved_kept;

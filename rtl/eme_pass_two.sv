@@ -9,16 +9,16 @@ module eme_pass_two
   input logic [7:0] row,
   input logic [3:0] col,
   input logic [6:0] origin_col,
-  input logic [31:0] west_neighbor_in,
-  input logic [31:0] east_neighbor_in,
-  output logic [31:0] west_neighbor_out,
-  output logic [31:0] east_neighbor_out,
+  input logic [NEIGHBOR_W-1:0] west_neighbor_in,
+  input logic [NEIGHBOR_W-1:0] east_neighbor_in,
+  output logic [NEIGHBOR_W-1:0] west_neighbor_out,
+  output logic [NEIGHBOR_W-1:0] east_neighbor_out,
   output logic layer_valid,
   output logic [31:0] layer
 );
 
   // buffer record: valid, height key (offset binary, so keys order as heights), weight
-  localparam int RECORD_W = 29;
+  localparam int RECORD_W = NEIGHBOR_W;
   localparam int CONF_W = $clog2(WINDOW * 4096 + 1);
 
   function automatic logic [RECORD_W-1:0] record(input logic [31:0] word, input logic present);
@@ -29,17 +29,20 @@ module eme_pass_two
     return {present && key != 16'd0, key, weight};
   endfunction
 
-  // a step without a map word sends no data to the neighbors
+  // A step without a map word sends no data to the neighbors. The record is formed before the
+  // neighbor register, so the wrap link, about a millimetre long, ends on a register input.
   logic [31:0] sent;
+  logic [RECORD_W-1:0] sent_record;
 
   assign sent = {map_cell[31:16], cell_valid ? map_cell[15:0] : NO_DATA};
+  assign sent_record = record(sent, 1'b1);
 
   always_ff @(posedge clk) begin
     if (col < 4'(HALF)) begin
-      west_neighbor_out <= sent;
+      west_neighbor_out <= sent_record;
     end
     if (col >= 4'(16 - HALF)) begin
-      east_neighbor_out <= sent;
+      east_neighbor_out <= sent_record;
     end
   end
 
@@ -82,8 +85,8 @@ module eme_pass_two
     .clk(clk),
     .col(col),
     .own_record(record(map_cell, cell_valid)),
-    .west_record(record(west_neighbor_in, 1'b1)),
-    .east_record(record(east_neighbor_in, 1'b1)),
+    .west_record(west_neighbor_in),
+    .east_record(east_neighbor_in),
     .row_ok(row_ok),
     .window_valid(window_valid),
     .window_key(window_key),

@@ -55,7 +55,7 @@ package eme_pkg;
   localparam int LOAD_W = 72;
 
   // tile edge buses
-  localparam int NEIGHBOR_W = 32;
+  localparam int NEIGHBOR_W = 29;
   localparam int RING_W = 9;
   localparam int SCAN_CHAINS = 16;
 

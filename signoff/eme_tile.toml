@@ -44,19 +44,19 @@ output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "west_neighbor_in*"
-input_ns = [0.0, 0.705]
+input_ns = [0.0, 0.860]
 
 [[timing.port]]
 name = "east_neighbor_in*"
-input_ns = [0.0, 0.705]
+input_ns = [0.0, 0.860]
 
 [[timing.port]]
 name = "west_neighbor_out*"
-output_ns = [0.0, 0.705]
+output_ns = [0.0, 0.810]
 
 [[timing.port]]
 name = "east_neighbor_out*"
-output_ns = [0.0, 0.705]
+output_ns = [0.0, 0.810]
 
 [[timing.port]]
 name = "rst_n"
