@@ -72,18 +72,9 @@ foreach tile $tiles {
     }
 }
 
-# each kind of boundary path, at the tile where it is longest
-set last [get_full_name [lindex $tiles 7]]
-set first [get_full_name [lindex $tiles 0]]
-foreach {kind through} [list \
-    control_to_tile_7 [get_pins $last/west_control_in*] \
-    feed_to_tile_7 [get_pins $last/west_feed_in*] \
-    return_from_tile_0 [get_pins $first/west_return_out*] \
-    wrap_link [get_pins $first/west_neighbor_in*] \
-    neighbor_west_to_east [get_pins $last/west_neighbor_in*] \
-    neighbor_east_to_west [get_pins $first/east_neighbor_in*]] {
+proc report_kind {kind args} {
     foreach side {max min} {
-        set path [find_timing_paths -through $through -path_delay $side -group_path_count 1]
+        set path [find_timing_paths {*}$args -path_delay $side -group_path_count 1]
         if {[llength $path] == 0} {
             puts [format "%-26s %-3s unconstrained" $kind $side]
             continue
@@ -92,6 +83,35 @@ foreach {kind through} [list \
             [sta::time_sta_ui [[lindex $path 0] slack]] \
             [get_full_name [[[[lindex $path 0] path] start_path] pin]] [get_full_name [[lindex $path 0] pin]]]
     }
+}
+
+# each kind of boundary path, at the tile where it is longest
+set last [get_full_name [lindex $tiles 7]]
+set first [get_full_name [lindex $tiles 0]]
+foreach {kind through} [list \
+    control_to_tile_7 [get_pins $last/west_control_in*] \
+    feed_to_tile_7 [get_pins $last/west_feed_in*] \
+    return_from_tile_0 [get_pins $first/west_return_out*] \
+    wrap_link [get_pins $first/west_neighbor_in*] \
+    wrap_link_back [get_pins $last/east_neighbor_in*] \
+    neighbor_west_to_east [get_pins $last/west_neighbor_in*] \
+    neighbor_east_to_west [get_pins $first/east_neighbor_in*]] {
+    report_kind $kind -through $through
+}
+
+# depth lookup: tile 7's request into the address registers beside the banks,
+# and the pixel select beside the banks to the lane head's response register;
+# the response's last cycle, to tile 7, is the feed lane above
+set addresses [get_pins -of_objects [get_cells -regexp {depth_bank.*server\.address.*}] -filter "direction == input"]
+set selects [get_cells -regexp {depth_bank.*server\.depth.*}]
+if {[llength $addresses] == 0 || [llength $selects] == 0} {
+    puts "FAIL depth server registers not found"
+    exit 1
+}
+foreach {kind arguments} [list \
+    depth_request_from_tile_7 [list -through [get_pins $last/west_return_out*] -to $addresses] \
+    depth_select_to_lane_head [list -from $selects]] {
+    report_kind $kind {*}$arguments
 }
 
 report_checks -path_delay max -group_path_count 5 -format end
