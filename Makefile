@@ -147,3 +147,8 @@ top-early-synth: build/eme_top/1_synth.v
 
 model-tests:
 	$(PYTHON) -m pytest tests/model -q
+
+# four-state reset simulation on a flat netlist of the RTL
+.PHONY: four-state
+four-state:
+	$(PYTHON) scripts/four_state.py
