@@ -166,8 +166,9 @@ Count the rising edges of a domain's clock after its reset input changes as edge
      - The first ring byte is taken; bytes sampled at edges 1 to 4 are dropped.
 
 A core reset clears the sticky error bits.
-Each tile node sees the core reset and sends all of its registers again once the core has left it.
-In the ring unit bench the copies equalled the ring registers within two ``ring_clk`` cycles after ``rst_n`` rose, which is long before a frame that opens at edge 5 reaches its pass one, at least 193 cycles later.
+Each tile node sees the core reset and sends its committed copy again once the core has left it.
+The first frame's transform load then waits for the rise of ``settled``, ``SETTLE`` ``ring_clk`` cycles after the top node sees the core leave reset.
+In the ring unit bench it rose 254 to 264 ns after ``rst_n`` rose.
 Outputs are unknown at power-up until the third edge after ``rst_n`` falls.
 
 Register ring
@@ -180,8 +181,9 @@ The ring passes 19 ``ring_clk`` registers: the input port register and the top n
 A byte sampled from ``ring_in_data`` at a rising edge appears on ``ring_out_data`` after the 18th following edge, so a packet started in cycle n returns from cycle n + 19.
 A node takes a packet only when bits 6 to 4 of byte 0 are 0.
 Reads of node 15 and of nodes 9 to 14 return unchanged, and bytes after the fourth in one run of valid cycles pass unchanged and are ignored.
-Writes to ``TILE``, ``ID`` and unmapped addresses change nothing and start no handshake.
-Ring reads return the ring registers, not the core copies.
+Writes to ``TILE``, ``ID`` and unmapped addresses change nothing, and so does a write to ``COMMIT`` of a single tile.
+A write to a parameter register starts no handshake; only ``COMMIT`` does.
+Ring reads return the ring registers, never the committed copy or the core's sets.
 
 .. list-table:: Tile registers (nodes 0 to 7, and 15 for writes to all tiles)
    :header-rows: 1
@@ -226,6 +228,10 @@ Ring reads return the ring registers, not the core copies.
      - ``CLEAR_LIMIT``
      - 10000
      - variance at which a cell that a ray passed through is cleared, mm²
+   * - 0x09
+     - ``COMMIT``
+     - write-only
+     - a write to node 15 copies addresses 0 to 8 of every tile into its committed copy and starts the handshake to the core; the data is ignored, writes to nodes 0 to 7 are ignored, and reads return 0
    * - 0x0F
      - ``TILE``
      - read-only
@@ -256,19 +262,25 @@ Ring resets and handshakes
    * - Case
      - Outcome
    * - Core reset alone
-     - The tiles' copies hold their defaults and ``ERROR`` reads 0 during the reset. Ring registers keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so all of its registers are sent again once the core leaves reset; a handshake that was open completes first. A clear of ``ERROR`` in flight is applied when the core leaves reset.
+     - The tiles' staged and active sets hold their defaults and ``ERROR`` reads 0 during the reset. Ring registers and committed copies keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so its committed copy is sent again once the core leaves reset; a handshake that was open completes first. The top node holds ``settled`` low and counts ``SETTLE`` from the edge at which it sees the core leave reset, and the first frame's transform load waits for the rise, so the first frame applies the committed copies. A clear of ``ERROR`` in flight is applied when the core leaves reset.
+   * - Core reset alone during the settle count
+     - The count starts again when the top node sees the core leave reset.
    * - Ring reset alone, node pending and request not yet raised
-     - The write is lost and the copies are unchanged.
+     - The handshake is lost and the staged set is unchanged.
    * - Ring reset alone, request raised but not yet taken by the core
-     - The copies take the whole snapshot or stay unchanged, depending on whether the core's synchronizer has already seen the request.
+     - The staged set takes the whole snapshot or stays unchanged, depending on whether the core's synchronizer has already seen the request.
    * - Ring reset alone, snapshot taken, acknowledge or request fall still in flight
-     - The copies hold the snapshot.
+     - The staged set holds the snapshot.
+   * - Ring reset alone, during the settle count or while parameters ready is set
+     - The count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. The staged sets may then differ between tiles, but none is applied before the next ``COMMIT`` has settled.
    * - Ring reset alone, after it
-     - Ring registers read their defaults while the core keeps the copies in use, and no node sends the defaults. The next write to a tile sends all of its registers, defaults included. ``ERROR`` keeps its bits and reads them again once its synchronizers refill.
-   * - Both resets, the ring reset covering the release of the core reset
-     - Ring registers and copies end at their defaults, ``ERROR`` reads 0 and no handshake is open.
+     - Ring registers read their defaults and the committed copies hold them, while the core keeps its staged and active sets in use, and no node sends the defaults. The next ``COMMIT`` sends every register, defaults included. ``ERROR`` keeps its bits and reads them again once its synchronizers refill.
+   * - Both resets, ``ring_rst_n`` low from at least 4 ``ring_clk`` cycles before ``rst_n`` rises until after it rises
+     - Ring registers, committed copies and the core's sets end at their defaults, ``ERROR`` reads 0, no handshake is open and ``settled`` stays low. The first frame waits for a ``COMMIT``.
+   * - Both resets, ``rst_n`` rising at least 4 ``ring_clk`` cycles after ``ring_rst_n``
+     - As a ring reset followed by a core reset alone. The committed defaults are sent again, ``settled`` rises, and the first frame applies the defaults.
    * - Both resets otherwise
-     - The outcomes above apply in the order in which the resets end.
+     - The outcomes above apply in the order in which the resets end. When ``settled`` does not rise after the core reset, the first frame waits for a ``COMMIT``.
    * - An error pulse in the same cycle as a clear
      - The error bit stays set.
 
@@ -298,13 +310,21 @@ Requests that meet
      - The frame is abandoned, ``ERROR`` bit 2 is set, and the ingress discards beats through the next ``meas_tlast``.
    * - ``layer_tready`` low during the flush at the end of pass two
      - Pass two stops with the layer stream. No layer is lost or repeated, and ``frame_done`` follows the last beat's transfer.
-   * - A ring write while the node's handshake is busy
-     - The node is marked pending. The newest values of all its registers are sent once the handshake completes.
-   * - A ring write to a tile during pass one
-     - The ring register changes at once and reads back at once. The core copy changes after the frame's pass one, so the write takes effect in the next frame.
+   * - A ``COMMIT`` while a tile node's handshake is busy
+     - The node is marked pending. Its newest committed copy is sent once the handshake completes, within the settle count.
+   * - A write to a parameter register without a ``COMMIT``
+     - The ring register changes at once and reads back at once. Pass one does not see the value before a ``COMMIT`` has carried it to the active set.
+   * - A ``COMMIT`` during pass one
+     - The committed copies and staged sets change during the frame, but the active set changes only at a transform load, so the ``COMMIT`` takes effect in a later frame.
+   * - A ``COMMIT`` during the settle count of an earlier one
+     - The count starts again. Only the newer set is applied, and the older one never alone.
+   * - A ``COMMIT`` near the start of a transform load
+     - Applied by that load when the top node took it at least 25 ``ring_clk`` cycles before the load started and no ``COMMIT`` followed it. Not applied by that load when taken after the load started. In between, the load applies either the set of an earlier ``COMMIT`` or none, alike in every tile.
+   * - A ``COMMIT`` to a single tile
+     - Ignored. It returns on ``ring_out`` unchanged.
    * - A ring packet during ``ring_rst_n`` or in the four ``ring_clk`` cycles after it rises
      - Its bytes are dropped. The remaining bytes of a packet cut in this way form a partial packet, which is ignored.
    * - A ring packet during ``rst_n``
-     - Taken as usual. A tile's core copy receives it once the core has left reset.
+     - Taken as usual. A ``COMMIT`` reaches the staged sets once the core has left reset, and the top node's count runs from then.
    * - A transfer on ``meas_*`` or ``frame_start`` from the third edge after ``rst_n`` falls to the fourth edge after it rises
      - Not accepted: ``meas_tready`` is low and ``frame_start`` is ignored.

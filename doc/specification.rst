@@ -388,7 +388,7 @@ Control broadcast
    * - 22 to 16
      - ``px``, physical column of logical column 0
    * - 23
-     - pass one: the cell's logical row entered the map, or the whole map is cleared
+     - pass one: the cell's logical row entered the map, or the whole map is cleared; operation 3: apply, the tiles load their active parameter set from the staged set
    * - 30 to 24
      - pass one: first logical column that entered the map
    * - 38 to 31
@@ -451,21 +451,108 @@ Unmapped addresses read as 0 and ignore writes.
 
 Ring registers live in the ``ring_clk`` domain.
 Their addresses, reset values and formats are listed in the interface manual, and all of them are unsigned.
-The tiles' pass-one registers have copies in the core domain, which pass one reads.
+The tiles' pass-one registers (addresses 0 to 8) reach pass one only through a commit, so that every frame runs with one complete set, the same in every tile.
+
+Parameter commit
+~~~~~~~~~~~~~~~~
+
+Each tile holds its pass-one parameters in four sets.
+Pass one reads only the active set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Clock
+     - Loaded from
+     - Loaded when
+     - Reset by
+   * - ring registers
+     - ``ring_clk``
+     - the ring
+     - a write to the register
+     - ``ring_rst_n``
+   * - committed copy
+     - ``ring_clk``
+     - the ring registers
+     - the node takes a ``COMMIT``
+     - ``ring_rst_n``
+   * - staged set
+     - ``clk``
+     - the committed copy
+     - a handshake delivers it
+     - ``rst_n``
+   * - active set
+     - ``clk``
+     - the staged set
+     - an apply
+     - ``rst_n``
+
+Every set resets to the defaults given in the interface manual.
+A write to ``COMMIT`` (address 9) of node 15 copies the ring registers of every tile into its committed copy, at the ``ring_clk`` edge at which the tile's node takes the write.
+Its data is ignored.
+A write to ``COMMIT`` addressed to a single tile (node 0 to 7) is ignored, so that all tiles commit with the same packet.
+A write to a parameter register changes only the ring register.
+
+The top node sees every packet before the tiles do.
+It keeps a ``settled`` register and a count of ``SETTLE`` = 24 ``ring_clk`` cycles (``eme_pkg::SETTLE``), both in the ring domain.
+When the top node takes a ``COMMIT`` to node 15, at the edge at which byte 3 passes it, ``settled`` falls and the count starts.
+``settled`` rises at the 24th edge after that, unless a newer ``COMMIT`` has started the count again.
+While the top node sees the core in reset, it holds ``settled`` low and the count at its start, so the count runs from the edge at which it sees the core leave reset.
+A ring reset clears ``settled`` and stops the count, and after it only a ``COMMIT`` starts the count again.
+
+The frame sequencer samples ``settled`` through a two-flop synchronizer and keeps the flag *parameters ready*.
+The flag is set when the sequencer sees ``settled`` rise, and cleared when it sees ``settled`` fall.
+A core reset clears it, and after a core reset it is set only once the sequencer has seen ``settled`` low and then high.
+In the cycle in which the sequencer starts a transform load, it takes the flag as the frame's apply and clears the flag.
+The apply is broadcast in bit 23 of the control broadcast with operation 3.
+A tile that captures operation 3 with bit 23 set loads its active set from its staged set at the next ``clk`` edge, the edge at which it takes the last third of the transform.
+Without an apply the active set stays as it is.
+
+After a core reset the sequencer starts the first transform load only once parameters ready is set, so the first frame runs with the committed copies that the tile nodes send again.
+Later frames do not wait, and without a new ``COMMIT`` they keep the active set.
+
+A frame therefore runs with the committed copy of the newest ``COMMIT`` whose rise of ``settled`` reached the sequencer after the previous transform load started, provided that no later ``COMMIT`` and no ring reset came before its own load started.
+Otherwise it keeps the set of the previous frame, or the defaults after a core reset.
+A ``COMMIT`` that the top node takes at least 25 ``ring_clk`` cycles before a transform load starts, with no ``COMMIT`` after it, is applied by that load.
+One taken after the load started is not.
+For one taken in between, the load applies either the set of an earlier ``COMMIT`` or none, alike in every tile.
+
+``SETTLE`` covers the slowest tile.
+Tile 7's node takes a ``COMMIT`` 8 ``ring_clk`` cycles after the top node.
+A handshake that opened there at the same edge closes within 8 cycles.
+The core raises the acknowledge within 4 ``clk`` cycles of the request, the acknowledge synchronizer and the request register take up to 4 ``ring_clk`` edges, the core drops the acknowledge within 4 ``clk`` cycles, and its synchronizer takes up to 3 more edges before the next request can rise.
+The core takes the new request within 4 ``clk`` cycles.
+Tile 7's staged set therefore holds the committed copy no later than 16 ``ring_clk`` cycles and 4 ``clk`` cycles after the top node took the ``COMMIT``, and 24 cycles leave more than 7 ``ring_clk`` cycles of margin.
+After a core reset the same bound holds from the edge at which a tile node sees the core leave reset, which is within one edge of the top node's.
+In the ring unit bench, with commits that met busy handshakes, no staged set moved later than 95 ns after the top node took the ``COMMIT``.
+
+A ``COMMIT`` that reaches the top node while parameters ready is set must cancel the apply before any tile's staged set moves.
+The fall of ``settled`` clears parameters ready within 3 ``clk`` edges.
+A staged set changes at the earliest 2 ``ring_clk`` cycles and 2 ``clk`` cycles after the top node took the ``COMMIT``, because tile 0's node takes it one cycle after the top node, raises its request at the next edge, and its core side takes the snapshot at the third ``clk`` edge after that.
+A tile loads its active set at the 10th ``clk`` edge after the cycle in which the sequencer took the apply.
+An apply taken before the fall was seen therefore loads staged sets that the new ``COMMIT`` has not reached in any tile, provided that 12 ``clk`` cycles are shorter than 2 ``ring_clk`` cycles and 2 ``clk`` cycles.
+This needs a ``ring_clk`` period longer than five ``clk`` periods.
+In func mode it is ten, which leaves 10 ns, and shift mode runs no frames.
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
-Each ring node moves its registers to the core-domain copies by a four-phase handshake.
-A write takes a snapshot of all of the node's registers and raises the request; the core side takes the snapshot and raises the acknowledge, the ring side then drops the request, and the core side drops the acknowledge.
+Each tile node moves its committed copy to the staged set by a four-phase handshake.
+A ``COMMIT`` marks the node pending.
+At the next edge at which no handshake is open, the node loads its snapshot register from the committed copy and raises the request.
+The core side takes the snapshot into the staged set and raises the acknowledge, the ring side then drops the request, and the core side drops the acknowledge.
 Request and acknowledge each cross through a two-flop synchronizer, and the snapshot stays stable while the request is high.
-A write that arrives while a handshake is busy marks the node pending, and a new snapshot with the newest values is sent once the handshake completes.
-A tile's core side takes a snapshot only while its pass one is not running, so a write during pass one takes effect in the next frame.
+A ``COMMIT`` that arrives while a handshake is open marks the node pending, so that the newest committed copy is sent once the handshake completes.
+The core side takes a snapshot in any cycle, during pass one too, because pass one reads only the active set.
 
 The ring side of each tile node samples the core reset through a two-flop synchronizer.
-The node stays pending while it sees the core in reset, so that every register is sent again once the core leaves it.
-The top node does not resend, since its only core-side state is the clear mask of ``ERROR``.
-The top's sticky error bits reach the ring domain through a two-flop synchronizer each, and a write of ones to ``ERROR`` clears those bits in the core by the same handshake.
+The node stays pending while it sees the core in reset, so that its committed copy is sent again once the core leaves it.
+The top node samples the core reset in the same way for its count.
+It does not resend, since its only core-side state is the clear mask of ``ERROR``.
+The top's sticky error bits reach the ring domain through a two-flop synchronizer each, and a write of ones to ``ERROR`` clears those bits in the core by the same kind of handshake.
+``settled`` reaches the sequencer through a two-flop synchronizer.
+Each of its levels lasts at least one ``ring_clk`` cycle, which is longer than a ``clk`` cycle, so no change is lost.
 
 Resets
 ------
@@ -484,15 +571,15 @@ No port accepts a transfer while the logic behind it is in reset, which includes
      - Outcome
    * - ``rst_n`` alone
      - 40 ``clk`` cycles and 4 ``ring_clk`` cycles
-     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops from the third ``clk`` edge after ``rst_n`` falls. The ring keeps its registers, and the core copies return to their defaults until each tile node sends them again.
+     - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops from the third ``clk`` edge after ``rst_n`` falls. The ring keeps its registers and committed copies. The staged and active sets return to their defaults, each tile node sends its committed copy again once the core has left reset, and the top node counts ``SETTLE`` from then. The first frame waits for that count and applies the committed copies.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
-     - Ring registers return to their defaults and a packet in flight is lost. The core keeps running on its copies. A handshake in flight either completes with its snapshot or is dropped, so the copies hold the values from before it or from its snapshot, never a mix.
+     - Ring registers and committed copies return to their defaults and a packet in flight is lost. The core keeps running on its staged and active sets. A handshake in flight either completes with its snapshot or is dropped, so a staged set holds the set from before it or from its snapshot, never a mix. The top node's count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. The next ``COMMIT`` sends every register again.
    * - both
      - each its own
-     - both of the above
+     - both of the above. When ``rst_n`` rises at least 4 ``ring_clk`` cycles after ``ring_rst_n``, the committed defaults are sent again and ``settled`` rises as after a core reset alone. Otherwise ``settled`` may stay low, and the first frame then waits for a ``COMMIT``.
 
-The core reset is as long as four ``ring_clk`` cycles so that every ring node sees it and sends its registers again.
+The core reset is as long as four ``ring_clk`` cycles so that every ring node sees it, each tile node sends its committed copy again and the top node restarts its count.
 
 Clocks and modes
 ----------------
@@ -514,7 +601,7 @@ Clocks and modes
      - 30 ps setup, 10 ps hold
 
 The two clocks are asynchronous.
-The handshake, the reset sample and the error bits are the only crossings.
+The handshakes, the reset samples, the error bits and ``settled`` are the only crossings.
 Shift mode holds ``scan_en`` and ``test_mode`` at 1, and func mode holds them at 0.
 
 Timing budgets
@@ -554,7 +641,7 @@ Of the remaining 270 ps of a neighbor transfer, the sending tile gets 160 ps fro
      - 4,500
 
 The crossings between ``clk`` and ``ring_clk`` are bounded by one ``clk`` period without clock latency and carry no hold check.
-Each such path starts at a register that holds its value for at least two ``clk`` periods: the snapshot, the request and acknowledge, the error bits and the sampled core reset.
+Each such path starts at a register that holds its value for at least two ``clk`` periods: the snapshot, the request and acknowledge, the error bits, ``settled`` and the sampled core reset.
 
 Floorplan
 ---------

@@ -38,6 +38,7 @@ package eme_pkg;
   localparam int CONTROL_COL_LSB = 12;
   localparam int CONTROL_ORIGIN_LSB = 16;
   localparam int CONTROL_CLEAR_ROW_BIT = 23;
+  localparam int CONTROL_APPLY_BIT = 23;
   localparam int CONTROL_CLEAR_LO_LSB = 24;
   localparam int CONTROL_CLEAR_HI_LSB = 31;
   localparam int CONTROL_W = 39;
@@ -67,6 +68,8 @@ package eme_pkg;
   // ring nodes
   localparam logic [3:0] NODE_TOP = 4'd8;
   localparam logic [3:0] NODE_ALL_TILES = 4'd15;
+  localparam logic [7:0] COMMIT_ADDRESS = 8'h09;
+  localparam int SETTLE = 24;
 
   localparam int PASS_ONE_DEPTH = 32;
 

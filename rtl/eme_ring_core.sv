@@ -1,7 +1,6 @@
 module eme_ring_core (
   input  logic clk,
   input  logic rst_n,
-  input  logic enable,
   input  logic request,
   output logic acknowledge,
   output logic capture
@@ -16,7 +15,7 @@ module eme_ring_core (
     .q(request_synced)
   );
 
-  assign capture = request_synced && !acknowledge && enable;
+  assign capture = request_synced && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

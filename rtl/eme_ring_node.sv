@@ -6,7 +6,7 @@ module eme_ring_node
   input  logic clk,
   input  logic rst_n,
   input  logic [2:0] tile_index,
-  input  logic pass_one_active,
+  input  logic apply,
   input  logic [RING_W-1:0] ring_in,
   output logic [RING_W-1:0] ring_out,
   input  logic [RING_W-1:0] return_in,
@@ -42,13 +42,18 @@ module eme_ring_node
   logic write;
   logic [15:0] write_data;
   logic [15:0] read_data;
+  logic between;
+  logic all_tiles;
+  logic commit;
   logic [COUNT-1:0][15:0] registers;
+  logic [COUNT-1:0][15:0] committed;
   logic core_running;
   logic request;
   logic acknowledge;
   logic [COUNT-1:0][15:0] snapshot;
   logic capture;
-  logic [COUNT-1:0][15:0] copies;
+  logic [COUNT-1:0][15:0] staged;
+  logic [COUNT-1:0][15:0] active;
   logic return_valid;
   logic [7:0] return_byte;
 
@@ -65,7 +70,24 @@ module eme_ring_node
     .read_data(read_data)
   );
 
-  // ring registers
+  // first byte's node field, because only a commit to all tiles counts
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      between <= 1'b1;
+    end else begin
+      between <= !ring_in[8];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_in[8] && between) begin
+      all_tiles <= ring_in[3:0] == NODE_ALL_TILES;
+    end
+  end
+
+  assign commit = write && all_tiles && address == COMMIT_ADDRESS;
+
+  // ring registers and their committed copy
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       registers <= DEFAULTS;
@@ -75,6 +97,14 @@ module eme_ring_node
           registers[i] <= write_data;
         end
       end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      committed <= DEFAULTS;
+    end else if (commit) begin
+      committed <= registers;
     end
   end
 
@@ -90,7 +120,7 @@ module eme_ring_node
     end
   end
 
-  // handshake to the core copies
+  // handshake to the staged set
   // no reset on this synchronizer, so that a ring reset alone does not look like a core reset
   eme_sync core_reset_sync (
     .clk(ring_clk),
@@ -104,9 +134,9 @@ module eme_ring_node
   ) sender (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .send(write && address < 8'(COUNT)),
+    .send(commit),
     .resend(!core_running),
-    .data(registers),
+    .data(committed),
     .acknowledge(acknowledge),
     .request(request),
     .snapshot(snapshot),
@@ -116,29 +146,37 @@ module eme_ring_node
   eme_ring_core core (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(!pass_one_active),
     .request(request),
     .acknowledge(acknowledge),
     .capture(capture)
   );
 
+  // staged and active sets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copies <= DEFAULTS;
+      staged <= DEFAULTS;
     end else if (capture) begin
-      copies <= snapshot;
+      staged <= snapshot;
     end
   end
 
-  assign fx = copies[0];
-  assign fy = copies[1];
-  assign cx = copies[2];
-  assign cy = copies[3];
-  assign near = copies[4];
-  assign margin = copies[5];
-  assign clear_step = copies[6];
-  assign drift_step = copies[7];
-  assign clear_limit = copies[8];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= DEFAULTS;
+    end else if (apply) begin
+      active <= staged;
+    end
+  end
+
+  assign fx = active[0];
+  assign fy = active[1];
+  assign cx = active[2];
+  assign cy = active[3];
+  assign near = active[4];
+  assign margin = active[5];
+  assign clear_step = active[6];
+  assign drift_step = active[7];
+  assign clear_limit = active[8];
 
   // return stage
   always_ff @(posedge ring_clk) begin

@@ -15,6 +15,7 @@ module eme_sequencer
   input  logic layer_space,
   input  logic return_strobe,
   input  logic return_valid,
+  input  logic settled,
   output logic depth_allowed,
   output logic measurement_allowed,
   output logic [2:0] bank_current,
@@ -62,6 +63,49 @@ module eme_sequencer
   logic strobe_clock;
   logic [10:0] layer_count;
   logic layers_arrived;
+  logic settled_synced;
+  logic taken;
+  logic parameters_ready;
+  logic first_frame;
+  logic frame_go;
+  logic apply;
+
+  // parameters ready, from the top node's settle count
+  eme_sync settled_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(settled),
+    .q(settled_synced)
+  );
+
+  // taken starts set, so that after a reset only a fresh rise of settled counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b1;
+    end else if (!settled_synced) begin
+      taken <= 1'b0;
+    end else if (starting) begin
+      taken <= 1'b1;
+    end
+  end
+
+  assign parameters_ready = settled_synced & ~taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_frame <= 1'b1;
+    end else if (starting) begin
+      first_frame <= 1'b0;
+    end
+  end
+
+  assign frame_go = frame_ready & (parameters_ready | ~first_frame);
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      apply <= parameters_ready;
+    end
+  end
 
   // phases, named by the operation they issue
   assign drained = input_over & ~writeback_busy;
@@ -71,7 +115,7 @@ module eme_sequencer
     phase_next = phase;
     case (phase)
       OP_IDLE: begin
-        if (frame_ready) begin
+        if (frame_go) begin
           phase_next = OP_LOAD0;
         end
       end
@@ -91,7 +135,7 @@ module eme_sequencer
       end
       OP_TWO: begin
         if (pass_two_done) begin
-          phase_next = frame_ready ? OP_LOAD0 : OP_IDLE;
+          phase_next = frame_go ? OP_LOAD0 : OP_IDLE;
         end
       end
       default: begin
@@ -227,7 +271,12 @@ module eme_sequencer
     issue_col <= position_col;
     issue_bank <= position_physical[2:0];
     issue_word <= {position_physical[6:3], position_col};
-    issue_clear_row <= position_row >= clear_row_low && position_row < clear_row_high;
+    // bit 23 carries the apply with operation 3
+    if (phase == OP_LOAD2) begin
+      issue_clear_row <= apply;
+    end else begin
+      issue_clear_row <= position_row >= clear_row_low && position_row < clear_row_high;
+    end
   end
 
   // layer arrivals, ticking only at return strobes

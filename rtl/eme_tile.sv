@@ -33,7 +33,7 @@ module eme_tile
   logic [FEED_W-1:0] feed_q;
   logic [CONTROL_W-1:0] control_q;
   logic [2:0] operation;
-  logic pass_one_active;
+  logic apply;
   logic [TRANSFORM_W-1:0] transform;
   logic [15:0] fx;
   logic [15:0] fy;
@@ -87,7 +87,7 @@ module eme_tile
   end
 
   assign operation = control_q[CONTROL_OP_LSB+:3];
-  assign pass_one_active = operation == OP_LOAD0 || operation == OP_LOAD1 || operation == OP_LOAD2 || operation == OP_ONE;
+  assign apply = operation == OP_LOAD2 && control_q[CONTROL_APPLY_BIT];
 
   // transform, a third per load cycle
   always_ff @(posedge clk) begin
@@ -108,7 +108,7 @@ module eme_tile
     .clk(clk),
     .rst_n(core_reset_n),
     .tile_index(tile_index),
-    .pass_one_active(pass_one_active),
+    .apply(apply),
     .ring_in(west_ring_in),
     .ring_out(east_ring_out),
     .return_in(east_ring_return_in),

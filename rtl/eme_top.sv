@@ -50,6 +50,7 @@ module eme_top
   logic [15:0] origin_x;
   logic [15:0] origin_y;
   logic [4:0] error_set;
+  logic settled;
 
   logic step_decided;
   logic layer_space;
@@ -151,6 +152,7 @@ module eme_top
     .layer_space(layer_space),
     .return_strobe(return_strobe),
     .return_valid(return_valid),
+    .settled(settled),
     .depth_allowed(depth_allowed),
     .measurement_allowed(measurement_allowed),
     .bank_current(bank_current),
@@ -258,7 +260,8 @@ module eme_top
     .ring_out_data(ring_out_data),
     .tile_ring_out(ring[0]),
     .tile_ring_return(ring_return[0]),
-    .error_set(error_set)
+    .error_set(error_set),
+    .settled(settled)
   );
 
   // tile row

@@ -11,7 +11,8 @@ module eme_top_ring
   output logic [7:0] ring_out_data,
   output logic [RING_W-1:0] tile_ring_out,
   input  logic [RING_W-1:0] tile_ring_return,
-  input  logic [4:0] error_set
+  input  logic [4:0] error_set,
+  output logic settled
 );
 
   localparam logic [7:0] ERROR_ADDRESS = 8'h00;
@@ -34,6 +35,11 @@ module eme_top_ring
   logic capture;
   logic [4:0] error;
   logic [4:0] error_synced;
+  logic [2:0] position;
+  logic all_tiles_commit;
+  logic commit;
+  logic core_running;
+  logic [4:0] remaining;
 
   // local reset stage
   always_ff @(posedge ring_clk) begin
@@ -80,6 +86,50 @@ module eme_top_ring
     end
   end
 
+  // commits to all tiles, seen as they pass
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      position <= 3'd0;
+    end else if (!port_valid) begin
+      position <= 3'd0;
+    end else if (position != 3'd4) begin
+      position <= position + 3'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (port_valid && position == 3'd0) begin
+      all_tiles_commit <= port_data == {1'b1, 3'b000, NODE_ALL_TILES};
+    end
+    if (port_valid && position == 3'd1) begin
+      all_tiles_commit <= all_tiles_commit && port_data == COMMIT_ADDRESS;
+    end
+  end
+
+  assign commit = port_valid && position == 3'd3 && all_tiles_commit;
+
+  // settle count after a commit or a core reset
+  // no reset on this synchronizer, so that a ring reset alone does not look like a core reset
+  eme_sync core_reset_sync (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(core_reset_n),
+    .q(core_running)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      remaining <= 5'd0;
+      settled <= 1'b0;
+    end else if (commit || !core_running) begin
+      remaining <= 5'(SETTLE);
+      settled <= 1'b0;
+    end else if (remaining != 5'd0) begin
+      remaining <= remaining - 5'd1;
+      settled <= remaining == 5'd1;
+    end
+  end
+
   // error clear mask, sent once
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
@@ -108,7 +158,6 @@ module eme_top_ring
   eme_ring_core core (
     .clk(clk),
     .rst_n(core_reset_n),
-    .enable(1'b1),
     .request(request),
     .acknowledge(acknowledge),
     .capture(capture)

@@ -127,9 +127,9 @@ reason = "handshake acknowledge back to the ring"
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_reset_n"]
-reason = "the ring side samples the core reset to resend its registers"
+reason = "the ring side samples the core reset to resend its committed copy"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring_node.sender.snapshot"]
-reason = "the snapshot holds still while the request is high, and the core takes it only after the request synchronizer"
+reason = "the snapshot of the committed copy holds still while the request is high, and the staged set takes it only after the request synchronizer"

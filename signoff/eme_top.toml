@@ -62,6 +62,16 @@ scheme = "synchroniser"
 from = ["top_ring.error"]
 reason = "sticky error bits, each set and cleared on its own, read by the ring through a two-flop synchronizer a bit"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_ring.core_reset_n"]
+reason = "the top node samples the core reset to hold and restart its settle count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_ring.settled"]
+reason = "settle flag into the sequencer; each level lasts at least one ring_clk cycle, longer than a clk cycle"
+
 # both resets assert asynchronously and release through their synchronizers
 [[crossing]]
 scheme = "reset"

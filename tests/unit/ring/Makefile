@@ -11,6 +11,9 @@ SOURCES := \
 	$(ROOT)/rtl/eme_ring_core.sv \
 	$(ROOT)/rtl/eme_ring_node.sv \
 	$(ROOT)/rtl/eme_top_ring.sv \
+	$(ROOT)/rtl/eme_clock_gate.sv \
+	$(ROOT)/model/ICGx1_ASAP7_75t_R.sv \
+	$(ROOT)/rtl/eme_sequencer.sv \
 	ring_tb.sv
 
 TILE_SOURCES := $(ROOT)/rtl/eme_pkg.sv $(ROOT)/rtl/eme_tile.sv

@@ -6,10 +6,11 @@ module ring_tb;
   localparam int TILE_COUNT = 8;
   localparam int COUNT = 9;
   localparam int ROUND_TRIP = 19;
-  localparam int SETTLE = 40;
   localparam logic [COUNT*16-1:0] DEFAULTS = {
     16'd10000, 16'd25, 16'd400, 16'd50, 16'd100, 16'h1800, 16'h2000, 16'h2000, 16'h2000
   };
+
+  typedef logic [TILE_COUNT-1:0][COUNT*16-1:0] set_t;
 
   typedef struct {
     logic [7:0] bytes [4];
@@ -27,7 +28,7 @@ module ring_tb;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
   logic [4:0] error_set = 5'd0;
-  logic [TILE_COUNT-1:0] pass_one_active = '0;
+  logic settled;
 
   // reset path of the top and the tiles' local stage
   logic core_sync_n;
@@ -62,7 +63,10 @@ module ring_tb;
   // ring: top, eight tile nodes, loop at tile 7
   logic [TILE_COUNT:0][RING_W-1:0] outward;
   logic [TILE_COUNT:0][RING_W-1:0] inward;
-  logic [COUNT*16-1:0] copies [TILE_COUNT];
+  logic [COUNT*16-1:0] active [TILE_COUNT];
+  logic [COUNT*16-1:0] staged [TILE_COUNT];
+  logic [COUNT*16-1:0] committed [TILE_COUNT];
+  logic tile_apply;
 
   eme_top_ring top (
     .ring_clk(ring_clk),
@@ -75,7 +79,8 @@ module ring_tb;
     .ring_out_data(ring_out_data),
     .tile_ring_out(outward[0]),
     .tile_ring_return(inward[0]),
-    .error_set(error_set)
+    .error_set(error_set),
+    .settled(settled)
   );
 
   for (genvar k = 0; k < TILE_COUNT; k++) begin : tiles
@@ -87,7 +92,7 @@ module ring_tb;
       .clk(clk),
       .rst_n(core_local_n),
       .tile_index(3'(k)),
-      .pass_one_active(pass_one_active[k]),
+      .apply(tile_apply),
       .ring_in(outward[k]),
       .ring_out(outward[k+1]),
       .return_in(inward[k+1]),
@@ -103,10 +108,66 @@ module ring_tb;
       .clear_limit(values[8])
     );
 
-    assign copies[k] = values;
+    assign active[k] = values;
+    assign staged[k] = node.staged;
+    assign committed[k] = node.committed;
   end
 
   assign inward[TILE_COUNT] = outward[TILE_COUNT];
+
+  // frame sequencer, the core side of the settle flag
+  logic frame_ready = 1'b0;
+  logic input_abandoned = 1'b0;
+  logic [2:0] issue_op;
+  logic issue_clear_row;
+  logic [4:0] broadcast_delay;
+
+  eme_sequencer sequencer (
+    .clk(clk),
+    .rst_n(core_local_n),
+    .test_mode(1'b0),
+    .frame_ready(frame_ready),
+    .measurement_accept(1'b0),
+    .input_complete(1'b0),
+    .input_abandoned(input_abandoned),
+    .frame_abandoned(1'b0),
+    .origin_x(16'd0),
+    .origin_y(16'd0),
+    .writeback_busy(1'b0),
+    .layer_space(1'b0),
+    .return_strobe(1'b0),
+    .return_valid(1'b0),
+    .settled(settled),
+    .depth_allowed(),
+    .measurement_allowed(),
+    .bank_current(),
+    .bank_following(),
+    .step_decided(),
+    .issue_op(issue_op),
+    .issue_step(),
+    .issue_read(),
+    .issue_schedule(),
+    .issue_row(),
+    .issue_col(),
+    .issue_bank(),
+    .issue_word(),
+    .issue_clear_row(issue_clear_row),
+    .origin_column(),
+    .origin_row(),
+    .clear_low(),
+    .clear_high()
+  );
+
+  // lane head (four registers) and the tile capture, as in eme_top
+  always_ff @(posedge clk) begin
+    if (!core_local_n) begin
+      broadcast_delay <= '0;
+    end else begin
+      broadcast_delay <= {broadcast_delay[3:0], issue_op == OP_LOAD2 && issue_clear_row};
+    end
+  end
+
+  assign tile_apply = broadcast_delay[4];
 
   // clocks: 1 ns and 10 ns at a random phase
   initial begin
@@ -128,20 +189,20 @@ module ring_tb;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     $fatal(1, "FAIL watchdog");
   end
 
   // reference state
   logic [COUNT*16-1:0] registers [TILE_COUNT];
-  logic [COUNT*16-1:0] expected [TILE_COUNT];
-  logic [COUNT*16-1:0] history [TILE_COUNT][$];
+  set_t generations [$];
   logic [4:0] errors = 5'd0;
   packet_t awaited [$];
   int unsigned cycle = 0;
+  bit bench_ready = 1'b0;
+  bit ring_reset_seen = 1'b0;
   int checks = 0;
   int failures = 0;
-  bit pass_one_traffic = 1'b0;
 
   function automatic void fail(input string message);
     failures++;
@@ -158,25 +219,43 @@ module ring_tb;
     end
   endfunction
 
+  // a set is known when it is one committed generation, for one tile or for all
   function automatic bit known(input int k, input logic [COUNT*16-1:0] value);
-    foreach (history[k][i]) begin
-      if (history[k][i] === value) begin
+    foreach (generations[g]) begin
+      if (generations[g][k] === value) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  function automatic void remember(input int k);
-    if (!known(k, registers[k])) begin
-      history[k].push_back(registers[k]);
+  function automatic bit one_generation(input logic [COUNT*16-1:0] values [TILE_COUNT]);
+    foreach (generations[g]) begin
+      bit match;
+      match = 1'b1;
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        if (generations[g][k] !== values[k]) begin
+          match = 1'b0;
+        end
+      end
+      if (match) begin
+        return 1'b1;
+      end
     end
+    return 1'b0;
+  endfunction
+
+  function automatic set_t current_registers();
+    set_t values;
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      values[k] = registers[k];
+    end
+    return values;
   endfunction
 
   function automatic void reset_registers();
     for (int k = 0; k < TILE_COUNT; k++) begin
       registers[k] = DEFAULTS;
-      remember(k);
     end
   endfunction
 
@@ -185,6 +264,10 @@ module ring_tb;
   end
 
   // ring master
+  int commit_sends [$];
+  int commit_generations [$];
+  int busy_commits = 0;
+
   task automatic send(input logic [7:0] command, input logic [7:0] address, input logic [15:0] data,
                       input int length, input logic [15:0] reply, input bit check_data);
     packet_t packet;
@@ -200,8 +283,13 @@ module ring_tb;
     packet.length = length;
     packet.check_data = check_data;
     packet.sent = cycle;
-    if (ring_local_n === 1'b1 && ring_distributed_n === 1'b1) begin
+    if (ring_reset_seen && ring_local_n === 1'b1 && ring_distributed_n === 1'b1) begin
       awaited.push_back(packet);
+      if (command == {4'h8, NODE_ALL_TILES} && address == COMMIT_ADDRESS && length == 4) begin
+        generations.push_back(current_registers());
+        commit_sends.push_back(cycle);
+        commit_generations.push_back(generations.size() - 1);
+      end
     end
     for (int i = 0; i < length; i++) begin
       ring_in_valid = 1'b1;
@@ -238,8 +326,6 @@ module ring_tb;
   task automatic write_tile(input int k, input logic [7:0] address, input logic [15:0] data);
     if (address < 8'(COUNT)) begin
       registers[k][address*16+:16] = data;
-      expected[k] = registers[k];
-      remember(k);
     end
     send({4'h8, 4'(k)}, address, data, 4, data, 1'b1);
   endtask
@@ -248,11 +334,15 @@ module ring_tb;
     for (int k = 0; k < TILE_COUNT; k++) begin
       if (address < 8'(COUNT)) begin
         registers[k][address*16+:16] = data;
-        expected[k] = registers[k];
-        remember(k);
       end
     end
     send({4'h8, NODE_ALL_TILES}, address, data, 4, data, 1'b1);
+  endtask
+
+  task automatic commit();
+    logic [15:0] data;
+    data = 16'($urandom);
+    send({4'h8, NODE_ALL_TILES}, COMMIT_ADDRESS, data, 4, data, 1'b1);
   endtask
 
   task automatic clear_errors(input logic [4:0] mask);
@@ -276,12 +366,17 @@ module ring_tb;
     check(awaited.size() == 0, "packets lost on the ring");
   endtask
 
-  task automatic settle_and_compare(input string label);
-    idle(SETTLE);
+  // after the settle count every tile's staged set is the newest committed one
+  task automatic commit_and_compare(input string label);
+    int index;
+    commit();
+    index = generations.size() - 1;
+    idle(SETTLE + 6);
     drain();
+    check(settled === 1'b1, $sformatf("%s: settled low after the count", label));
     for (int k = 0; k < TILE_COUNT; k++) begin
-      check(copies[k] === expected[k],
-            $sformatf("%s: tile %0d copies %h expected %h", label, k, copies[k], expected[k]));
+      check(staged[k] === generations[index][k],
+            $sformatf("%s: tile %0d staged %h expected %h", label, k, staged[k], generations[index][k]));
     end
   endtask
 
@@ -290,8 +385,12 @@ module ring_tb;
   int received_length = 0;
   int unsigned received_cycle;
 
+  // random power-up state counts only once the ring reset has reached the output register
   always @(negedge ring_clk) begin
-    if (ring_local_n !== 1'b1) begin
+    if (ring_local_n === 1'b0) begin
+      ring_reset_seen = 1'b1;
+    end
+    if (ring_local_n !== 1'b1 || !ring_reset_seen) begin
       awaited.delete();
       received_length = 0;
     end else if (ring_out_valid === 1'b1) begin
@@ -323,30 +422,232 @@ module ring_tb;
     end
   end
 
-  // copies change only to a whole register set, and never while pass one is active
-  // pass_one_active changes only at falling edges of clk
-  logic [COUNT*16-1:0] last_copies [TILE_COUNT];
-  logic [TILE_COUNT-1:0] active_at_edge = '0;
-  int changes = 0;
+  // top node: commits taken, settle count and settled, against a model of the count
+  logic commit_before;
+  logic running_before;
+  logic ring_running_before;
+  int committed_generation = 0;
+  int pending_generation = -1;
+  int ready_generation = -1;
+  int model_remaining = 0;
+  logic model_settled = 1'b0;
+  logic settled_last = 1'b0;
+  realtime rise_time = -1.0;
+  realtime fall_time = -1.0;
+  realtime core_release_time = 0.0;
+  realtime settle_after_release = 0.0;
+  realtime staged_last_change = 0.0;
+  realtime commit_take_time = 0.0;
+  realtime staged_latest = 0.0;
+  int rises = 0;
+  int commits_taken = 0;
+  bit taken_since_rise = 1'b0;
 
-  always @(posedge clk) begin
-    active_at_edge <= pass_one_active;
-  end
-
-  always @(negedge clk) begin
-    for (int k = 0; k < TILE_COUNT; k++) begin
-      if (copies[k] !== last_copies[k] && core_local_n === 1'b1) begin
-        changes++;
-        check(known(k, copies[k]), $sformatf("tile %0d copies are a mix: %h", k, copies[k]));
-        check(!active_at_edge[k], $sformatf("tile %0d copies changed during pass one", k));
-      end
-      last_copies[k] = copies[k];
+  always @(negedge ring_clk) begin
+    commit_before = top.commit;
+    running_before = top.core_running;
+    ring_running_before = top.ring_reset_n;
+    if (bench_ready && tiles[7].node.commit === 1'b1 && (tiles[7].node.sender.request === 1'b1 ||
+        tiles[7].node.sender.acknowledge_synced === 1'b1)) begin
+      busy_commits++;
     end
   end
 
+  always @(posedge ring_clk) begin
+    #0.01;
+    if (!bench_ready) begin
+      settled_last = settled;
+    end else if (ring_running_before !== 1'b1) begin
+      model_remaining = 0;
+      model_settled = 1'b0;
+      pending_generation = -1;
+      committed_generation = 0;
+      commit_sends.delete();
+      commit_generations.delete();
+    end else if (commit_before === 1'b1 || running_before !== 1'b1) begin
+      if (commit_before === 1'b1) begin
+        commits_taken++;
+        commit_take_time = $realtime;
+        if (commit_sends.size() == 0) begin
+          fail("commit taken that was not sent to all tiles");
+        end else begin
+          check(cycle == commit_sends[0] + 5, $sformatf("commit taken %0d cycles after it was sent",
+                                                        cycle - commit_sends[0]));
+          void'(commit_sends.pop_front());
+          committed_generation = commit_generations.pop_front();
+        end
+      end
+      model_remaining = SETTLE;
+      model_settled = 1'b0;
+      pending_generation = committed_generation;
+    end else if (model_remaining != 0) begin
+      model_remaining--;
+      model_settled = model_remaining == 0;
+    end
+    if (bench_ready) begin
+      check(settled === model_settled, $sformatf("settled %b, model %b", settled, model_settled));
+    end
+    if (bench_ready && settled === 1'b1 && settled_last !== 1'b1) begin
+      rises++;
+      rise_time = $realtime - 0.01;
+      taken_since_rise = 1'b0;
+      ready_generation = pending_generation;
+      if (pending_generation < 0) begin
+        fail("settled rose without a commit or a core reset");
+      end else begin
+        for (int k = 0; k < TILE_COUNT; k++) begin
+          check(staged[k] === generations[pending_generation][k],
+                $sformatf("at settled tile %0d staged %h, committed %h", k, staged[k],
+                          generations[pending_generation][k]));
+          check(committed[k] === generations[pending_generation][k],
+                $sformatf("at settled tile %0d committed copy %h", k, committed[k]));
+        end
+      end
+    end
+    if (bench_ready && settled !== 1'b1 && settled_last === 1'b1) begin
+      fall_time = $realtime - 0.01;
+    end
+    settled_last = settled;
+  end
+
+  // staged sets: whole sets only, and how late they move after a commit
+  logic [COUNT*16-1:0] last_staged [TILE_COUNT];
+  logic [COUNT*16-1:0] last_active [TILE_COUNT];
+  int staged_changes = 0;
+  realtime worst_commit_to_staged = 0.0;
+
   always @(negedge clk) begin
-    if (pass_one_traffic && $urandom_range(0, 99) == 0) begin
-      pass_one_active = 8'($urandom);
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      if (bench_ready && staged[k] !== last_staged[k] && core_local_n === 1'b1) begin
+        staged_changes++;
+        check(known(k, staged[k]), $sformatf("tile %0d staged set is a mix: %h", k, staged[k]));
+        if ($realtime - commit_take_time > worst_commit_to_staged && $realtime - commit_take_time < 400.0 &&
+            commit_take_time > core_release_time + 300.0) begin
+          worst_commit_to_staged = $realtime - commit_take_time;
+        end
+      end
+      last_staged[k] = staged[k];
+    end
+  end
+
+  // active sets change only at an apply, to one generation in every tile
+  logic apply_last = 1'b0;
+  int active_changes = 0;
+
+  always @(negedge clk) begin
+    bit changed;
+    changed = 1'b0;
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      if (bench_ready && active[k] !== last_active[k] && core_local_n === 1'b1) begin
+        changed = 1'b1;
+        check(apply_last === 1'b1, $sformatf("tile %0d active set changed without an apply", k));
+      end
+      last_active[k] = active[k];
+    end
+    if (changed) begin
+      active_changes++;
+      check(one_generation(active), "active sets differ between tiles or are a mix");
+    end
+    apply_last = tile_apply;
+  end
+
+  // frames: random starts and pass-one lengths
+  bit frames_on = 1'b0;
+  int ready_chance = 40;
+
+  // pass one lasts at least 16 cycles, as its drain does in the top
+  int pass_one_cycles = 0;
+
+  always @(negedge clk) begin
+    pass_one_cycles = sequencer.phase == OP_ONE ? pass_one_cycles + 1 : 0;
+    input_abandoned = pass_one_cycles > 16 && $urandom_range(0, 299) == 0;
+    frame_ready = frames_on && $urandom_range(0, ready_chance - 1) == 0;
+  end
+
+  // each transform load against the flag that the spec defines
+  bit first_after_reset = 1'b1;
+  int loads = 0;
+  int applies = 0;
+  int unsure_loads = 0;
+  int first_loads = 0;
+  realtime first_load_after_release = 0.0;
+
+  function automatic int expected_apply(input realtime start);
+    if (rise_time < 0.0 || taken_since_rise) begin
+      return 0;
+    end
+    if (fall_time > rise_time) begin
+      if (fall_time < start - 4.0) begin
+        return 0;
+      end
+      if (fall_time <= start - 2.0) begin
+        return -1;
+      end
+    end
+    if (rise_time < start - 4.0) begin
+      return 1;
+    end
+    if (rise_time <= start - 2.0) begin
+      return -1;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_load();
+    realtime start;
+    int expected;
+    int generation;
+    logic apply;
+    logic [COUNT*16-1:0] held [TILE_COUNT];
+    start = $realtime - 0.01;
+    apply = sequencer.apply;
+    loads++;
+    expected = expected_apply(start);
+    if (expected < 0) begin
+      unsure_loads++;
+    end else begin
+      check(apply === 1'(expected), $sformatf("load at %0t applied %b, expected %0d", start, apply, expected));
+    end
+    if (first_after_reset) begin
+      first_loads++;
+      check(apply === 1'b1, "first load after a core reset without parameters ready");
+      if (start - core_release_time > first_load_after_release) begin
+        first_load_after_release = start - core_release_time;
+      end
+      first_after_reset = 1'b0;
+    end
+    generation = ready_generation;
+    if (apply === 1'b1) begin
+      applies++;
+      taken_since_rise = 1'b1;
+    end
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      held[k] = active[k];
+    end
+    repeat (9) begin
+      @(posedge clk);
+    end
+    #0.01;
+    if (core_local_n !== 1'b1 || loads == 0) begin
+      return;
+    end
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      if (apply === 1'b1 && generation >= 0) begin
+        check(active[k] === generations[generation][k],
+              $sformatf("load at %0t: tile %0d active %h, settled set %h", start, k, active[k],
+                        generations[generation][k]));
+      end else begin
+        check(active[k] === held[k], $sformatf("load at %0t without apply moved tile %0d", start, k));
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    #0.01;
+    if (bench_ready && core_local_n === 1'b1 && sequencer.phase == OP_LOAD0) begin
+      fork
+        check_load();
+      join_none
     end
   end
 
@@ -387,20 +688,23 @@ module ring_tb;
   end
 
   // resets at their minimum length
-  task automatic core_reset();
+  task automatic core_reset(input realtime extra = 0.0);
     @(posedge clk);
     #0.1;
     rst_n_in = 1'b0;
-    #10;
+    #(10.0 + extra);
     for (int k = 0; k < TILE_COUNT; k++) begin
-      check(copies[k] === DEFAULTS, $sformatf("tile %0d copies not at defaults in core reset", k));
+      check(active[k] === DEFAULTS && staged[k] === DEFAULTS,
+            $sformatf("tile %0d sets not at defaults in core reset", k));
     end
     #30;
     rst_n_in = 1'b1;
+    core_release_time = $realtime;
     errors = 5'd0;
-    for (int k = 0; k < TILE_COUNT; k++) begin
-      expected[k] = registers[k];
-    end
+    rise_time = -1.0;
+    fall_time = -1.0;
+    taken_since_rise = 1'b0;
+    first_after_reset = 1'b1;
   endtask
 
   // returns in the first cycle in which the ring port accepts a byte
@@ -428,27 +732,41 @@ module ring_tb;
     errors = errors | bits;
   endtask
 
-  int target;
-  int resend_cycles;
-  int resend_worst = 0;
+  // time from the rise of rst_n to settled
+  realtime release_to_settled_worst = 0.0;
+  realtime release_to_settled_best = 1.0e9;
 
-  function automatic bit copies_current();
-    for (int k = 0; k < TILE_COUNT; k++) begin
-      if (copies[k] !== registers[k]) begin
-        return 1'b0;
-      end
+  task automatic await_settled_after_release(input string label);
+    realtime waited;
+    int guard = 0;
+    while (settled !== 1'b1 && guard < 60) begin
+      @(posedge ring_clk);
+      guard++;
     end
-    return 1'b1;
-  endfunction
+    #0.02;
+    check(settled === 1'b1, $sformatf("%s: no settled event after the core reset", label));
+    waited = rise_time - core_release_time;
+    if (waited > release_to_settled_worst) begin
+      release_to_settled_worst = waited;
+    end
+    if (waited < release_to_settled_best) begin
+      release_to_settled_best = waited;
+    end
+  endtask
+
+  int target;
   logic [7:0] address;
   logic [15:0] value;
   logic [COUNT*16-1:0] previous [TILE_COUNT];
+  int loads_before;
+  int applies_before;
+  bit late;
 
   initial begin
+    generations.push_back({TILE_COUNT{DEFAULTS}});
     for (int k = 0; k < TILE_COUNT; k++) begin
-      history[k].push_back(DEFAULTS);
-      expected[k] = DEFAULTS;
-      last_copies[k] = 'x;
+      last_staged[k] = 'x;
+      last_active[k] = 'x;
     end
     reset_registers();
 
@@ -457,13 +775,16 @@ module ring_tb;
     write_tile(1, 8'h00, 16'hffff);
     read_tile(4, 8'h01);
     registers[1] = DEFAULTS;
-    expected[1] = DEFAULTS;
+    ring_reset();
+    bench_ready = 1'b1;
+    idle(4);
     @(posedge clk);
     rst_n_in = 1'b1;
-    ring_reset();
-    settle_and_compare("after power-up");
+    core_release_time = $realtime;
+    await_settled_after_release("power-up");
+    frames_on = 1'b1;
 
-    // reads of every register
+    // reads of every register, COMMIT reads 0
     for (int k = 0; k < TILE_COUNT; k++) begin
       for (int a = 0; a < 16; a++) begin
         read_tile(k, 8'(a));
@@ -477,7 +798,10 @@ module ring_tb;
     send({4'h0, 4'd9}, 8'h01, 16'h5678, 4, 16'h5678, 1'b1);
     drain();
 
-    // writes, each followed by a read
+    // writes alone move nothing past the ring registers
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      previous[k] = staged[k];
+    end
     for (int n = 0; n < 60; n++) begin
       target = $urandom_range(0, TILE_COUNT - 1);
       address = 8'($urandom_range(0, COUNT - 1));
@@ -486,7 +810,30 @@ module ring_tb;
       read_tile(target, address);
       idle($urandom_range(0, 12));
     end
-    settle_and_compare("writes");
+    idle(SETTLE);
+    drain();
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      check(staged[k] === previous[k], $sformatf("writes alone moved tile %0d staged set", k));
+    end
+    commit_and_compare("writes");
+
+    // COMMIT to one tile, and partial packets, change nothing
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      write_tile(k, 8'h01, 16'($urandom));
+      previous[k] = committed[k];
+    end
+    write_tile(2, COMMIT_ADDRESS, 16'hffff);
+    write_tile(7, COMMIT_ADDRESS, 16'h0000);
+    send({4'h8, NODE_ALL_TILES}, COMMIT_ADDRESS, 16'h0bad, 3, 16'h0bad, 1'b0);
+    write_tile(2, 8'h0f, 16'hffff);
+    read_tile(2, COMMIT_ADDRESS);
+    idle(SETTLE);
+    drain();
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      check(committed[k] === previous[k], $sformatf("single-tile COMMIT moved tile %0d", k));
+    end
+    check(settled === 1'b1, "single-tile COMMIT or a partial packet lowered settled");
+    commit_and_compare("after single-tile commits");
 
     // broadcast writes
     for (int a = 0; a < COUNT; a++) begin
@@ -495,54 +842,66 @@ module ring_tb;
     for (int k = 0; k < TILE_COUNT; k++) begin
       read_tile(k, 8'($urandom_range(0, COUNT - 1)));
     end
-    read_top(8'h01, 1'b1);
-    settle_and_compare("broadcast");
+    commit_and_compare("broadcast");
 
-    // writes back to back, so that most meet a busy handshake
-    for (int n = 0; n < 100; n++) begin
-      target = $urandom_range(0, 3) == 0 ? 15 : $urandom_range(0, 1);
-      if (target == 15) begin
+    // commits back to back, so that most meet a busy handshake
+    for (int n = 0; n < 200; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      if ($urandom_range(0, 1) == 0) begin
         write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
       end else begin
-        write_tile(target, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+        write_tile($urandom_range(0, TILE_COUNT - 1), 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      end
+      commit();
+      if ($urandom_range(0, 1) == 0) begin
+        idle($urandom_range(0, 8));
+        commit();
       end
     end
-    settle_and_compare("writes during busy handshakes");
+    commit_and_compare("commits during busy handshakes");
 
-    // unmapped and read-only writes send nothing
-    write_tile(2, 8'h0f, 16'hffff);
-    write_tile(2, 8'h09, 16'hffff);
-    read_tile(2, 8'h0f);
-    read_tile(2, 8'h09);
-    send({4'h8, 4'd2}, 8'h00, 16'h0bad, 3, 16'h0bad, 1'b0);
-    read_tile(2, 8'h00);
-    settle_and_compare("unmapped writes and a partial packet");
-
-    // pass one holds the copies
-    for (int n = 0; n < 40; n++) begin
-      pass_one_traffic = 1'b1;
-      target = $urandom_range(0, TILE_COUNT - 1);
-      write_tile(target, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
-      idle($urandom_range(0, 30));
+    // fx and then cx, apart, around frame starts
+    for (int n = 0; n < 300; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      write_all(8'h00, 16'($urandom));
+      idle($urandom_range(0, 40));
+      write_all(8'h02, 16'($urandom));
+      if ($urandom_range(0, 3) != 0) begin
+        commit();
+      end
+      idle($urandom_range(0, 60));
     end
-    pass_one_traffic = 1'b0;
-    @(negedge clk);
-    pass_one_active = '0;
-    settle_and_compare("writes during pass one");
+    commit_and_compare("fx and cx apart");
 
-    @(negedge clk);
-    pass_one_active[3] = 1'b1;
-    previous[3] = copies[3];
-    write_tile(3, 8'h04, 16'h0123);
-    idle(60);
-    check(copies[3] === previous[3], "tile 3 copies changed during pass one");
-    read_tile(3, 8'h04);
-    drain();
-    @(negedge clk);
-    pass_one_active[3] = 1'b0;
-    @(negedge clk);
-    check(copies[3] === registers[3], "tile 3 copies not taken at the first edge after pass one");
-    settle_and_compare("write during pass one");
+    // ring reset in the settle count: no settled event and no apply
+    for (int n = 0; n < 30; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      write_all(8'h05, 16'($urandom));
+      commit();
+      idle($urandom_range(0, SETTLE - 8));
+      ring_reset();
+      applies_before = applies;
+      idle(60);
+      check(settled === 1'b0, "settled rose after a ring reset in the count");
+      check(applies == applies_before, "apply after a ring reset in the count");
+      commit_and_compare($sformatf("commit after ring reset in the count %0d", n));
+    end
+
+    // ring reset after the count cancels the apply
+    for (int n = 0; n < 10; n++) begin
+      frames_on = 1'b0;
+      wait (sequencer.phase == OP_IDLE);
+      write_all(8'h06, 16'($urandom));
+      commit_and_compare("before a ring reset after the count");
+      ring_reset();
+      loads_before = loads;
+      applies_before = applies;
+      frames_on = 1'b1;
+      wait (loads > loads_before);
+      idle(20);
+      check(applies == applies_before, "apply after a ring reset that followed the count");
+    end
+    commit_and_compare("commit after ring resets");
 
     // error bits
     pulse_errors(5'b00101);
@@ -560,27 +919,19 @@ module ring_tb;
     read_top(8'h00, 1'b1);
     drain();
 
-    // core reset alone in every cycle of a handshake
+    // core reset alone in every cycle of a handshake, then the settled event and the first frame
     for (int offset = 0; offset < 120; offset++) begin
       ring_drift = real'($urandom_range(1, 999)) / 1000.0;
       pulse_errors(5'($urandom));
-      target = 0;
-      write_tile(target, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      write_tile(0, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      commit();
       fork
         begin
           repeat (offset) begin
             @(posedge clk);
           end
           core_reset();
-          resend_cycles = 0;
-          while (!copies_current() && resend_cycles < 100) begin
-            @(posedge ring_clk);
-            resend_cycles++;
-          end
-          check(copies_current(), "copies not sent again after core reset");
-          if (resend_cycles > resend_worst) begin
-            resend_worst = resend_cycles;
-          end
+          await_settled_after_release($sformatf("core reset at %0d", offset));
         end
         begin
           for (int n = 0; n < 8; n++) begin
@@ -588,21 +939,21 @@ module ring_tb;
           end
         end
       join
-      settle_and_compare($sformatf("core reset at %0d", offset));
+      drain();
+      wait (!first_after_reset);
       read_top(8'h00, 1'b1);
-      read_tile(target, 8'h00);
       drain();
     end
 
     // ring reset alone in every cycle of a handshake
     for (int offset = 0; offset < 120; offset++) begin
       ring_drift = real'($urandom_range(1, 999)) / 1000.0;
-      target = 0;
       for (int k = 0; k < TILE_COUNT; k++) begin
-        previous[k] = copies[k];
+        previous[k] = staged[k];
       end
       pulse_errors(5'b00001);
-      write_tile(target, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      write_tile(0, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      commit();
       fork
         begin
           repeat (offset) begin
@@ -617,21 +968,16 @@ module ring_tb;
           wait (ring_local_n === 1'b0);
           @(posedge ring_clk);
           #1;
-          send({4'h8, 4'(target)}, 8'h00, 16'hffff, 4, 16'hffff, 1'b1);
+          send({4'h8, NODE_ALL_TILES}, COMMIT_ADDRESS, 16'hffff, 4, 16'hffff, 1'b1);
         end
       join
-      read_tile(target, 8'($urandom_range(0, COUNT - 1)));
       read_top(8'h00, 1'b1);
       idle(SETTLE);
       drain();
       for (int k = 0; k < TILE_COUNT; k++) begin
-        if (k == target) begin
-          check(copies[k] === previous[k] || copies[k] === expected[k],
-                $sformatf("ring reset at %0d: tile %0d copies %h", offset, k, copies[k]));
-        end else begin
-          check(copies[k] === previous[k], $sformatf("ring reset at %0d: tile %0d copies moved", offset, k));
-        end
-        expected[k] = copies[k];
+        check(staged[k] === previous[k] || staged[k] === generations[generations.size() - 1][k],
+              $sformatf("ring reset at %0d: tile %0d staged %h", offset, k, staged[k]));
+        check(committed[k] === DEFAULTS, $sformatf("ring reset at %0d: tile %0d committed copy kept", offset, k));
       end
       for (int k = 0; k < TILE_COUNT; k++) begin
         read_tile(k, 8'($urandom_range(0, COUNT - 1)));
@@ -639,42 +985,67 @@ module ring_tb;
       drain();
     end
 
-    // writes after a ring reset send the defaults with them
+    // a commit after a ring reset sends the defaults with it
     write_tile(5, 8'h02, 16'h4321);
-    settle_and_compare("write after ring reset");
+    commit_and_compare("commit after ring reset");
 
     // both resets, at random offsets
     for (int offset = 0; offset < 40; offset++) begin
       ring_drift = real'($urandom_range(1, 999)) / 1000.0;
-      target = $urandom_range(0, TILE_COUNT - 1);
       write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
-      write_tile(target, 8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      commit();
       repeat ($urandom_range(0, 100)) begin
         @(posedge clk);
       end
+      late = offset % 2 == 1;
       fork
-        core_reset();
+        core_reset(late ? real'($urandom_range(85, 140)) : 0.0);
         ring_reset();
       join
-      for (int k = 0; k < TILE_COUNT; k++) begin
-        expected[k] = DEFAULTS;
-      end
-      read_tile(target, 8'h00);
       read_top(8'h00, 1'b1);
-      settle_and_compare($sformatf("both resets at %0d", offset));
+      drain();
+      if (late) begin
+        await_settled_after_release($sformatf("both resets at %0d", offset));
+        for (int k = 0; k < TILE_COUNT; k++) begin
+          check(staged[k] === DEFAULTS, $sformatf("both resets at %0d: tile %0d staged", offset, k));
+        end
+      end else begin
+        idle(SETTLE + 10);
+        check(settled === 1'b0, $sformatf("both resets at %0d: settled without a commit", offset));
+        commit_and_compare($sformatf("both resets at %0d", offset));
+      end
+      wait (!first_after_reset);
     end
+
+    // frames and commits at random
+    for (int n = 0; n < 300; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      ready_chance = $urandom_range(1, 80);
+      write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      if ($urandom_range(0, 1) == 0) begin
+        commit();
+      end
+      idle($urandom_range(0, 50));
+    end
+    commit_and_compare("frames and commits at random");
+    frames_on = 1'b0;
+    idle(20);
 
     drain();
     $display("core reset met %0d handshake states of tile 0, ring reset %0d", core_phases.size(),
              ring_phases.size());
-    foreach (core_phases[i]) begin
-      $display("  core reset state %b", core_phases[i]);
-    end
-    foreach (ring_phases[i]) begin
-      $display("  ring reset state %b", ring_phases[i]);
-    end
-    $display("copies current at most %0d ring_clk cycles after rst_n rises", resend_worst);
-    $display("checks %0d, copy changes %0d, failures %0d", checks, changes, failures);
+    $display("commits taken %0d, %0d of them while tile 7's handshake was busy; settled events %0d",
+             commits_taken, busy_commits, rises);
+    $display("staged sets moved at most %0.1f ns after the top node took a commit (settle count %0d ns)",
+             worst_commit_to_staged, SETTLE * 10);
+    $display("settled rose %0.1f to %0.1f ns after rst_n rose", release_to_settled_best,
+             release_to_settled_worst);
+    $display("transform loads %0d, applies %0d, loads within the flag's synchronizer window %0d",
+             loads, applies, unsure_loads);
+    $display("first loads after a core reset %0d, latest %0.1f ns after rst_n rose", first_loads,
+             first_load_after_release);
+    $display("checks %0d, staged changes %0d, active changes %0d, failures %0d", checks, staged_changes,
+             active_changes, failures);
     if (failures == 0) begin
       $display("PASS");
     end else begin
