@@ -82,7 +82,8 @@
       "+test=ring_reset",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=ring"
+      "+test=ring",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 MAP_SIZE = 128
 STRIP = 16
@@ -24,6 +24,7 @@ REGISTERS = ("fx", "fy", "cx", "cy", "near", "margin", "clear_step", "drift_step
 DEFAULTS = (0x2000, 0x2000, 0x2000, 0x1800, 100, 50, 400, 25, 10000)
 NODE_TOP = 8
 NODE_ALL_TILES = 15
+COMMIT_ADDRESS = 9
 
 # ERROR register bits
 ERROR_IGNORED_START = 0
@@ -243,6 +244,10 @@ def update_cell(height, variance, z, w, column, row, cleared, header, parameters
     return height, variance, outcomes
 
 
+# outcomes that rest on the looked-up depth
+DECIDED = ("ray passed", "ray cleared", "occluded", "agrees")
+
+
 def pass_one(heights, variances, header, previous_origin, clear_all, measurements, depth, parameters):
     # updates the physical map in place
     px = header.ox % MAP_SIZE
@@ -266,6 +271,8 @@ def pass_one(heights, variances, header, previous_origin, clear_all, measurement
             variances[index] = variance
             for outcome in outcomes:
                 counts[outcome] = counts.get(outcome, 0) + 1
+            if any(outcome in DECIDED for outcome in outcomes):
+                counts[("decided", tile)] = counts.get(("decided", tile), 0) + 1
     counts["whole map cleared"] = int(whole)
     return counts
 
@@ -373,19 +380,28 @@ class Frame:
     clear_all: bool = False
     layers: list = None
     counts: dict = None
+    parameters: list = None
 
 
 class Engine:
+    # power-up: every set at its defaults, and the first frame waits for a COMMIT
     def __init__(self, window=5):
         self.window = window
-        self.parameters = [Parameters() for _ in range(TILES)]
+        self.registers = [Parameters() for _ in range(TILES)]
+        self.committed = [Parameters() for _ in range(TILES)]
+        self.active = [Parameters() for _ in range(TILES)]
+        self.apply_pending = False
         self.heights = [NO_DATA] * CELLS
         self.variances = [0] * CELLS
         self.frames = []
         self.reset()
+        self.apply_pending = False
 
     def reset(self):
-        # core reset alone, after which the ring sends its registers again
+        # core reset alone: the nodes send their committed copies again, and the first frame applies them
+        self.active = [Parameters() for _ in range(TILES)]
+        self.apply_pending = True
+        self.waiting = True
         self.state = DISCARD
         self.clear_next = True
         self.previous_origin = None
@@ -395,11 +411,19 @@ class Engine:
         self.discarded = 0
         self.current = None
 
+    # a COMMIT is taken to settle long before the next transform load, which the case generator ensures
     def ring_write(self, packet):
         node = (packet >> 24) & 0xF
         address = (packet >> 16) & 0xFF
         data = packet & 0xFFFF
-        if not packet >> 31 or address >= len(REGISTERS):
+        if not packet >> 31:
+            return
+        if address == COMMIT_ADDRESS:
+            if node == NODE_ALL_TILES:
+                self.committed = [replace(item) for item in self.registers]
+                self.apply_pending = True
+            return
+        if address >= len(REGISTERS):
             return
         if node == NODE_ALL_TILES:
             tiles = range(TILES)
@@ -408,7 +432,16 @@ class Engine:
         else:
             return
         for tile in tiles:
-            setattr(self.parameters[tile], REGISTERS[address], data)
+            setattr(self.registers[tile], REGISTERS[address], data)
+
+    def transform_load(self, frame):
+        if self.apply_pending:
+            self.active = [replace(item) for item in self.committed]
+            self.apply_pending = False
+        elif self.waiting:
+            raise ValueError("after power-up the first transform load waits for a COMMIT")
+        self.waiting = False
+        frame.parameters = self.active
 
     def frame_start(self):
         if self.state == OPEN:
@@ -440,6 +473,8 @@ class Engine:
                 self.errors |= 1 << ERROR_SEQUENCE
             self.last_number = frame.header.number
             self.number_checked = True
+        if count == 1 + DEPTH_BEATS:
+            self.transform_load(frame)
         frame.beats.append(word)
         if count < FRAME_BEATS - 1:
             if last:
@@ -473,7 +508,7 @@ class Engine:
         measurements = frame.beats[1 + DEPTH_BEATS:]
         frame.clear_all = self.clear_next
         frame.counts = pass_one(self.heights, self.variances, header, self.previous_origin,
-                                self.clear_next, measurements, depth, self.parameters)
+                                self.clear_next, measurements, depth, frame.parameters)
         self.previous_origin = (header.ox, header.oy)
         self.clear_next = False
         frame.layers = pass_two(self.heights, self.variances, header.ox % MAP_SIZE, header.oy % MAP_SIZE,

@@ -17,6 +17,7 @@ CASES = ROOT / "tests" / "cases"
 CAMERA_AHEAD = 250
 CAMERA_HEIGHT = 620
 MAX_RANGE = 4200
+MAX_DEPTH = 0xFFFF
 SUBPIXELS = 2
 MARCH_STEP = 8
 
@@ -120,13 +121,23 @@ class Sequence:
         self.course = course
         self.parameters = parameters
         self.packets = [model.ring_packet(model.NODE_ALL_TILES, address, parameters[name])
-                        for address, name in enumerate(model.REGISTERS)] + extra_packets
+                        for address, name in enumerate(model.REGISTERS)] + extra_packets + [COMMIT]
+        self.timed = []
         self.rng = np.random.default_rng(seed)
+
+    def send_during(self, beats, measurement_beat, packets):
+        # far from both transform loads around it, so the apply falls on the next frame whatever the timing
+        assert 100 <= measurement_beat <= model.MEAS_BEATS - 100
+        frame_first = len(beats) - model.FRAME_BEATS
+        assert beats[frame_first][0] & model.FLAG_START_BEFORE
+        index = frame_first + 1 + model.DEPTH_BEATS + measurement_beat
+        self.timed += [(index, packet) for packet in packets]
 
     def intrinsics(self):
         return tuple(self.parameters[name] for name in ("fx", "fy", "cx", "cy"))
 
-    def frame(self, origin, number, yaw=0.0, pitch=0.49, roll=0.0, ghost=False, translation=None, extremes=()):
+    def frame(self, origin, number, yaw=0.0, pitch=0.49, roll=0.0, ghost=False, translation=None, extremes=(),
+              filled_rows=(), blank_rows=(), spread=0.0, stripes=False):
         # origin in unwrapped world cells
         course = self.course
         corner = np.array([40.0 * origin[0], 40.0 * origin[1], 0.0])
@@ -143,15 +154,18 @@ class Sequence:
         header = model.Header(tuple(int(value) for value in terms.reshape(-1)), translation,
                               origin[0] & 0xFFFF, origin[1] & 0xFFFF, number & 0xFF)
         depth = render_depth(course, ghost, rotation, camera, self.intrinsics(), self.rng)
+        if stripes:
+            # far returns in even pixel columns and none in odd ones, so that a pixel off by one shows
+            depth = [MAX_DEPTH if pixel % 2 == 0 else 0 for pixel in range(model.PIXELS)]
 
-        heights, variances = self.measure(origin, robot, forward, ghost, extremes)
+        heights, variances = self.measure(origin, robot, forward, ghost, extremes, filled_rows, blank_rows, spread)
         beats = [header.encode()] + model.encode_depth(depth) + model.encode_measurements(heights, variances)
         flags = [0] * len(beats)
         flags[0] = model.FLAG_START_BEFORE
         flags[-1] = model.FLAG_LAST
         return list(zip(flags, beats))
 
-    def measure(self, origin, robot, forward, ghost, extremes):
+    def measure(self, origin, robot, forward, ghost, extremes, filled_rows, blank_rows, spread):
         rng = self.rng
         size = model.MAP_SIZE
         px = (origin[0] & 0xFFFF) % size
@@ -168,10 +182,19 @@ class Sequence:
         measured = (distance < 2800.0) & (ahead > -1200.0) & (rng.random(truth.shape) >= 0.06)
         if not ghost:
             measured &= ~self.course.ghost_area(x, y)
+        for row in filled_rows:
+            measured[row, :] = True
+        for row in blank_rows:
+            measured[row, :] = False
         limit = 20.0 + 1980.0 * np.clip(distance / 2800.0, 0.0, 1.0)
         variance = np.rint(np.exp(rng.uniform(math.log(20.0), np.log(np.maximum(limit, 20.0001)))))
         noise = rng.standard_normal(truth.shape) * np.sqrt(variance)
         height = np.clip(np.rint(truth + noise), -32767, 32767)
+
+        # variances over the whole 16-bit range, so that the Kalman products see every operand bit
+        if spread:
+            wide = rng.random(truth.shape) < spread
+            variance = np.where(wide, rng.integers(1, 0x10000, truth.shape), variance)
         height = np.where(measured, height, model.NO_DATA).astype(np.int64)
         variance = np.where(measured, variance, 0).astype(np.int64)
         for world_column, world_row, z, w in extremes:
@@ -192,6 +215,9 @@ class Sequence:
         return heights, variances
 
 
+DECIDED_PER_TILE = 100
+COMMIT = model.ring_packet(model.NODE_ALL_TILES, model.COMMIT_ADDRESS, 0)
+
 WORKLOAD_PARAMETERS = dict(fx=0x2400, fy=0x2400, cx=0x1F80, cy=0x1700, near=150, margin=60,
                            clear_step=3600, drift_step=40, clear_limit=6500)
 
@@ -206,8 +232,13 @@ def workload():
 
     # far camera: translations that need all 24 bits
     beats += sequence.frame((1064, 2996), 0x44, yaw=-0.15, roll=-0.02, translation=(-4400000, 2900000, 8100000))
-    beats += sequence.frame((1075, 2998), 0x45, yaw=0.03, pitch=0.52, roll=-0.05)
-    return sequence, beats, None
+    beats += sequence.frame((1124, 2998), 0x45, yaw=0.03, pitch=0.52, roll=-0.05)
+    return sequence, beats, None, []
+
+
+JUMPS_FX = 0x0800
+JUMPS_CX = (0x1e40, 0x2022, 0x1ec6, 0x1ffc, 0x1e8a, 0x2068, 0x1f14, 0x1fd0)
+JUMPS_FY = 0x2a80
 
 
 def jumps():
@@ -220,36 +251,52 @@ def jumps():
     peaks = [(65563, 356, 32000, 900), (65563, 357, -32000, 900), (65564, 358, 32767, 65535), (65564, 359, -32767, 1)]
     beats = []
     beats += sequence.frame((65533, 200), 0xFE, yaw=0.05, roll=-0.03)
-    beats += sequence.frame((65533, 330), 0xFF, yaw=-0.04, extremes=holes + floaters)
-    beats += sequence.frame((65533, 266), 0x00, yaw=0.1, roll=0.04, extremes=rear + peaks)
-    beats += sequence.frame((65536, 264), 0x01, yaw=-0.07, extremes=rear)
-    return sequence, beats, None
+
+    # new FX and per-tile CX, committed a frame later, so frames 0 and 1 keep the old set
+    fx = model.ring_packet(model.NODE_ALL_TILES, model.REGISTERS.index("fx"), JUMPS_FX)
+    cx = [model.ring_packet(tile, model.REGISTERS.index("cx"), value) for tile, value in enumerate(JUMPS_CX)]
+    sequence.send_during(beats, 300, [fx] + cx)
+    beats += sequence.frame((65533, 330), 0xFF, yaw=-0.04, extremes=holes + floaters, spread=0.3)
+    sequence.send_during(beats, 500, [COMMIT])
+    beats += sequence.frame((65533, 266), 0x00, yaw=0.1, roll=0.04, extremes=rear + peaks, spread=0.3)
+
+    # FY without a broadcast COMMIT never applies
+    fy = model.ring_packet(model.NODE_ALL_TILES, model.REGISTERS.index("fy"), JUMPS_FY)
+    single = model.ring_packet(3, model.COMMIT_ADDRESS, 0)
+    sequence.send_during(beats, 400, [fy, single])
+    beats += sequence.frame((65536, 264), 0x01, yaw=-0.07, extremes=rear, spread=0.3, stripes=True)
+    return sequence, beats, None, []
 
 
 def framing():
-    course = Course(0.0, (40.0 * (1200 + 64), 40.0 * (500 + 64)))
+    course = Course(0.0, (40.0 * (1200 + 64), 40.0 * 64))
     sequence = Sequence("framing", course, WORKLOAD_PARAMETERS, [], 37)
     beats = []
-    beats += sequence.frame((1200, 500), 7, ghost=True)
 
-    # early tlast on measurement beat 1,307
-    frame = sequence.frame((1202, 501), 8, ghost=True)
-    cut = 1 + model.DEPTH_BEATS + 1307
+    # terrain in world rows 0 to 2, which the next two origins keep at physical rows 0 to 2
+    beats += sequence.frame((1200, 0), 7, ghost=True, filled_rows=range(4))
+
+    # origin row 3 and an early tlast on measurement beat 1,000, before the rows that entered are cleared
+    frame = sequence.frame((1202, 3), 8, ghost=True)
+    cut = 1 + model.DEPTH_BEATS + 1000
     frame = frame[:cut + 1]
     frame[cut] = (frame[cut][0] | model.FLAG_LAST, frame[cut][1])
     beats += frame
-    beats += sequence.frame((1204, 501), 20, yaw=0.05)
+
+    # the same origin again: only the whole-map clear empties logical rows 125 to 127
+    beats += sequence.frame((1202, 3), 20, yaw=0.05, blank_rows=range(120, 128))
+    empty = [(2, 125 * model.STRIP, model.MEAS_BEATS)]
 
     # missing tlast, then beats that are discarded until the next frame_start
-    frame = sequence.frame((1206, 502), 21, yaw=0.05)
+    frame = sequence.frame((1206, 4), 21, yaw=0.05)
     frame[-1] = (0, frame[-1][1])
     beats += frame + frame[-3:]
-    frame = sequence.frame((1208, 502), 22, yaw=-0.05)
+    frame = sequence.frame((1208, 4), 22, yaw=-0.05)
     frame[700] = (frame[700][0] | model.FLAG_START_DURING, frame[700][1])
     frame[1500] = (frame[1500][0] | model.FLAG_START_BEFORE, frame[1500][1])
     beats += frame
-    beats += sequence.frame((1210, 503), 24, yaw=-0.02)
-    return sequence, beats, None
+    beats += sequence.frame((1210, 5), 24, yaw=-0.02)
+    return sequence, beats, None, empty
 
 
 def reset():
@@ -263,7 +310,7 @@ def reset():
     split = len(beats)
     beats += sequence.frame((1110, 703), 102, yaw=0.08)
     beats += sequence.frame((1113, 703), 103, yaw=-0.04)
-    return sequence, beats, split
+    return sequence, beats, split, []
 
 
 def summarize(engine, sequence):
@@ -296,19 +343,48 @@ def summarize(engine, sequence):
                     bins[0 if value == 0 else 1 if value < 16 else 2 if value < 64 else 3 if value < 255 else 4] += 1
             histograms.append(f"{name} " + "/".join(str(count) for count in bins))
         print(f"  {frame.header.number:5d}  layers 0, 1-15, 16-63, 64-254, 255: " + "  ".join(histograms))
+    decided = [sum(frame.counts.get(("decided", tile), 0) for frame in engine.frames if frame.completed)
+               for tile in range(model.TILES)]
+    print("  cells decided by the depth comparison, tiles 0 to 7: " + " ".join(str(count) for count in decided))
+    return decided
 
 
-def write_sequence(sequence, beats, split, window):
+def replay(sequence, beats, split, window, timed):
     engine = model.Engine(window)
     for packet in sequence.packets:
         engine.ring_write(packet)
-    if split is None:
-        engine.run(beats)
-    else:
+    sends = {}
+    for index, packet in timed:
+        sends.setdefault(index, []).append(packet)
+    for index, (flags, word) in enumerate(beats):
         # the core reset lands during the frame before split
-        engine.run(beats[:split])
-        engine.reset()
-        engine.run(beats[split:])
+        if index == split:
+            engine.reset()
+        engine.offer(flags, word)
+        for packet in sends.get(index, []):
+            engine.ring_write(packet)
+    return engine
+
+
+def compare(engine, other, label):
+    # layer beats and lanes that differ, so that a commit test shows it can fail
+    words = []
+    for frame, changed in zip(engine.frames, other.frames):
+        if not frame.completed:
+            continue
+        beats = 0
+        lanes = [0] * model.TILES
+        for word, changed_word in zip(frame.layers, changed.layers):
+            if word != changed_word:
+                beats += 1
+                for tile in range(model.TILES):
+                    lanes[tile] += (word >> (32 * tile) & 0xFFFFFFFF) != (changed_word >> (32 * tile) & 0xFFFFFFFF)
+        words.append(f"{frame.header.number}: {beats} ({' '.join(str(count) for count in lanes)})")
+    print(f"  beats (lanes 0 to 7) that differ {label}: " + ", ".join(words))
+
+
+def write_sequence(sequence, beats, split, empty, window):
+    engine = replay(sequence, beats, split, window, sequence.timed)
 
     lines = [f"{flags:x}{word:064x}" for flags, word in beats]
     (CASES / f"{sequence.name}.in.hex").write_text("\n".join(lines) + "\n")
@@ -322,7 +398,29 @@ def write_sequence(sequence, beats, split, window):
     (CASES / f"{sequence.name}.ring.hex").write_text("\n".join(lines) + "\n")
     lines = [f"{model.LAYER_BEATS if frame.completed else 0:08x}" for frame in engine.frames]
     (CASES / f"{sequence.name}.frames.hex").write_text("\n".join(lines) + "\n")
-    summarize(engine, sequence)
+
+    # beat ranges whose windows hold no valid cell, so every layer is 0 whatever the model says
+    lines = [f"{frame:08x}{first:08x}{end:08x}\n" for frame, first, end in empty]
+    (CASES / f"{sequence.name}.empty.hex").write_text("".join(lines))
+
+    # ring packets sent once the case beat of that index has been accepted
+    lines = [f"{index:08x}{packet:08x}\n" for index, packet in sequence.timed]
+    (CASES / f"{sequence.name}.timed.hex").write_text("".join(lines))
+    decided = summarize(engine, sequence)
+
+    # a depth lookup latency fault shows only in tiles whose cells compare depths
+    if sequence.name in ("workload", "jumps"):
+        assert min(decided) >= DECIDED_PER_TILE, f"{sequence.name} has a tile with few cells decided by depth"
+
+    if sequence.timed:
+        committed = []
+        for index, packet in sequence.timed:
+            committed.append((index, packet))
+            if (packet >> 16) & 0xFF < len(model.REGISTERS):
+                committed.append((index, COMMIT))
+        compare(engine, replay(sequence, beats, split, window, committed), "if every write applied at the next load")
+        ignored = [(index, packet) for index, packet in sequence.timed if packet != COMMIT]
+        compare(engine, replay(sequence, beats, split, window, ignored), "if the COMMIT were ignored")
 
 
 def main():

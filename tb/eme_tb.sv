@@ -11,6 +11,9 @@ module eme_tb;
   localparam int MAX_PACKETS = 1024;
   localparam int MAX_ENTRIES = 256;
   localparam int MAX_TAGS = 4096;
+  localparam int MAX_EMPTY = 16;
+  localparam int MAX_TIMED = 64;
+  localparam int OUTPUT_TIMEOUT = 20000;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam longint CYCLE_LIMIT = 2000000;
   localparam real RING_HALF_PERIOD = 5.0;
@@ -37,6 +40,7 @@ module eme_tb;
   localparam int FX_ADDRESS = 0;
   localparam int NEAR_ADDRESS = 4;
   localparam int CLEAR_LIMIT_ADDRESS = 8;
+  localparam int COMMIT_ADDRESS = 9;
   localparam int TILE_ADDRESS = 15;
   localparam int ERROR_ADDRESS = 0;
   localparam int ID_ADDRESS = 1;
@@ -172,6 +176,12 @@ module eme_tb;
   int out_lines = 0;
   int ring_lines = 0;
   int frame_lines = 0;
+  logic [95:0] empty_mem [MAX_EMPTY];
+  int empty_lines = 0;
+  logic [63:0] timed_mem [MAX_TIMED];
+  int timed_lines = 0;
+  int timed_next = 0;
+  bit timed_enabled = 1'b0;
   int file_frames = 0;
   int frame_first [MAX_FRAMES + 1];
   int frame_base [MAX_FRAMES];
@@ -213,6 +223,9 @@ module eme_tb;
   int frames_completed = 0;
   int frames_cut = 0;
   longint beats_compared = 0;
+  longint empty_beats_checked = 0;
+  longint open_cycle = 0;
+  longint header_cycle = 0;
   bit hold_previous = 1'b0;
   logic [255:0] previous_data = '0;
   logic previous_last = 1'b0;
@@ -345,6 +358,17 @@ module eme_tb;
       for (int tile = 0; tile < 8; tile++)
         shadow[tile][address] = data;
     ring_push({4'b1000, 4'(node)}, 8'(address), data, KIND_WRITE, data, 0);
+  endfunction
+
+  function automatic void ring_commit(int node);
+    ring_write(node, COMMIT_ADDRESS, 16'(random_next()));
+  endfunction
+
+  function automatic void ring_packet_write(logic [31:0] packet);
+    if (packet[31])
+      ring_write(int'(packet[27:24]), int'(packet[23:16]), packet[15:0]);
+    else
+      ring_check(int'(packet[27:24]), int'(packet[23:16]));
   endfunction
 
   function automatic void ring_check(int node, int address);
@@ -575,10 +599,16 @@ module eme_tb;
       ring_mem[i] = 32'hffff_ffff;
     for (int i = 0; i < MAX_FRAMES; i++)
       frames_mem[i] = 32'hffff_ffff;
+    for (int i = 0; i < MAX_EMPTY; i++)
+      empty_mem[i] = '1;
+    for (int i = 0; i < MAX_TIMED; i++)
+      timed_mem[i] = '1;
     $readmemh({case_directory, "/", name, ".in.hex"}, in_mem);
     $readmemh({case_directory, "/", name, ".out.hex"}, out_mem);
     $readmemh({case_directory, "/", name, ".ring.hex"}, ring_mem);
     $readmemh({case_directory, "/", name, ".frames.hex"}, frames_mem);
+    $readmemh({case_directory, "/", name, ".empty.hex"}, empty_mem);
+    $readmemh({case_directory, "/", name, ".timed.hex"}, timed_mem);
     in_lines = 0;
     while (in_lines < MAX_IN && in_mem[in_lines][259:256] != 4'hf)
       in_lines = in_lines + 1;
@@ -591,6 +621,13 @@ module eme_tb;
     frame_lines = 0;
     while (frame_lines < MAX_FRAMES && frames_mem[frame_lines] != 32'hffff_ffff)
       frame_lines = frame_lines + 1;
+    empty_lines = 0;
+    while (empty_lines < MAX_EMPTY && empty_mem[empty_lines] != '1)
+      empty_lines = empty_lines + 1;
+    timed_lines = 0;
+    while (timed_lines < MAX_TIMED && timed_mem[timed_lines] != '1)
+      timed_lines = timed_lines + 1;
+    timed_next = 0;
     scan_frames();
     if (in_lines == 0 || file_frames == 0)
       fail($sformatf("case %s has no stream", name));
@@ -608,7 +645,7 @@ module eme_tb;
     end
     if (total != out_lines)
       fail($sformatf("case %s lists %0d layer beats but has %0d", name, total, out_lines));
-    $display("case %s: %0d beats, %0d frames, %0d layer beats, %0d ring packets", name, in_lines, file_frames, out_lines, ring_lines);
+    $display("case %s: %0d beats, %0d frames, %0d layer beats, %0d ring packets, %0d during the stream", name, in_lines, file_frames, out_lines, ring_lines, timed_lines);
   endtask
 
   // ingress model
@@ -633,6 +670,7 @@ module eme_tb;
     entries = entries + 1;
     ingress_state = OPEN;
     ingress_count = 0;
+    open_cycle = cycle;
   endfunction
 
   function automatic void close_entry(bit complete);
@@ -671,6 +709,7 @@ module eme_tb;
           error_expected[0] = 1'b1;
         if (accepted) begin
           if (ingress_count == 0) begin
+            header_cycle = cycle;
             if (number_checked && number != last_number + 8'd1)
               error_expected[4] = 1'b1;
             last_number = number;
@@ -743,6 +782,14 @@ module eme_tb;
     end
   endfunction
 
+  // the case lists beats whose windows hold no valid cell, so the model is not needed to judge them
+  function automatic bit empty_beat(int frame, int beat);
+    for (int line = 0; line < empty_lines; line++)
+      if (int'(empty_mem[line][95:64]) == frame && beat >= int'(empty_mem[line][63:32]) && beat < int'(empty_mem[line][31:0]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void take_layer_beat(logic [255:0] data, logic last);
     int entry;
     int frame;
@@ -768,6 +815,12 @@ module eme_tb;
           entry_lanes[entry][lane] = 1'b1;
       if (!entry_differ[entry])
         report_mismatch(frame, beat, data, expected[255:0]);
+    end
+    if (empty_beat(frame, beat)) begin
+      empty_beats_checked = empty_beats_checked + 1;
+      for (int lane = 0; lane < 8; lane++)
+        if (data[32 * lane +: 32] !== 32'h0)
+          fail($sformatf("frame %0d beat %0d (logical row %0d) lane %0d: %s where no window cell is valid", frame, beat, beat / 16, lane, layer_text(data[32 * lane +: 32])));
     end
     beats_compared = beats_compared + 1;
     entry_received[entry] = beat + 1;
@@ -991,6 +1044,17 @@ module eme_tb;
     error_expected = '0;
   endtask
 
+  // ring packets that the case places in the stream
+  function automatic void send_timed(int index);
+    if (timed_enabled && timed_next < timed_lines && int'(timed_mem[timed_next][63:32]) <= index && (send_queue.size() != 0 || tx_position != 0))
+      fail($sformatf("ring busy when case beat %0d asks for packet %h", index, timed_mem[timed_next][31:0]));
+    while (timed_enabled && timed_next < timed_lines && int'(timed_mem[timed_next][63:32]) <= index) begin
+      ring_packet_write(timed_mem[timed_next][31:0]);
+      $display("ring packet %h after case beat %0d", timed_mem[timed_next][31:0], index);
+      timed_next = timed_next + 1;
+    end
+  endfunction
+
   // plays case beats first to last - 1, the frame_start pulses included
   task automatic play(input int first, input int last);
     bit accepted;
@@ -1019,6 +1083,8 @@ module eme_tb;
       cycle_step(beat[258], 1'b1, beat, -1, accepted);
       while (!accepted && !play_abort)
         cycle_step(1'b0, 1'b1, beat, -1, accepted);
+      if (accepted)
+        send_timed(index);
       index = index + 1;
     end
     idle_cycles(1);
@@ -1038,9 +1104,21 @@ module eme_tb;
     return pending_done == 0;
   endfunction
 
+  // a frame whose input is complete must give all its layers
   task automatic wait_output();
-    while (!output_settled())
+    longint start;
+    start = cycle;
+    while (!output_settled()) begin
       @(negedge clk);
+      if (cycle - start > OUTPUT_TIMEOUT && layer_tready) begin
+        advance_output();
+        if (output_entry < entries)
+          fail($sformatf("frame %0d was not processed: %0d of %0d layer beats after %0d cycles", entry_frame[output_entry], entry_received[output_entry], LAYER_BEATS, cycle - start));
+        else
+          fail($sformatf("%0d frame_done pulses missing after %0d cycles", pending_done, cycle - start));
+        return;
+      end
+    end
     repeat (50) @(negedge clk);
   endtask
 
@@ -1060,14 +1138,8 @@ module eme_tb;
   endtask
 
   task automatic program_ring();
-    logic [31:0] packet;
-    for (int i = 0; i < ring_lines; i++) begin
-      packet = ring_mem[i];
-      if (packet[31])
-        ring_write(int'(packet[27:24]), int'(packet[23:16]), packet[15:0]);
-      else
-        ring_check(int'(packet[27:24]), int'(packet[23:16]));
-    end
+    for (int i = 0; i < ring_lines; i++)
+      ring_packet_write(ring_mem[i]);
     ring_drain();
     repeat (200) @(negedge clk);
   endtask
@@ -1083,6 +1155,49 @@ module eme_tb;
     if (program_registers)
       program_ring();
   endtask
+
+  // called at a negedge with rst_n low; the next cycle_step drives edge 5 after the release, the first at which frame_start counts
+  task automatic release_core();
+    rst_n = 1'b1;
+    while (rise_count < 3)
+      @(negedge clk);
+  endtask
+
+  task automatic core_reset_open(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    while (ring_edges_in_core_reset < 4)
+      @(negedge clk);
+    release_core();
+  endtask
+
+  // power-up with the registers programmed while the core is still in reset
+  task automatic start_up_open(string name);
+    load_case(name);
+    wait_ring_ready();
+    program_ring();
+    while (ring_edges_in_core_reset < 4)
+      @(negedge clk);
+    release_core();
+  endtask
+
+  task automatic wait_layers(int entry, int count);
+    longint start;
+    start = cycle;
+    while (entry_received[entry] < count) begin
+      @(negedge clk);
+      if (cycle - start > OUTPUT_TIMEOUT) begin
+        fail($sformatf("frame %0d was not processed: %0d layer beats after %0d cycles", entry_frame[entry], entry_received[entry], cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_first_beat(string when);
+    if (header_cycle - open_cycle != 1)
+      fail($sformatf("%s: the header beat transferred %0d cycles after frame_start, not in the next cycle", when, header_cycle - open_cycle));
+  endfunction
 
   task automatic final_checks();
     logic [15:0] value;
@@ -1108,6 +1223,7 @@ module eme_tb;
     return -1;
   endfunction
 
+  // a COMMIT of unchanged values, so only its handshake can disturb a result
   function automatic void handshake_write();
     int address;
     address = uniform_register();
@@ -1115,13 +1231,17 @@ module eme_tb;
       ring_write(15, address, shadow[0][address]);
     else
       ring_write(3, FX_ADDRESS, shadow[3][FX_ADDRESS]);
+    ring_commit(15);
   endfunction
 
   // tests
   task automatic run_stream(string name);
     start_up(name, 1'b1);
+    timed_enabled = 1'b1;
     play(0, in_lines);
     wait_output();
+    if (timed_next != timed_lines)
+      fail($sformatf("%0d of %0d ring packets of the stream sent", timed_next, timed_lines));
     final_checks();
   endtask
 
@@ -1299,14 +1419,14 @@ module eme_tb;
     real target;
     count_before = byte3_count;
     handshake_write();
-    while (byte3_count == count_before)
+    while (byte3_count < count_before + 2)
       @(negedge clk);
     target = byte3_time + offset * period_ns;
     while ($realtime < target)
       @(negedge clk);
     core_reset_pulse(40);
     ring_drain();
-    $display("core reset %0d cycles after a broadcast write", offset);
+    $display("core reset %0d cycles after a COMMIT", offset);
   endtask
 
   task automatic ring_reset_in_handshake(int offset);
@@ -1314,8 +1434,11 @@ module eme_tb;
     int resets;
     count_before = byte3_count;
     resets = ring_resets;
-    handshake_write();
-    while (byte3_count == count_before)
+
+    // the reset falls within the settle count, so the new CLEAR_LIMIT must never apply
+    ring_write(15, CLEAR_LIMIT_ADDRESS, 16'h0001);
+    ring_commit(15);
+    while (byte3_count < count_before + 2)
       @(negedge clk);
     ring_reset_length = 8;
     ring_reset_at = byte3_negedge + offset;
@@ -1323,7 +1446,7 @@ module eme_tb;
       @(negedge clk);
     wait_ring_ready();
     ring_drain();
-    $display("ring reset %0d ring cycles after a broadcast write", offset);
+    $display("ring reset %0d ring cycles after a COMMIT of CLEAR_LIMIT 1", offset);
   endtask
 
   task automatic run_reset_min();
@@ -1372,7 +1495,7 @@ module eme_tb;
     play_frames(0, 1);
     wait_output();
 
-    // core reset across the handshake of a broadcast write, tile k seeing it 10 k cycles later
+    // core reset across the handshakes of a COMMIT, tile k seeing it 10 k cycles later
     ring_episode = 0;
     for (int k = 0; k < 10; k++) begin
       core_reset_in_handshake(core_offsets[k]);
@@ -1388,6 +1511,36 @@ module eme_tb;
       end
     end
     final_checks();
+  endtask
+
+  // frame_start at the first edge after a reset and straight after an early tlast
+  task automatic run_restart();
+    int entry;
+    start_up_open("framing");
+    play_frames(0, 1);
+    check_first_beat("power-up");
+    entry = entries - 1;
+    wait_layers(entry, 600);
+    if (frames_completed != 0 || entry_state[entry] != ENTRY_DONE)
+      fail("frame 0 after power-up is not in pass two");
+
+    // core reset in pass two, after the whole input has arrived
+    core_reset_open(40);
+    if (entry_state[entry] != ENTRY_CUT)
+      fail("the frame in pass two was not cut by the reset");
+    $display("core reset after %0d layer beats of frame 0, frame_start at edge 5 after it", entry_received[entry]);
+    play_frames(0, 1);
+    check_first_beat("after the core reset");
+    wait_output();
+    if (frames_completed != 1 || done_pulses != 1)
+      fail($sformatf("%0d frames and %0d frame_done pulses after the reset, expected 1", frames_completed, done_pulses));
+
+    // early tlast, then frame_start in the next cycle; missing tlast and stray starts after
+    play_frames(1, file_frames);
+    wait_output();
+    final_checks();
+    if (frames_completed != 4)
+      fail($sformatf("%0d frames processed, expected 4", frames_completed));
   endtask
 
   task automatic run_ring();
@@ -1441,9 +1594,10 @@ module eme_tb;
         ring_check(node, address);
     ring_drain();
 
-    // defaults and then the case values, back to back so that they meet busy handshakes
+    // defaults and then the case values, each committed, back to back so that the second COMMIT meets busy handshakes
     for (int address = 0; address < 9; address++)
       ring_write(15, address, tile_default(address));
+    ring_commit(15);
     program_ring();
     for (int node = 0; node < 8; node++)
       for (int address = 0; address < 9; address++)
@@ -1451,8 +1605,8 @@ module eme_tb;
     ring_drain();
     $display("ring register checks done at cycle %0d", cycle);
 
-    // frame 0: a write during pass one, undone in the same pass one
-    // frame 1: a write during pass one that stays, so frame 2 must differ
+    // frame 0: a committed write during pass one, undone and committed again within the settle count
+    // frame 1: a committed write during pass one that stays, so frame 2 must differ
     for (int tile = 0; tile < 8; tile++)
       saved[tile] = shadow[tile][NEAR_ADDRESS];
     differ_on_open[2] = 1'b1;
@@ -1462,9 +1616,14 @@ module eme_tb;
         while (accepted_total < frame_first[0] + 1 + DEPTH_BEATS + 200)
           @(negedge clk);
         ring_write(15, NEAR_ADDRESS, 16'h7fff);
+        ring_commit(15);
         ring_check(5, NEAR_ADDRESS);
-        for (int tile = 0; tile < 8; tile++)
-          ring_write(tile, NEAR_ADDRESS, saved[tile]);
+        if (uniform_register() == NEAR_ADDRESS)
+          ring_write(15, NEAR_ADDRESS, saved[0]);
+        else
+          for (int tile = 0; tile < 8; tile++)
+            ring_write(tile, NEAR_ADDRESS, saved[tile]);
+        ring_commit(15);
         ring_check(5, NEAR_ADDRESS);
         ring_drain();
         if (accepted_total >= frame_first[0] + FRAME_BEATS - 100)
@@ -1474,6 +1633,7 @@ module eme_tb;
         for (int tile = 0; tile < 8; tile++)
           saved[tile] = shadow[tile][CLEAR_LIMIT_ADDRESS];
         ring_write(15, CLEAR_LIMIT_ADDRESS, 16'h0001);
+        ring_commit(15);
         ring_check(2, CLEAR_LIMIT_ADDRESS);
         ring_drain();
         if (accepted_total >= frame_first[1] + FRAME_BEATS - 100)
@@ -1486,9 +1646,21 @@ module eme_tb;
     while (!phase_done)
       @(negedge clk);
 
-    // restore, core reset, and the first frame again
+    // restored but committed only to one tile, which is ignored: the core reset resends CLEAR_LIMIT 1
     for (int tile = 0; tile < 8; tile++)
       ring_write(tile, CLEAR_LIMIT_ADDRESS, saved[tile]);
+    ring_commit(3);
+    ring_check(3, COMMIT_ADDRESS);
+    ring_drain();
+    repeat (100) @(negedge clk);
+    core_reset_pulse(60);
+    repeat (settle) @(negedge clk);
+    differ_on_open[0] = 1'b1;
+    play_frames(0, 1);
+    wait_output();
+
+    // committed to all tiles, the same frame matches again
+    ring_commit(15);
     ring_drain();
     repeat (100) @(negedge clk);
     core_reset_pulse(60);
@@ -1525,9 +1697,10 @@ module eme_tb;
       "ring_reset": run_ring_reset();
       "reset_min": run_reset_min();
       "ring": run_ring();
+      "restart": run_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("%0d cycles, %0d frames compared, %0d frames cut by resets, %0d layer beats, %0d ring packets, %0d frame_done pulses", cycle, frames_completed, frames_cut, beats_compared, ring_packets_checked, done_pulses);
+    $display("%0d cycles, %0d frames compared, %0d frames cut by resets, %0d layer beats, %0d of them empty, %0d ring packets, %0d frame_done pulses", cycle, frames_completed, frames_cut, beats_compared, empty_beats_checked, ring_packets_checked, done_pulses);
     if (done_pulses != frames_completed)
       fail($sformatf("%0d frame_done pulses for %0d completed frames", done_pulses, frames_completed));
     if (fail_count == 0)

@@ -6,6 +6,7 @@ LAST = model.FLAG_LAST
 BEFORE = model.FLAG_START_BEFORE
 DURING = model.FLAG_START_DURING
 IDENTITY = (16384, 0, 0, 0, 16384, 0, 0, 0, 16384)
+COMMIT = model.ring_packet(model.NODE_ALL_TILES, model.COMMIT_ADDRESS, 0)
 EMPTY = model.encode_cell(model.NO_DATA, 0) * sum(1 << (32 * tile) for tile in range(8))
 
 
@@ -18,12 +19,18 @@ def frame(number, origin=(0, 0)):
     return list(zip(flags, beats))
 
 
+def started():
+    engine = model.Engine(5)
+    engine.ring_write(COMMIT)
+    return engine
+
+
 def errors(*bits):
     return sum(1 << bit for bit in bits)
 
 
 def test_good_frames_and_sequence():
-    engine = model.Engine(5)
+    engine = started()
     engine.run(frame(9) + frame(10, (3, 0)))
     assert [item.completed for item in engine.frames] == [True, True]
     assert [item.clear_all for item in engine.frames] == [True, False]
@@ -36,13 +43,13 @@ def test_good_frames_and_sequence():
 
 
 def test_frame_number_wraps():
-    engine = model.Engine(5)
+    engine = started()
     engine.run(frame(255) + frame(0))
     assert engine.errors == 0
 
 
 def test_early_last_abandons_and_waits():
-    engine = model.Engine(5)
+    engine = started()
     early = frame(1)[:700]
     early[-1] = (LAST, early[-1][1])
     engine.run(frame(0) + early)
@@ -57,7 +64,7 @@ def test_early_last_abandons_and_waits():
 
 
 def test_missing_last_discards_until_last_or_start():
-    engine = model.Engine(5)
+    engine = started()
     missing = frame(1)
     missing[-1] = (0, missing[-1][1])
     engine.run(frame(0) + missing)
@@ -75,7 +82,7 @@ def test_missing_last_discards_until_last_or_start():
 
 
 def test_stray_start_is_ignored():
-    engine = model.Engine(5)
+    engine = started()
     stray = frame(4)
     stray[300] = (DURING, stray[300][1])
     stray[1200] = (BEFORE, stray[1200][1])
@@ -86,7 +93,7 @@ def test_stray_start_is_ignored():
 
 
 def test_core_reset_discards_then_clears():
-    engine = model.Engine(5)
+    engine = started()
     engine.run(frame(3) + frame(4)[:500])
     engine.reset()
     assert engine.state == model.DISCARD
@@ -99,7 +106,7 @@ def test_core_reset_discards_then_clears():
 
 
 def test_first_frame_opens_from_discard():
-    engine = model.Engine(5)
+    engine = started()
     assert engine.state == model.DISCARD
     engine.run(frame(3))
     assert engine.frames[0].completed
@@ -107,7 +114,7 @@ def test_first_frame_opens_from_discard():
 
 
 def test_jump_clears_all():
-    engine = model.Engine(5)
+    engine = started()
     engine.run(frame(1, (0, 0)) + frame(2, (0, 130)) + frame(3, (0, 66)))
     assert [item.clear_all for item in engine.frames] == [True, False, False]
     assert engine.frames[1].counts["whole map cleared"] == 1
@@ -115,11 +122,48 @@ def test_jump_clears_all():
 
 
 def test_ring_writes():
-    engine = model.Engine(5)
+    engine = started()
     engine.ring_write(model.ring_packet(model.NODE_ALL_TILES, 0, 0x2400))
     engine.ring_write(model.ring_packet(3, 7, 90))
     engine.ring_write(model.ring_packet(4, 7, 91, write=False))
     engine.ring_write(model.ring_packet(model.NODE_TOP, 7, 92))
     engine.ring_write(model.ring_packet(2, 0x0F, 93))
-    assert [item.fx for item in engine.parameters] == [0x2400] * 8
-    assert [item.drift_step for item in engine.parameters] == [25, 25, 25, 90, 25, 25, 25, 25]
+    assert [item.fx for item in engine.registers] == [0x2400] * 8
+    assert [item.drift_step for item in engine.registers] == [25, 25, 25, 90, 25, 25, 25, 25]
+
+
+def test_commit_applies_at_a_later_load():
+    engine = started()
+    engine.ring_write(model.ring_packet(model.NODE_ALL_TILES, 0, 0x2400))
+    engine.ring_write(model.ring_packet(6, 2, 0x1f00))
+    engine.run(frame(1))
+    assert engine.frames[0].parameters[6].cx == 0x2000
+    assert engine.frames[0].parameters[0].fx == 0x2000
+
+    # a COMMIT to one tile is ignored
+    engine.ring_write(model.ring_packet(6, model.COMMIT_ADDRESS, 0))
+    engine.run(frame(2))
+    assert engine.frames[1].parameters[6].cx == 0x2000
+
+    engine.ring_write(COMMIT)
+    engine.ring_write(model.ring_packet(model.NODE_ALL_TILES, 1, 0x1000))
+    engine.run(frame(3) + frame(4))
+    assert [item.fx for item in engine.frames[2].parameters] == [0x2400] * 8
+    assert [item.cx for item in engine.frames[2].parameters] == [0x2000] * 6 + [0x1f00, 0x2000]
+    assert [item.fy for item in engine.frames[3].parameters] == [0x2000] * 8
+
+
+def test_core_reset_applies_committed_copies():
+    engine = started()
+    engine.ring_write(model.ring_packet(model.NODE_ALL_TILES, 4, 300))
+    engine.ring_write(COMMIT)
+    engine.ring_write(model.ring_packet(model.NODE_ALL_TILES, 4, 400))
+    engine.reset()
+    engine.run(frame(1))
+    assert [item.near for item in engine.frames[0].parameters] == [300] * 8
+
+
+def test_power_up_waits_for_commit():
+    engine = model.Engine(5)
+    with pytest.raises(ValueError):
+        engine.run(frame(1))
