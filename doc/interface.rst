@@ -165,7 +165,9 @@ Count the rising edges of a domain's clock after its reset input changes as edge
      - 5
      - The first ring byte is taken; bytes sampled at edges 1 to 4 are dropped.
 
-A core reset clears the sticky error bits.
+A core reset clears the sticky error bits at edge 3.
+A read of ``ERROR`` whose byte 3 the top node takes from the fourth ``ring_clk`` edge after ``rst_n`` falls until ``rst_n`` rises returns 0.
+In the ring unit bench the latest read that still returned an error bit took byte 3 at the second edge.
 Each tile node sees the core reset and sends its committed copy again once the core has left it.
 The first frame's transform load then waits for the rise of ``settled``, ``SETTLE`` ``ring_clk`` cycles after the top node sees the core leave reset.
 In the ring unit bench it rose 254 to 264 ns after ``rst_n`` rose.
@@ -182,7 +184,7 @@ A byte sampled from ``ring_in_data`` at a rising edge appears on ``ring_out_data
 A node takes a packet only when bits 6 to 4 of byte 0 are 0.
 Reads of node 15 and of nodes 9 to 14 return unchanged, and bytes after the fourth in one run of valid cycles pass unchanged and are ignored.
 Writes to ``TILE``, ``ID`` and unmapped addresses change nothing, and so does a write to ``COMMIT`` of a single tile.
-A write to a parameter register starts no handshake; only ``COMMIT`` does.
+A write to a parameter register starts no handshake; only a ``COMMIT`` or a reset does.
 Ring reads return the ring registers, never the committed copy or the core's sets.
 
 .. list-table:: Tile registers (nodes 0 to 7, and 15 for writes to all tiles)
@@ -262,25 +264,25 @@ Ring resets and handshakes
    * - Case
      - Outcome
    * - Core reset alone
-     - The tiles' staged and active sets hold their defaults and ``ERROR`` reads 0 during the reset. Ring registers and committed copies keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so its committed copy is sent again once the core leaves reset; a handshake that was open completes first. The top node holds ``settled`` low and counts ``SETTLE`` from the edge at which it sees the core leave reset, and the first frame's transform load waits for the rise, so the first frame applies the committed copies. A clear of ``ERROR`` in flight is applied when the core leaves reset.
+     - The tiles' staged and active sets hold their defaults, and ``ERROR`` reads 0 as given under reset timing. Ring registers and committed copies keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so its committed copy is sent again once the core leaves reset; a handshake that was open completes first. The top node holds ``settled`` low and counts ``SETTLE`` from the edge at which it sees the core leave reset, and the first frame's transform load waits for the rise, so the first frame applies the committed copies.
+   * - A clear of ``ERROR`` and a core reset
+     - The top node sees the core in reset from the third or fourth ``ring_clk`` edge after ``rst_n`` falls until the third or fourth edge after ``rst_n`` rises. A write to ``ERROR`` whose byte 3 it takes in that time is dropped, and a clear still in flight when it first sees the reset is withdrawn. No clear taken before the top node sees the core running again takes effect after the reset, so an error set in the first cycles after the reset stays set.
    * - Core reset alone during the settle count
      - The count starts again when the top node sees the core leave reset.
    * - Ring reset alone, node pending and request not yet raised
-     - The handshake is lost and the staged set is unchanged.
+     - The handshake is lost. The node sends the defaults after the reset.
    * - Ring reset alone, request raised but not yet taken by the core
-     - The staged set takes the whole snapshot or stays unchanged, depending on whether the core's synchronizer has already seen the request.
+     - The staged set takes the whole snapshot or stays unchanged, depending on whether the core's synchronizer has already seen the request. The node sends the defaults after the reset.
    * - Ring reset alone, snapshot taken, acknowledge or request fall still in flight
-     - The staged set holds the snapshot.
-   * - Ring reset alone, during the settle count or while parameters ready is set
-     - The count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. The staged sets may then differ between tiles, but none is applied before the next ``COMMIT`` has settled.
+     - The staged set holds the snapshot until the node sends the defaults after the reset.
    * - Ring reset alone, after it
-     - Ring registers read their defaults and the committed copies hold them, while the core keeps its staged and active sets in use, and no node sends the defaults. The next ``COMMIT`` sends every register, defaults included. ``ERROR`` keeps its bits and reads them again once its synchronizers refill.
-   * - Both resets, ``ring_rst_n`` low from at least 4 ``ring_clk`` cycles before ``rst_n`` rises until after it rises
-     - Ring registers, committed copies and the core's sets end at their defaults, ``ERROR`` reads 0, no handshake is open and ``settled`` stays low. The first frame waits for a ``COMMIT``.
-   * - Both resets, ``rst_n`` rising at least 4 ``ring_clk`` cycles after ``ring_rst_n``
-     - As a ring reset followed by a core reset alone. The committed defaults are sent again, ``settled`` rises, and the first frame applies the defaults.
-   * - Both resets otherwise
-     - The outcomes above apply in the order in which the resets end. When ``settled`` does not rise after the core reset, the first frame waits for a ``COMMIT``.
+     - Ring registers read their defaults and the committed copies hold them. Every tile node raises its request with the defaults at the sixth ``ring_clk`` edge after ``ring_rst_n`` rises, so the staged sets end alike. The core keeps its active set in use. The next ``COMMIT`` sends every register, defaults included. ``ERROR`` keeps its bits and reads them again once its synchronizers refill.
+   * - Ring reset alone, during the settle count of a ``COMMIT`` or while parameters ready is set, once the first frame after a core reset has started
+     - The count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. No set is applied before the next ``COMMIT`` has settled.
+   * - Ring reset alone, while the first frame after a core reset waits, during the settle count or after it
+     - The count stops and starts again at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, so ``settled`` rises at the 29th edge. The first frame applies the defaults in every tile without a ``COMMIT``.
+   * - Both resets, in either order or overlapping
+     - Ring registers, committed copies and the core's sets end at their defaults, and ``ERROR`` reads 0 as given under reset timing. The tile nodes send the defaults, and ``settled`` rises ``SETTLE`` cycles after the later of the edge at which the top node sees the core leave reset and the fifth ``ring_clk`` edge after ``ring_rst_n`` rises. The first frame applies the defaults.
    * - An error pulse in the same cycle as a clear
      - The error bit stays set.
 

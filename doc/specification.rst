@@ -499,17 +499,24 @@ It keeps a ``settled`` register and a count of ``SETTLE`` = 24 ``ring_clk`` cycl
 When the top node takes a ``COMMIT`` to node 15, at the edge at which byte 3 passes it, ``settled`` falls and the count starts.
 ``settled`` rises at the 24th edge after that, unless a newer ``COMMIT`` has started the count again.
 While the top node sees the core in reset, it holds ``settled`` low and the count at its start, so the count runs from the edge at which it sees the core leave reset.
-A ring reset clears ``settled`` and stops the count, and after it only a ``COMMIT`` starts the count again.
+A ring reset clears ``settled`` and stops the count.
+At the first ``ring_clk`` edge after the ring reset, which is the fifth edge after ``ring_rst_n`` rises, the count starts again if the top node sees the sequencer's first frame still waiting.
+Otherwise only a ``COMMIT`` starts it again.
 
 The frame sequencer samples ``settled`` through a two-flop synchronizer and keeps the flag *parameters ready*.
 The flag is set when the sequencer sees ``settled`` rise, and cleared when it sees ``settled`` fall.
 A core reset clears it, and after a core reset it is set only once the sequencer has seen ``settled`` low and then high.
+The sequencer also keeps the flag *first frame*, which a core reset sets and the first transform load after it clears.
+The top node samples this flag through a two-flop synchronizer.
+The flag cannot change in the last 7 ``ring_clk`` cycles of a ring reset, because ``settled`` is low throughout the reset and the first transform load waits for it, so the sample at the end of the reset is exact.
 In the cycle in which the sequencer starts a transform load, it takes the flag as the frame's apply and clears the flag.
 The apply is broadcast in bit 23 of the control broadcast with operation 3.
 A tile that captures operation 3 with bit 23 set loads its active set from its staged set at the next ``clk`` edge, the edge at which it takes the last third of the transform.
 Without an apply the active set stays as it is.
 
 After a core reset the sequencer starts the first transform load only once parameters ready is set, so the first frame runs with the committed copies that the tile nodes send again.
+A ring reset while the first frame waits returns the committed copies to their defaults, every tile node sends them, and the count starts again, so the first frame runs with the defaults.
+The first frame therefore never waits for a ``COMMIT``.
 Later frames do not wait, and without a new ``COMMIT`` they keep the active set.
 
 A frame therefore runs with the committed copy of the newest ``COMMIT`` whose rise of ``settled`` reached the sequencer after the previous transform load started, provided that no later ``COMMIT`` and no ring reset came before its own load started.
@@ -525,7 +532,8 @@ The core raises the acknowledge within 4 ``clk`` cycles of the request, the ackn
 The core takes the new request within 4 ``clk`` cycles.
 Tile 7's staged set therefore holds the committed copy no later than 16 ``ring_clk`` cycles and 4 ``clk`` cycles after the top node took the ``COMMIT``, and 24 cycles leave more than 7 ``ring_clk`` cycles of margin.
 After a core reset the same bound holds from the edge at which a tile node sees the core leave reset, which is within one edge of the top node's.
-In the ring unit bench, with commits that met busy handshakes, no staged set moved later than 95 ns after the top node took the ``COMMIT``.
+The ring unit bench checks this bound after every ``COMMIT``, including pairs 5 ``ring_clk`` cycles apart and commits that reached tile 7's node at the edge at which a handshake opened there.
+No staged set reached its committed copy later than 102.4 ns after the top node took the ``COMMIT``, or after the edge at which the nodes saw the core leave reset.
 
 A ``COMMIT`` that reaches the top node while parameters ready is set must cancel the apply before any tile's staged set moves.
 The fall of ``settled`` clears parameters ready within 3 ``clk`` edges.
@@ -548,9 +556,16 @@ The core side takes a snapshot in any cycle, during pass one too, because pass o
 
 The ring side of each tile node samples the core reset through a two-flop synchronizer.
 The node stays pending while it sees the core in reset, so that its committed copy is sent again once the core leaves it.
-The top node samples the core reset in the same way for its count.
-It does not resend, since its only core-side state is the clear mask of ``ERROR``.
+A ring reset also leaves every tile node pending, so that the node raises its request with the defaults at the sixth ``ring_clk`` edge after ``ring_rst_n`` rises.
+The staged sets then end alike, whichever handshakes the reset cut.
+The 8-cycle minimum of the ring reset lets the core drop its acknowledge before the node's acknowledge synchronizer, which the reset clears, samples it again.
+
 The top's sticky error bits reach the ring domain through a two-flop synchronizer each, and a write of ones to ``ERROR`` clears those bits in the core by the same kind of handshake.
+The top node samples the core reset in the same way for its count and for this clear.
+While it sees the core in reset, it drops the clear's request and mask and ignores writes to ``ERROR``.
+The reset clears the bits anyway, and a clear that outlived the reset could erase an error set in the first cycles after it.
+The core-reset samplers and the first-frame sampler in the ring domain are not reset by ``ring_rst_n``.
+A ring reset therefore neither hides a core reset nor looks like one, and a rise of ``rst_n`` during a ring reset is still seen.
 ``settled`` reaches the sequencer through a two-flop synchronizer.
 Each of its levels lasts at least one ``ring_clk`` cycle, which is longer than a ``clk`` cycle, so no change is lost.
 
@@ -574,12 +589,12 @@ No port accepts a transfer while the logic behind it is in reset, which includes
      - The frame in progress is abandoned, the ingress starts in Discard, and the next frame clears the map. Layer output stops from the third ``clk`` edge after ``rst_n`` falls. The ring keeps its registers and committed copies. The staged and active sets return to their defaults, each tile node sends its committed copy again once the core has left reset, and the top node counts ``SETTLE`` from then. The first frame waits for that count and applies the committed copies.
    * - ``ring_rst_n`` alone
      - 8 ``ring_clk`` cycles
-     - Ring registers and committed copies return to their defaults and a packet in flight is lost. The core keeps running on its staged and active sets. A handshake in flight either completes with its snapshot or is dropped, so a staged set holds the set from before it or from its snapshot, never a mix. The top node's count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. The next ``COMMIT`` sends every register again.
+     - Ring registers and committed copies return to their defaults and a packet in flight is lost. A handshake in flight either completes with its snapshot or is dropped, never leaving a mix, and every tile node then sends the defaults to its staged set. The core keeps running on its active set. The top node's count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. If the first frame after a core reset is still waiting, the count starts again when the ring reset ends and that frame applies the defaults. Otherwise the next ``COMMIT`` sends every register again.
    * - both
      - each its own
-     - both of the above. When ``rst_n`` rises at least 4 ``ring_clk`` cycles after ``ring_rst_n``, the committed defaults are sent again and ``settled`` rises as after a core reset alone. Otherwise ``settled`` may stay low, and the first frame then waits for a ``COMMIT``.
+     - both of the above, in the order in which they end. In every order the tile nodes send the defaults, ``settled`` rises, and the first frame applies the defaults.
 
-The core reset is as long as four ``ring_clk`` cycles so that every ring node sees it, each tile node sends its committed copy again and the top node restarts its count.
+The core reset is as long as four ``ring_clk`` cycles so that every ring node sees it, each tile node sends its committed copy again, and the top node restarts its count and withdraws a clear of ``ERROR``.
 
 Clocks and modes
 ----------------
@@ -601,7 +616,7 @@ Clocks and modes
      - 30 ps setup, 10 ps hold
 
 The two clocks are asynchronous.
-The handshakes, the reset samples, the error bits and ``settled`` are the only crossings.
+The handshakes, the reset samples, the error bits, the first-frame flag and ``settled`` are the only crossings.
 Shift mode holds ``scan_en`` and ``test_mode`` at 1, and func mode holds them at 0.
 
 Timing budgets
@@ -675,9 +690,11 @@ From west to east:
      - about 5 um
      - ties for tile 7's east return inputs, ring and scan loop-backs, the wrap link's turn
 
-The SRAM is 33.25 x 84 um with all its pins on the west edge on M4.
-In each column the north SRAM is mirrored, so that the control pins of both SRAMs meet at mid-height, and two SRAMs with a core margin and the south channel set the die height of about 176 um.
-A tile spans the core height, 170.1 um, and its width follows from its cell area at 54% utilization.
+The SRAM is 33.25 x 84 um with all its pins on the west edge on M4, turned towards its channel.
+Bank b of a field stands in column b div 3 and row b mod 3, and the middle bank of each column is mirrored so that its control pins meet those of the bank below.
+Three SRAMs with a core margin and the south channel set the die height, and a tile spans the field height, 252.72 um.
+The tile's width follows from its cell area at 54% utilization, 84.24 um at 70,942 synthesized cells.
+With tiles of that size the die is about 978 x 258 um, a 3.8:1 strip.
 The top's own cells sit in placeable rows only (feeder strip, lane head, the central band of each SRAM channel and the south channel), sized from the top's cell area for 52% utilization; the rest carries placement blockages.
 
 Tiles route and supply on M1 to M6, with supply pins on M6.

@@ -48,6 +48,7 @@ module eme_ring_node
   logic [COUNT-1:0][15:0] registers;
   logic [COUNT-1:0][15:0] committed;
   logic core_running;
+  logic ring_fresh;
   logic request;
   logic acknowledge;
   logic [COUNT-1:0][15:0] snapshot;
@@ -129,13 +130,22 @@ module eme_ring_node
     .q(core_running)
   );
 
+  // the defaults go to the core after a ring reset, so that every tile's staged set ends alike
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_fresh <= 1'b1;
+    end else begin
+      ring_fresh <= 1'b0;
+    end
+  end
+
   eme_ring_sender #(
     .WIDTH(COUNT * 16)
   ) sender (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .send(commit),
-    .resend(!core_running),
+    .resend(!core_running || ring_fresh),
     .data(committed),
     .acknowledge(acknowledge),
     .request(request),

@@ -16,6 +16,7 @@ module eme_sequencer
   input  logic return_strobe,
   input  logic return_valid,
   input  logic settled,
+  output logic first_frame,
   output logic depth_allowed,
   output logic measurement_allowed,
   output logic [2:0] bank_current,
@@ -66,7 +67,6 @@ module eme_sequencer
   logic settled_synced;
   logic taken;
   logic parameters_ready;
-  logic first_frame;
   logic frame_go;
   logic apply;
 

@@ -51,6 +51,7 @@ module eme_top
   logic [15:0] origin_y;
   logic [4:0] error_set;
   logic settled;
+  logic first_frame;
 
   logic step_decided;
   logic layer_space;
@@ -153,6 +154,7 @@ module eme_top
     .return_strobe(return_strobe),
     .return_valid(return_valid),
     .settled(settled),
+    .first_frame(first_frame),
     .depth_allowed(depth_allowed),
     .measurement_allowed(measurement_allowed),
     .bank_current(bank_current),
@@ -261,6 +263,7 @@ module eme_top
     .tile_ring_out(ring[0]),
     .tile_ring_return(ring_return[0]),
     .error_set(error_set),
+    .first_frame(first_frame),
     .settled(settled)
   );
 

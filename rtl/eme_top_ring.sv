@@ -12,6 +12,7 @@ module eme_top_ring
   output logic [RING_W-1:0] tile_ring_out,
   input  logic [RING_W-1:0] tile_ring_return,
   input  logic [4:0] error_set,
+  input  logic first_frame,
   output logic settled
 );
 
@@ -27,6 +28,7 @@ module eme_top_ring
   logic write;
   logic [15:0] write_data;
   logic [15:0] read_data;
+  logic clear_reset_n;
   logic [4:0] clear;
   logic load;
   logic request;
@@ -39,6 +41,8 @@ module eme_top_ring
   logic all_tiles_commit;
   logic commit;
   logic core_running;
+  logic first_frame_waiting;
+  logic ring_fresh;
   logic [4:0] remaining;
 
   // local reset stage
@@ -117,11 +121,28 @@ module eme_top_ring
     .q(core_running)
   );
 
+  // no reset, so that the sample holds across a ring reset
+  eme_sync first_frame_sync (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(first_frame),
+    .q(first_frame_waiting)
+  );
+
+  // a ring reset while the first frame waits restarts the count, since the tile nodes send the defaults again
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      ring_fresh <= 1'b1;
+    end else begin
+      ring_fresh <= 1'b0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       remaining <= 5'd0;
       settled <= 1'b0;
-    end else if (commit || !core_running) begin
+    end else if (commit || !core_running || (ring_fresh && first_frame_waiting)) begin
       remaining <= 5'(SETTLE);
       settled <= 1'b0;
     end else if (remaining != 5'd0) begin
@@ -131,8 +152,11 @@ module eme_top_ring
   end
 
   // error clear mask, sent once
+  // withdraw a clear while the core is seen in reset, so that a stale clear cannot erase a newer error
+  assign clear_reset_n = ring_reset_n & core_running;
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!clear_reset_n) begin
       clear <= 5'd0;
     end else if (write && address == ERROR_ADDRESS) begin
       clear <= (load ? 5'd0 : clear) | write_data[4:0];
@@ -145,7 +169,7 @@ module eme_top_ring
     .WIDTH(5)
   ) sender (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_rst_n(clear_reset_n),
     .send(write && address == ERROR_ADDRESS),
     .resend(1'b0),
     .data(clear),

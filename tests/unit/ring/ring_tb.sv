@@ -29,6 +29,7 @@ module ring_tb;
   logic [7:0] ring_out_data;
   logic [4:0] error_set = 5'd0;
   logic settled;
+  logic first_frame;
 
   // reset path of the top and the tiles' local stage
   logic core_sync_n;
@@ -80,6 +81,7 @@ module ring_tb;
     .tile_ring_out(outward[0]),
     .tile_ring_return(inward[0]),
     .error_set(error_set),
+    .first_frame(first_frame),
     .settled(settled)
   );
 
@@ -138,6 +140,7 @@ module ring_tb;
     .return_strobe(1'b0),
     .return_valid(1'b0),
     .settled(settled),
+    .first_frame(first_frame),
     .depth_allowed(),
     .measurement_allowed(),
     .bank_current(),
@@ -435,18 +438,19 @@ module ring_tb;
   realtime rise_time = -1.0;
   realtime fall_time = -1.0;
   realtime core_release_time = 0.0;
-  realtime settle_after_release = 0.0;
-  realtime staged_last_change = 0.0;
   realtime commit_take_time = 0.0;
-  realtime staged_latest = 0.0;
   int rises = 0;
   int commits_taken = 0;
   bit taken_since_rise = 1'b0;
+  logic waiting_before;
+  bit ring_fresh = 1'b0;
+  int restarts = 0;
 
   always @(negedge ring_clk) begin
     commit_before = top.commit;
     running_before = top.core_running;
     ring_running_before = top.ring_reset_n;
+    waiting_before = sequencer.first_frame;
     if (bench_ready && tiles[7].node.commit === 1'b1 && (tiles[7].node.sender.request === 1'b1 ||
         tiles[7].node.sender.acknowledge_synced === 1'b1)) begin
       busy_commits++;
@@ -464,7 +468,11 @@ module ring_tb;
       committed_generation = 0;
       commit_sends.delete();
       commit_generations.delete();
-    end else if (commit_before === 1'b1 || running_before !== 1'b1) begin
+      ring_fresh = 1'b1;
+    end else if (commit_before === 1'b1 || running_before !== 1'b1 || (ring_fresh && waiting_before === 1'b1)) begin
+      if (commit_before !== 1'b1 && running_before === 1'b1) begin
+        restarts++;
+      end
       if (commit_before === 1'b1) begin
         commits_taken++;
         commit_take_time = $realtime;
@@ -475,6 +483,9 @@ module ring_tb;
                                                         cycle - commit_sends[0]));
           void'(commit_sends.pop_front());
           committed_generation = commit_generations.pop_front();
+          fork
+            check_commit_bound(commits_taken, committed_generation, commit_take_time);
+          join_none
         end
       end
       model_remaining = SETTLE;
@@ -483,6 +494,9 @@ module ring_tb;
     end else if (model_remaining != 0) begin
       model_remaining--;
       model_settled = model_remaining == 0;
+    end
+    if (ring_running_before === 1'b1) begin
+      ring_fresh = 1'b0;
     end
     if (bench_ready) begin
       check(settled === model_settled, $sformatf("settled %b, model %b", settled, model_settled));
@@ -510,21 +524,126 @@ module ring_tb;
     settled_last = settled;
   end
 
-  // staged sets: whole sets only, and how late they move after a commit
+  // every staged set holds a commit's copy 16 ring and 4 clk cycles after the top node took it, or after the
+  // edge at which the nodes see the core leave reset
+  int core_disturbances = 0;
+  int ring_disturbances = 0;
+  realtime worst_bound = 0.0;
+  int bound_checks = 0;
+  int opening_meets = 0;
+
+  always @(posedge ring_clk) begin
+    if (core_local_n !== 1'b1 || top.core_running !== 1'b1) begin
+      core_disturbances++;
+    end
+    if (ring_local_n !== 1'b1) begin
+      ring_disturbances++;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (bench_ready && tiles[7].node.commit === 1'b1 && tiles[7].node.sender.load === 1'b1) begin
+      opening_meets++;
+    end
+  end
+
+  task automatic check_commit_bound(input int serial, input int generation, input realtime taken);
+    bit deadline;
+    bit moving [TILE_COUNT];
+    realtime reached [TILE_COUNT];
+    realtime anchor;
+    realtime deadline_time;
+    int ring_before;
+    deadline = 1'b0;
+    anchor = taken;
+    ring_before = ring_disturbances;
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      moving[k] = staged[k] !== generations[generation][k];
+      reached[k] = moving[k] ? -1.0 : taken;
+    end
+    fork
+      begin
+        int edges;
+        int seen;
+        edges = 0;
+        while (edges < 16) begin
+          seen = core_disturbances;
+          @(posedge ring_clk);
+          #0.01;
+          if (core_disturbances != seen) begin
+            edges = -1;
+          end else begin
+            if (edges == -1) begin
+              anchor = $realtime - 0.01;
+            end
+            edges++;
+          end
+        end
+        repeat (4) begin
+          @(posedge clk);
+        end
+        deadline_time = $realtime;
+        deadline = 1'b1;
+      end
+    join_none
+    while (!deadline) begin
+      @(negedge clk);
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        if (staged[k] !== generations[generation][k]) begin
+          reached[k] = -1.0;
+          moving[k] = 1'b1;
+        end else if (reached[k] < 0.0) begin
+          reached[k] = $realtime - 0.5;
+        end
+      end
+    end
+    if (commits_taken != serial || ring_disturbances != ring_before || !bench_ready) begin
+      return;
+    end
+    bound_checks++;
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      check(staged[k] === generations[generation][k],
+            $sformatf("tile %0d staged %h at %0t, 16 ring and 4 clk cycles after the commit taken at %0t",
+                      k, staged[k], deadline_time, taken));
+      if (moving[k] && reached[k] - anchor > worst_bound) begin
+        worst_bound = reached[k] - anchor;
+      end
+    end
+  endtask
+
+  // ERROR reads while the core is in reset
+  int fall_edges = 0;
+  int error_reads_in_reset = 0;
+  int latest_stale_edge = 0;
+
+  always @(posedge ring_clk) begin
+    fall_edges <= rst_n_in ? 0 : fall_edges + 1;
+  end
+
+  always @(negedge ring_clk) begin
+    if (bench_ready && rst_n_in === 1'b0 && top.stage.in_valid === 1'b1 && top.stage.count == 3'd3 &&
+        top.stage.reading === 1'b1 && top.address == 8'h00) begin
+      if (top.read_data !== 16'h0000 && fall_edges + 1 > latest_stale_edge) begin
+        latest_stale_edge = fall_edges + 1;
+      end
+      if (fall_edges + 1 >= 4) begin
+        error_reads_in_reset++;
+        check(top.read_data === 16'h0000, $sformatf("ERROR read %h at ring edge %0d after rst_n fell",
+                                                    top.read_data, fall_edges + 1));
+      end
+    end
+  end
+
+  // staged sets: whole sets only
   logic [COUNT*16-1:0] last_staged [TILE_COUNT];
   logic [COUNT*16-1:0] last_active [TILE_COUNT];
   int staged_changes = 0;
-  realtime worst_commit_to_staged = 0.0;
 
   always @(negedge clk) begin
     for (int k = 0; k < TILE_COUNT; k++) begin
       if (bench_ready && staged[k] !== last_staged[k] && core_local_n === 1'b1) begin
         staged_changes++;
         check(known(k, staged[k]), $sformatf("tile %0d staged set is a mix: %h", k, staged[k]));
-        if ($realtime - commit_take_time > worst_commit_to_staged && $realtime - commit_take_time < 400.0 &&
-            commit_take_time > core_release_time + 300.0) begin
-          worst_commit_to_staged = $realtime - commit_take_time;
-        end
       end
       last_staged[k] = staged[k];
     end
@@ -754,6 +873,48 @@ module ring_tb;
     end
   endtask
 
+  task automatic await_settled(input string label);
+    int guard = 0;
+    while (settled !== 1'b1 && guard < 60) begin
+      @(posedge ring_clk);
+      #0.01;
+      guard++;
+    end
+    check(settled === 1'b1, $sformatf("%s: settled did not rise", label));
+  endtask
+
+  task automatic await_first_load(input string label);
+    int guard = 0;
+    while (first_after_reset && guard < 3000) begin
+      @(posedge clk);
+      guard++;
+    end
+    check(!first_after_reset, $sformatf("%s: no transform load", label));
+  endtask
+
+  // the next load after the newest commit's count applies that commit's set in every tile
+  task automatic await_newest_applied(input string label);
+    int index;
+    int applies_before;
+    int guard = 0;
+    index = generations.size() - 1;
+    await_settled(label);
+    applies_before = applies;
+    while (applies == applies_before && guard < 5000) begin
+      @(posedge clk);
+      guard++;
+    end
+    check(applies != applies_before, $sformatf("%s: no apply", label));
+    repeat (12) begin
+      @(posedge clk);
+    end
+    #0.01;
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      check(active[k] === generations[index][k], $sformatf("%s: tile %0d active %h, newest %h", label, k,
+                                                           active[k], generations[index][k]));
+    end
+  endtask
+
   int target;
   logic [7:0] address;
   logic [15:0] value;
@@ -761,6 +922,9 @@ module ring_tb;
   int loads_before;
   int applies_before;
   bit late;
+  int meets_before;
+  int chain_meets;
+  int resend_meets;
 
   initial begin
     generations.push_back({TILE_COUNT{DEFAULTS}});
@@ -860,6 +1024,55 @@ module ring_tb;
     end
     commit_and_compare("commits during busy handshakes");
 
+    // two commits five ring cycles apart, or ten with a write between them
+    for (int n = 0; n < 40; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      commit();
+      if (n % 2 == 1) begin
+        write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      end
+      commit();
+      await_newest_applied($sformatf("two commits %0d", n));
+    end
+
+    // chains of commits five to nine cycles apart, so that some reach tile 7 as a handshake opens
+    meets_before = opening_meets;
+    for (int n = 0; n < 300; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      repeat ($urandom_range(4, 8)) begin
+        commit();
+        if ($urandom_range(0, 3) == 0) begin
+          idle($urandom_range(0, 2));
+        end
+      end
+      if (n % 10 == 0) begin
+        await_newest_applied($sformatf("commit chain %0d", n));
+      end
+    end
+    chain_meets = opening_meets - meets_before;
+    check(chain_meets > 0, "no commit chain reached tile 7 as a handshake opened");
+
+    // a new set whose commit reaches tile 7 as the resend after a core reset opens
+    meets_before = opening_meets;
+    for (int n = 0; n < 48; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      fork
+        begin
+          idle(n % 16);
+          core_reset(60.0);
+        end
+        begin
+          write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+          commit();
+        end
+      join
+      await_newest_applied($sformatf("commit at the resend %0d", n));
+    end
+    resend_meets = opening_meets - meets_before;
+    check(resend_meets > 0, "no commit reached tile 7 as the resend after a core reset opened");
+
     // fx and then cx, apart, around frame starts
     for (int n = 0; n < 300; n++) begin
       ring_drift = real'($urandom_range(1, 999)) / 1000.0;
@@ -902,6 +1115,83 @@ module ring_tb;
       check(applies == applies_before, "apply after a ring reset that followed the count");
     end
     commit_and_compare("commit after ring resets");
+
+    // ring reset in the settle count after a core reset, or after it with the first frame waiting
+    for (int n = 0; n < 40; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      write_all(8'($urandom_range(0, COUNT - 1)), 16'($urandom));
+      commit_and_compare($sformatf("before a ring reset after a core reset %0d", n));
+      frames_on = n % 4 != 3;
+      core_reset();
+      if (n % 4 == 3) begin
+        await_settled($sformatf("count before ring reset %0d", n));
+        idle($urandom_range(0, 20));
+      end else begin
+        idle($urandom_range(0, SETTLE - 6));
+      end
+      ring_reset();
+      frames_on = 1'b1;
+      await_settled($sformatf("ring reset after a core reset %0d", n));
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        check(staged[k] === DEFAULTS, $sformatf("ring reset after a core reset %0d: tile %0d staged %h", n, k,
+                                                staged[k]));
+      end
+      await_first_load($sformatf("ring reset after a core reset %0d", n));
+      repeat (12) begin
+        @(posedge clk);
+      end
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        check(active[k] === DEFAULTS, $sformatf("ring reset after a core reset %0d: tile %0d active %h", n, k,
+                                                active[k]));
+      end
+    end
+
+    // ERROR reads as rst_n falls
+    for (int n = 0; n < 40; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      pulse_errors(5'($urandom) | 5'b00001);
+      idle(3);
+      fork
+        begin
+          idle($urandom_range(0, 4));
+          core_reset(60.0);
+        end
+        begin
+          for (int i = 0; i < 6; i++) begin
+            read_top(8'h00, 1'b0);
+          end
+        end
+      join
+      drain();
+      await_first_load($sformatf("ERROR reads in reset %0d", n));
+    end
+
+    // a clear of ERROR written in reset is dropped, and an error just after the reset stays
+    for (int n = 0; n < 24; n++) begin
+      ring_drift = real'($urandom_range(1, 999)) / 1000.0;
+      pulse_errors(5'b01000);
+      idle(3);
+      fork
+        core_reset(150.0);
+        begin
+          wait (rst_n_in === 1'b0);
+          idle(5);
+          send({4'h8, NODE_TOP}, 8'h00, 16'h001f, 4, 16'h001f, 1'b1);
+        end
+        begin
+          wait (rst_n_in === 1'b0);
+          wait (rst_n_in === 1'b1);
+          repeat (4 + n % 3) begin
+            @(posedge clk);
+          end
+          pulse_errors(5'b01000);
+        end
+      join
+      idle(6);
+      read_top(8'h00, 1'b1);
+      drain();
+      await_first_load($sformatf("ERROR clear in reset %0d", n));
+    end
 
     // error bits
     pulse_errors(5'b00101);
@@ -975,8 +1265,7 @@ module ring_tb;
       idle(SETTLE);
       drain();
       for (int k = 0; k < TILE_COUNT; k++) begin
-        check(staged[k] === previous[k] || staged[k] === generations[generations.size() - 1][k],
-              $sformatf("ring reset at %0d: tile %0d staged %h", offset, k, staged[k]));
+        check(staged[k] === DEFAULTS, $sformatf("ring reset at %0d: tile %0d staged %h", offset, k, staged[k]));
         check(committed[k] === DEFAULTS, $sformatf("ring reset at %0d: tile %0d committed copy kept", offset, k));
       end
       for (int k = 0; k < TILE_COUNT; k++) begin
@@ -1006,15 +1295,19 @@ module ring_tb;
       drain();
       if (late) begin
         await_settled_after_release($sformatf("both resets at %0d", offset));
-        for (int k = 0; k < TILE_COUNT; k++) begin
-          check(staged[k] === DEFAULTS, $sformatf("both resets at %0d: tile %0d staged", offset, k));
-        end
       end else begin
-        idle(SETTLE + 10);
-        check(settled === 1'b0, $sformatf("both resets at %0d: settled without a commit", offset));
-        commit_and_compare($sformatf("both resets at %0d", offset));
+        await_settled($sformatf("both resets at %0d", offset));
       end
-      wait (!first_after_reset);
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        check(staged[k] === DEFAULTS, $sformatf("both resets at %0d: tile %0d staged", offset, k));
+      end
+      await_first_load($sformatf("both resets at %0d", offset));
+      repeat (12) begin
+        @(posedge clk);
+      end
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        check(active[k] === DEFAULTS, $sformatf("both resets at %0d: tile %0d active", offset, k));
+      end
     end
 
     // frames and commits at random
@@ -1036,8 +1329,12 @@ module ring_tb;
              ring_phases.size());
     $display("commits taken %0d, %0d of them while tile 7's handshake was busy; settled events %0d",
              commits_taken, busy_commits, rises);
-    $display("staged sets moved at most %0.1f ns after the top node took a commit (settle count %0d ns)",
-             worst_commit_to_staged, SETTLE * 10);
+    $display("commit bound checked %0d times, staged sets at most %0.1f ns late (bound %0d ns, settle count %0d ns)",
+             bound_checks, worst_bound, 16 * 10 + 4, SETTLE * 10);
+    $display("commits reaching tile 7 as a handshake opened %0d, in chains %0d, at the resend %0d",
+             opening_meets, chain_meets, resend_meets);
+    $display("count restarts after a ring reset %0d, ERROR reads checked in reset %0d, latest nonzero at edge %0d",
+             restarts, error_reads_in_reset, latest_stale_edge);
     $display("settled rose %0.1f to %0.1f ns after rst_n rose", release_to_settled_best,
              release_to_settled_worst);
     $display("transform loads %0d, applies %0d, loads within the flag's synchronizer window %0d",
