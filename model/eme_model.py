@@ -384,7 +384,7 @@ class Frame:
 
 
 class Engine:
-    # power-up: every set at its defaults, and the first frame waits for a COMMIT
+    # power-up: both resets leave the defaults committed, and the first frame applies them
     def __init__(self, window=5):
         self.window = window
         self.registers = [Parameters() for _ in range(TILES)]
@@ -395,13 +395,11 @@ class Engine:
         self.variances = [0] * CELLS
         self.frames = []
         self.reset()
-        self.apply_pending = False
 
     def reset(self):
         # core reset alone: the nodes send their committed copies again, and the first frame applies them
         self.active = [Parameters() for _ in range(TILES)]
         self.apply_pending = True
-        self.waiting = True
         self.state = DISCARD
         self.clear_next = True
         self.previous_origin = None
@@ -438,9 +436,6 @@ class Engine:
         if self.apply_pending:
             self.active = [replace(item) for item in self.committed]
             self.apply_pending = False
-        elif self.waiting:
-            raise ValueError("after power-up the first transform load waits for a COMMIT")
-        self.waiting = False
         frame.parameters = self.active
 
     def frame_start(self):

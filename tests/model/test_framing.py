@@ -163,7 +163,9 @@ def test_core_reset_applies_committed_copies():
     assert [item.near for item in engine.frames[0].parameters] == [300] * 8
 
 
-def test_power_up_waits_for_commit():
+def test_power_up_applies_defaults():
     engine = model.Engine(5)
-    with pytest.raises(ValueError):
-        engine.run(frame(1))
+    engine.ring_write(model.ring_packet(model.NODE_ALL_TILES, model.REGISTERS.index("fx"), 0x0800))
+    engine.run(frame(1))
+    assert engine.frames[0].completed
+    assert all(parameters == model.Parameters() for parameters in engine.frames[0].parameters)
