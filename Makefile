@@ -37,14 +37,19 @@ endef
 
 FORCE:
 
-.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-global tile-place tile-checks \
-	tile-pins tile-settings tile-vt tile-scan-shift tile-early tile-bench tile-times
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-global tile-place tile-cts tile-route \
+	tile-final tile-views tile-signoff tile-checks tile-pins tile-settings tile-vt tile-scan-shift \
+	tile-early tile-bench tile-times
 
 tile-synth: $(TILE_OUT)/1_synth.v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
 tile-pdn: $(TILE_OUT)/3_pdn.odb
 tile-global: $(TILE_OUT)/4_global.odb
 tile-place: $(TILE_OUT)/5_place.odb
+tile-cts: $(TILE_OUT)/6_cts.odb
+tile-route: $(TILE_OUT)/7_route.odb
+tile-final: $(TILE_OUT)/8_final.gds
+tile-views: $(TILE_OUT)/views/eme_tile.lef
 
 $(TILE_OUT)/1_synth.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common/platform.tcl flow/tile/synth.tcl $(TILE_DESIGN) $(TILE_RTL) \
@@ -75,6 +80,34 @@ $(TILE_OUT)/5_place.stamp: $(TILE_OUT)/4_global.odb FORCE
 $(TILE_OUT)/5_place.odb: $(TILE_OUT)/5_place.stamp
 	$(call run_stage,5_place,openroad -exit -no_init flow/tile/place.tcl)
 
+$(TILE_OUT)/6_cts.stamp: $(TILE_OUT)/5_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/corners.tcl flow/tile/cts.tcl $(TILE_FUNC_SDC)
+$(TILE_OUT)/6_cts.odb: $(TILE_OUT)/6_cts.stamp
+	$(call run_stage,6_cts,openroad -exit -no_init flow/tile/cts.tcl)
+
+$(TILE_OUT)/7_route.stamp: $(TILE_OUT)/6_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/corners.tcl flow/tile/route.tcl $(TILE_FUNC_SDC)
+$(TILE_OUT)/7_route.odb: $(TILE_OUT)/7_route.stamp
+	$(call run_stage,7_route,openroad -exit -no_init flow/tile/route.tcl)
+
+# final database, netlist, parasitics and timing, then the GDS merged with
+# the kit's cell layouts
+$(TILE_OUT)/8_final.stamp: $(TILE_OUT)/7_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/corners.tcl flow/tile/final.tcl \
+		flow/tile/gds.py scripts/vt_share.tcl $(TILE_FUNC_SDC)
+$(TILE_OUT)/8_final.gds: $(TILE_OUT)/8_final.stamp
+	$(call run_stage,8_final,openroad -exit -no_init flow/tile/final.tcl)
+	$(call run_stage,8_gds,klayout -zz -r flow/tile/gds.py)
+
+# views for the top, one corner a session
+$(TILE_OUT)/views/views.stamp: $(TILE_OUT)/8_final.gds FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TILE_OUT)/8_final.odb $(TILE_OUT)/8_final.spef $(OPENROAD_COMMON) \
+		flow/tile/corners.tcl flow/tile/views.tcl $(TILE_FUNC_SDC)
+$(TILE_OUT)/views/eme_tile.lef: $(TILE_OUT)/views/views.stamp
+	$(call run_stage,views_SS,CORNER=SS openroad -exit -no_init flow/tile/views.tcl)
+	$(call run_stage,views_FF,CORNER=FF openroad -exit -no_init flow/tile/views.tcl)
+	$(call run_stage,views_TT,CORNER=TT openroad -exit -no_init flow/tile/views.tcl)
+
 # project checks on the tile
 tile-checks: tile-pins tile-settings tile-vt tile-scan-shift
 
@@ -98,6 +131,13 @@ tile-early: $(TILE_OUT)/4_global.odb
 tile-bench:
 	signoff run signoff/$(TILE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TILE).bench
 
+# the whole sign-off of the routed tile takes tens of minutes; its log stays
+# beside the report
+tile-signoff: $(TILE_OUT)/8_final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(TILE).toml -j 4 --out $(SIGNOFF_OUT)/$(TILE) > $(SIGNOFF_OUT)/$(TILE).log 2>&1; \
+		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TILE).log; exit $$status
+
 tile-image: $(TILE_OUT)/5_place.png
 
 $(TILE_OUT)/5_place.png: $(TILE_OUT)/5_place.odb flow/top/image.tcl flow/top/image.py
@@ -105,7 +145,7 @@ $(TILE_OUT)/5_place.png: $(TILE_OUT)/5_place.odb flow/top/image.tcl flow/top/ima
 	OUT=$(TILE_OUT) STAGE=5_place klayout -zz -r flow/top/image.py
 
 tile-times:
-	@for stage in 1_synth 2_floorplan 3_pdn 4_global 5_place; do \
+	@for stage in 1_synth 2_floorplan 3_pdn 4_global 5_place 6_cts 7_route 8_final 8_gds views_SS views_FF views_TT; do \
 		test -f $(TILE_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TILE_OUT)/logs/$$stage.seconds) s"; \
 	done; true
 
@@ -113,7 +153,7 @@ tile-times:
 # last line counts them
 CI_OUT := build/ci
 CI_TILE_STEPS := tile-global tile-early tile-pins tile-settings tile-vt tile-scan-shift
-CI_OTHER_STEPS := top-bench tile-bench model-tests top-early-synth
+CI_OTHER_STEPS := top-bench tile-bench model-tests top-early-synth four-state
 
 define ci_steps
 	@for step in $(1); do \

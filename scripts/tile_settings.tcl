@@ -1,7 +1,7 @@
 # holds the tile's floorplan, pins, supply layers and scan chains to the plan
 # usage: DB=build/eme_tile/4_global.odb FLOORPLAN_DB=build/eme_tile/2_floorplan.odb \
 #        openroad -exit -no_init scripts/tile_settings.tcl
-set height 170.1
+set height 252.72
 set utilization_limit 54.5
 set edge_layers {M4 M6}
 set south_layers {M5}

@@ -6,9 +6,9 @@ link_design $::env(TOP)
 
 source flow/tile/scan_swap.tcl
 
-# outline: the height follows the top's tile row, and the width holds the
-# synthesized cells, scan flops and taps at the planned utilization
-set height 170.1
+# outline: the height follows the top's tile row, three SRAMs high, and the
+# width holds the synthesized cells, scan flops and taps at the planned utilization
+set height 252.72
 set margin_x 1.08
 set margin_y 0.27
 set utilization 0.54

@@ -5,8 +5,15 @@ read_constraints $::env(SDC)
 set_wire_parasitics
 set_dont_use $dont_use
 
+# Scan enable and test mode are constants in func mode, where port
+# buffering and repair leave their nets alone, so they are freed here to
+# give the scan enable's 12,478 loads a buffer tree. Every switching input
+# gets its own buffer at the port.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # feed-throughs, legalized with the rest
 source flow/tile/feed_through.tcl
