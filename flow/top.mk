@@ -1,5 +1,6 @@
-# eme_top: synthesis with the tile as a black box, then floorplan, power grid
-# and placement against the tile's views; stamps as for the tile.
+# eme_top: synthesis with the tile as a black box, then floorplan, power grid,
+# placement, clock trunks and trees, routing and the final views against the
+# tile's views; stamps as for the tile.
 
 TOP := eme_top
 TOP_OUT := build/$(TOP)
@@ -10,10 +11,14 @@ TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_CLOCK_PS := 1000
 TOP_PLACE_DENSITY := 0.70
 
-# the tile's views come from its placed database, one corner a session
-TOP_TILE_ODB ?= build/eme_tile/5_place.odb
+# The tile's routed views serve once its flow has written them; until then
+# views from its placed database, one corner a session.
+TOP_TILE_ODB ?= $(firstword $(wildcard build/eme_tile/6_cts.odb) build/eme_tile/5_place.odb)
 TOP_TILE_SDC ?= constraints/eme_tile.func.sdc
-TOP_TILE_VIEWS := $(TOP_OUT)/tile_views
+TOP_TILE_ROUTED := build/eme_tile/views
+TOP_TILE_VIEWS ?= $(if $(wildcard $(TOP_TILE_ROUTED)/eme_tile.lef),$(TOP_TILE_ROUTED),$(TOP_OUT)/tile_views)
+TOP_TILE_GDS ?= build/eme_tile/8_final.gds
+TOP_TILE_FINAL_ODB ?= build/eme_tile/8_final.odb
 
 TOP_OPENROAD := flow/common/platform.tcl flow/common/openroad.tcl flow/top/views.tcl
 TOP_ENV = OUT=$(TOP_OUT) SDC=$(TOP_FUNC_SDC) CLOCK_PS=$(TOP_CLOCK_PS) \
@@ -32,15 +37,19 @@ define run_top_stage
 endef
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-global top-place top-image \
-	top-utilization top-bumps top-early top-flat top-times
+	top-utilization top-bumps top-early top-flat top-times top-cts top-route top-final \
+	top-skew top-scan-shift top-signoff
 
 top-synth: $(TOP_OUT)/1_synth.v
-top-views: $(TOP_TILE_VIEWS)/eme_tile.lef
+top-views: $(TOP_OUT)/tile_views/eme_tile.lef
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-pdn: $(TOP_OUT)/3_pdn.odb
 top-global: $(TOP_OUT)/4_global.odb
 top-place: $(TOP_OUT)/5_place.odb
 top-image: $(TOP_OUT)/5_place.png
+top-cts: $(TOP_OUT)/6_cts.odb
+top-route: $(TOP_OUT)/7_route.odb
+top-final: $(TOP_OUT)/8_final.gds
 
 $(TOP_OUT)/1_synth.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/common/platform.tcl flow/top/synth.tcl $(TOP_DESIGN) $(TOP_RTL) \
@@ -48,18 +57,19 @@ $(TOP_OUT)/1_synth.stamp: FORCE
 $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.stamp
 	$(call run_top_stage,1_synth,RTL_FILES="$(TOP_RTL)" yosys -c flow/top/synth.tcl)
 
-$(TOP_TILE_VIEWS)/views.stamp: FORCE
+$(TOP_OUT)/tile_views/views.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_TILE_ODB) $(TOP_TILE_SDC) flow/common/platform.tcl \
 		flow/common/openroad.tcl flow/top/abstract.tcl
-$(TOP_TILE_VIEWS)/eme_tile.lef: $(TOP_TILE_VIEWS)/views.stamp
-	@mkdir -p $(TOP_TILE_VIEWS)
+$(TOP_OUT)/tile_views/eme_tile.lef: $(TOP_OUT)/tile_views/views.stamp
+	@mkdir -p $(TOP_OUT)/tile_views
 	$(call run_top_stage,views_SS,CORNER=SS TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_TILE_SDC) openroad -exit -no_init flow/top/abstract.tcl)
 	$(call run_top_stage,views_FF,CORNER=FF TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_TILE_SDC) openroad -exit -no_init flow/top/abstract.tcl)
 	$(call run_top_stage,views_TT,CORNER=TT TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_TILE_SDC) openroad -exit -no_init flow/top/abstract.tcl)
 
 $(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_TILE_VIEWS)/eme_tile.lef FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_OUT)/1_synth.v $(TOP_TILE_VIEWS)/eme_tile.lef \
-		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_OPENROAD) flow/top/placeable.tcl flow/top/floorplan.tcl
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_OPENROAD) flow/top/placeable.tcl flow/top/floorplan.tcl \
+		flow/tile/scan_swap.tcl
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
 	$(call run_top_stage,2_floorplan,openroad -exit -no_init flow/top/floorplan.tcl)
 
@@ -69,7 +79,7 @@ $(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/3_pdn.stamp
 	$(call run_top_stage,3_pdn,openroad -exit -no_init flow/top/pdn.tcl)
 
 $(TOP_OUT)/4_global.stamp: $(TOP_OUT)/3_pdn.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/global.tcl $(TOP_FUNC_SDC) \
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/global.tcl flow/top/scan_stitch.tcl $(TOP_FUNC_SDC) \
 		$(TOP_TILE_VIEWS)/eme_tile_SS.lib -- PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 $(TOP_OUT)/4_global.odb: $(TOP_OUT)/4_global.stamp
 	$(call run_top_stage,4_global,openroad -exit -no_init flow/top/global.tcl)
@@ -79,6 +89,25 @@ $(TOP_OUT)/5_place.stamp: $(TOP_OUT)/4_global.odb FORCE
 		$(TOP_TILE_VIEWS)/eme_tile_SS.lib
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/5_place.stamp
 	$(call run_top_stage,5_place,openroad -exit -no_init flow/top/place.tcl)
+
+$(TOP_OUT)/6_cts.stamp: $(TOP_OUT)/5_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/cts.tcl flow/top/trunk.tcl $(TOP_FUNC_SDC) \
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib
+$(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.stamp
+	$(call run_top_stage,6_cts,openroad -exit -no_init flow/top/cts.tcl)
+
+$(TOP_OUT)/7_route.stamp: $(TOP_OUT)/6_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/route.tcl $(TOP_FUNC_SDC)
+$(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.stamp
+	$(call run_top_stage,7_route,openroad -exit -no_init flow/top/route.tcl)
+
+$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/final.tcl flow/top/gds.py flow/top/placeable.tcl \
+		$(TOP_FUNC_SDC) $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/eme_tile.lef
+$(TOP_OUT)/8_final.gds: $(TOP_OUT)/8_final.stamp
+	$(call run_top_stage,8_final,openroad -exit -no_init flow/top/final.tcl)
+	$(call run_top_stage,8_gds,TOP=$(TOP) TILE_LEF=$(TOP_TILE_VIEWS)/eme_tile.lef TILE_GDS=$(TOP_TILE_GDS) \
+		klayout -zz -r flow/top/gds.py)
 
 $(TOP_OUT)/5_place.png: $(TOP_OUT)/5_place.odb flow/top/image.tcl flow/top/image.py
 	$(call run_top_stage,image,STAGE=5_place openroad -exit -no_init flow/top/image.tcl)
@@ -103,7 +132,24 @@ top-flat: $(TOP_OUT)/5_place.odb
 		grep -E '^(corner|setup_wns|hold_wns|control|feed|return|wrap|neighbor|PASS|FAIL)' $(TOP_OUT)/flat_$$corner.log; \
 	done; exit $$status
 
+# insertion and skew of clk across the block, flat, at every corner
+top-skew: $(TOP_OUT)/8_final.gds
+	@status=0; for corner in SS TT FF; do \
+		CORNER=$$corner TOP_NETLIST=$(TOP_OUT)/8_final.v TOP_SPEF=$(TOP_OUT)/8_final.spef \
+			TILE_NETLIST=$(TOP_TILE_VIEWS)/eme_tile.v TILE_SPEF=$(TOP_TILE_VIEWS)/eme_tile.spef \
+			sta -no_init -exit scripts/clock_skew.tcl > $(TOP_OUT)/skew_$$corner.log 2>&1 || status=1; \
+		grep -E '^(top|tile_|corner|insertion|skew|PASS|FAIL)' $(TOP_OUT)/skew_$$corner.log; \
+	done; exit $$status
+
+# a pattern through every chain: the top's flip-flops, then all eight tiles and back
+top-scan-shift: $(TOP_OUT)/8_final.gds
+	$(PYTHON) scripts/scan_shift.py --odb $(TOP_OUT)/8_final.odb --tile-odb $(TOP_TILE_FINAL_ODB) \
+		--model model/fakeram7_256x256.sv --top $(TOP) --out $(TOP_OUT)/scan_shift
+
+top-signoff: $(TOP_OUT)/8_final.gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_route 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true

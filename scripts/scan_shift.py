@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a placed tile.
+"""Shift a random pattern through every scan chain of a placed tile, or of the
+top with its eight tiles.
 
-The netlist is written from the database and simulated in Verilator with cell
-models that yosys builds from the kit's Liberty. Both clocks run, scan_en and
-test_mode are high, and each chain's output must repeat its input after as
+The netlists are written from the databases and simulated in Verilator with
+cell models that yosys builds from the kit's Liberty. Both clocks run, scan_en
+and test_mode are high, and each chain's output must repeat its input after as
 many cycles as the chain has flip-flops, inverted when that count is odd
-(SDFH has only QN).
+(SDFH has only QN). At the top each chain runs through the top's flip-flops,
+east through the tiles and back, so the tile netlist's flip-flops count once
+for every tile.
 """
 import argparse
 import os
@@ -33,18 +36,19 @@ def run(command, log, **kwargs):
         sys.exit(f"FAIL {' '.join(command[:2])} (see {log})")
 
 
-def write_netlist(odb, out):
-    script = os.path.join(out, "netlist.tcl")
-    netlist = os.path.join(out, "scan.v")
+def write_netlist(odb, out, name):
+    script = os.path.join(out, f"{name}.tcl")
+    netlist = os.path.join(out, f"{name}.v")
     with open(script, "w") as handle:
         handle.write(f"read_db {odb}\nwrite_verilog {netlist}\n")
-    run(["openroad", "-exit", "-no_init", script], os.path.join(out, "netlist.log"))
+    run(["openroad", "-exit", "-no_init", script], os.path.join(out, f"{name}.log"))
     return netlist
 
 
-def write_models(netlist, out):
+def write_models(netlists, out):
     sys.path.insert(0, HERE)
-    cells = sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(netlist).read(), re.M)))
+    cells = sorted(set(cell for netlist in netlists
+                       for cell in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(netlist).read(), re.M)))
     library = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
     libraries = sorted(
         os.path.join(library, name) for name in os.listdir(library)
@@ -87,7 +91,8 @@ def ports(netlist, top):
 
 def write_bench(netlist, top, cycles, out):
     driven = {"clk": "clk", "ring_clk": "clk", "scan_en": "1'b1", "test_mode": "1'b1",
-              "west_scan_in": "scan_in", "east_scan_out": "scan_out"}
+              "west_scan_in": "scan_in", "east_scan_out": "scan_out",
+              "scan_in": "scan_in", "scan_out": "scan_out"}
     connections = []
     for name, (direction, bits) in ports(netlist, top).items():
         if name in driven:
@@ -124,14 +129,24 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tile-odb", help="the tile's database, for a top that holds tiles")
+    parser.add_argument("--model", action="append", default=[], help="a macro's model, such as the SRAM's")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
 
-    netlist = write_netlist(os.path.abspath(arguments.odb), out)
+    netlist = write_netlist(os.path.abspath(arguments.odb), out, "scan")
     flops = len(re.findall(r"^\s*SDFH\w+\s", open(netlist).read(), re.M))
+    netlists = [netlist]
+    if arguments.tile_odb:
+        tile_netlist = write_netlist(os.path.abspath(arguments.tile_odb), out, "tile")
+        tiles = len(re.findall(r"^\s*eme_tile\s", open(netlist).read(), re.M))
+        if tiles != 8:
+            sys.exit(f"FAIL expected 8 tiles in the top netlist, found {tiles}")
+        flops += tiles * len(re.findall(r"^\s*SDFH\w+\s", open(tile_netlist).read(), re.M))
+        netlists.append(tile_netlist)
     cycles = flops + 64
-    models = write_models(netlist, out)
+    models = write_models(netlists, out)
     bench = write_bench(netlist, arguments.top, cycles, out)
 
     generator = random.Random(7)
@@ -139,9 +154,17 @@ def main():
     with open(os.path.join(out, "pattern.txt"), "w") as handle:
         handle.writelines(f"{word:04x}\n" for word in pattern)
 
+    # the eight tiles share one netlist, which Verilator then builds once
+    hierarchy = []
+    if arguments.tile_odb:
+        config = os.path.join(out, "tile.vlt")
+        with open(config, "w") as handle:
+            handle.write('`verilator_config\nhier_block -module "eme_tile"\n')
+        hierarchy = ["--hierarchical", config]
     build = os.path.join(out, "obj_dir")
     run(["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "-Wno-fatal", "-Wno-lint",
-         "-Wno-style", "--top-module", "scan_shift_tb", "--Mdir", build, bench, netlist, models],
+         "-Wno-style", *hierarchy, "--top-module", "scan_shift_tb", "--Mdir", build, bench, *netlists, models,
+         *[os.path.abspath(model) for model in arguments.model]],
         os.path.join(out, "verilator.log"))
     simulation = os.path.join(out, "simulation.log")
     run([os.path.join(build, "Vscan_shift_tb")], simulation)

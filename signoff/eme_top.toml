@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/eme_top/1_synth.v"
-odb = "build/eme_top/6_final.odb"
-gds = "build/eme_top/6_final.gds"
+odb = "build/eme_top/8_final.odb"
+gds = "build/eme_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +21,9 @@ model = ["model/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "eme_tile"
-lef = "build/eme_top/tile_views/eme_tile.lef"
-gds = "build/eme_tile/6_final.gds"
-lib = { slow = "build/eme_top/tile_views/eme_tile_SS.lib", typical = "build/eme_top/tile_views/eme_tile_TT.lib", fast = "build/eme_top/tile_views/eme_tile_FF.lib" }
+lef = "build/eme_tile/views/eme_tile.lef"
+gds = "build/eme_tile/8_final.gds"
+lib = { slow = "build/eme_tile/views/eme_tile_SS.lib", typical = "build/eme_tile/views/eme_tile_TT.lib", fast = "build/eme_tile/views/eme_tile_FF.lib" }
 
 # scan ports in functional mode, timed on the clock of their chain
 [[timing.port]]
@@ -520,6 +520,60 @@ sources.VDD = [
     ["M9", 1174.080, 117.000],
     ["M9", 1174.080, 125.000],
     ["M9", 1174.080, 133.000],
+    ["M9", 1230.080, 17.000],
+    ["M9", 1230.080, 25.000],
+    ["M9", 1230.080, 33.000],
+    ["M9", 1222.080, 17.000],
+    ["M9", 1222.080, 25.000],
+    ["M9", 1222.080, 33.000],
+    ["M9", 1230.080, 67.000],
+    ["M9", 1230.080, 75.000],
+    ["M9", 1230.080, 83.000],
+    ["M9", 1222.080, 67.000],
+    ["M9", 1222.080, 75.000],
+    ["M9", 1222.080, 83.000],
+    ["M9", 1230.080, 117.000],
+    ["M9", 1230.080, 125.000],
+    ["M9", 1230.080, 133.000],
+    ["M9", 1222.080, 117.000],
+    ["M9", 1222.080, 125.000],
+    ["M9", 1222.080, 133.000],
+    ["M9", 1278.080, 17.000],
+    ["M9", 1278.080, 25.000],
+    ["M9", 1278.080, 33.000],
+    ["M9", 1270.080, 17.000],
+    ["M9", 1270.080, 25.000],
+    ["M9", 1270.080, 33.000],
+    ["M9", 1278.080, 67.000],
+    ["M9", 1278.080, 75.000],
+    ["M9", 1278.080, 83.000],
+    ["M9", 1270.080, 67.000],
+    ["M9", 1270.080, 75.000],
+    ["M9", 1270.080, 83.000],
+    ["M9", 1278.080, 117.000],
+    ["M9", 1278.080, 125.000],
+    ["M9", 1278.080, 133.000],
+    ["M9", 1270.080, 117.000],
+    ["M9", 1270.080, 125.000],
+    ["M9", 1270.080, 133.000],
+    ["M9", 1326.080, 17.000],
+    ["M9", 1326.080, 25.000],
+    ["M9", 1326.080, 33.000],
+    ["M9", 1318.080, 17.000],
+    ["M9", 1318.080, 25.000],
+    ["M9", 1318.080, 33.000],
+    ["M9", 1326.080, 67.000],
+    ["M9", 1326.080, 75.000],
+    ["M9", 1326.080, 83.000],
+    ["M9", 1318.080, 67.000],
+    ["M9", 1318.080, 75.000],
+    ["M9", 1318.080, 83.000],
+    ["M9", 1326.080, 117.000],
+    ["M9", 1326.080, 125.000],
+    ["M9", 1326.080, 133.000],
+    ["M9", 1318.080, 117.000],
+    ["M9", 1318.080, 125.000],
+    ["M9", 1318.080, 133.000],
 ]
 sources.VSS = [
     ["M9", 50.080, 42.000],
@@ -936,4 +990,76 @@ sources.VSS = [
     ["M9", 1146.080, 142.000],
     ["M9", 1146.080, 150.000],
     ["M9", 1146.080, 158.000],
+    ["M9", 1202.080, 42.000],
+    ["M9", 1202.080, 50.000],
+    ["M9", 1202.080, 58.000],
+    ["M9", 1194.080, 42.000],
+    ["M9", 1194.080, 50.000],
+    ["M9", 1194.080, 58.000],
+    ["M9", 1202.080, 92.000],
+    ["M9", 1202.080, 100.000],
+    ["M9", 1202.080, 108.000],
+    ["M9", 1194.080, 92.000],
+    ["M9", 1194.080, 100.000],
+    ["M9", 1194.080, 108.000],
+    ["M9", 1202.080, 142.000],
+    ["M9", 1202.080, 150.000],
+    ["M9", 1202.080, 158.000],
+    ["M9", 1194.080, 142.000],
+    ["M9", 1194.080, 150.000],
+    ["M9", 1194.080, 158.000],
+    ["M9", 1250.080, 42.000],
+    ["M9", 1250.080, 50.000],
+    ["M9", 1250.080, 58.000],
+    ["M9", 1242.080, 42.000],
+    ["M9", 1242.080, 50.000],
+    ["M9", 1242.080, 58.000],
+    ["M9", 1250.080, 92.000],
+    ["M9", 1250.080, 100.000],
+    ["M9", 1250.080, 108.000],
+    ["M9", 1242.080, 92.000],
+    ["M9", 1242.080, 100.000],
+    ["M9", 1242.080, 108.000],
+    ["M9", 1250.080, 142.000],
+    ["M9", 1250.080, 150.000],
+    ["M9", 1250.080, 158.000],
+    ["M9", 1242.080, 142.000],
+    ["M9", 1242.080, 150.000],
+    ["M9", 1242.080, 158.000],
+    ["M9", 1306.080, 42.000],
+    ["M9", 1306.080, 50.000],
+    ["M9", 1306.080, 58.000],
+    ["M9", 1298.080, 42.000],
+    ["M9", 1298.080, 50.000],
+    ["M9", 1298.080, 58.000],
+    ["M9", 1306.080, 92.000],
+    ["M9", 1306.080, 100.000],
+    ["M9", 1306.080, 108.000],
+    ["M9", 1298.080, 92.000],
+    ["M9", 1298.080, 100.000],
+    ["M9", 1298.080, 108.000],
+    ["M9", 1306.080, 142.000],
+    ["M9", 1306.080, 150.000],
+    ["M9", 1306.080, 158.000],
+    ["M9", 1298.080, 142.000],
+    ["M9", 1298.080, 150.000],
+    ["M9", 1298.080, 158.000],
+    ["M9", 1354.080, 42.000],
+    ["M9", 1354.080, 50.000],
+    ["M9", 1354.080, 58.000],
+    ["M9", 1346.080, 42.000],
+    ["M9", 1346.080, 50.000],
+    ["M9", 1346.080, 58.000],
+    ["M9", 1354.080, 92.000],
+    ["M9", 1354.080, 100.000],
+    ["M9", 1354.080, 108.000],
+    ["M9", 1346.080, 92.000],
+    ["M9", 1346.080, 100.000],
+    ["M9", 1346.080, 108.000],
+    ["M9", 1354.080, 142.000],
+    ["M9", 1354.080, 150.000],
+    ["M9", 1354.080, 158.000],
+    ["M9", 1346.080, 142.000],
+    ["M9", 1346.080, 150.000],
+    ["M9", 1346.080, 158.000],
 ]

@@ -8,6 +8,13 @@ read_liberties $corner
 read_db $::env(TILE_ODB)
 set_wire_parasitics
 
+# A tile with its tree built gives its clocks' insertion to the view.
+set block [ord::get_db_block]
+set sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
+if {$sinks <= 100} {
+    set ::clock_tree_built 1
+}
+
 # the driving cell of the clock port would enter every arc of the model
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
@@ -24,8 +31,6 @@ write_timing_model -library_name eme_tile_$corner $library
 # and the insertion that write_timing_model measures on it (about 14 ns at SS)
 # would move every output arc at the top. Such a view states no insertion, as
 # the top's clocks are ideal until its own tree.
-set block [ord::get_db_block]
-set sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
 if {$sinks > 100} {
     set handle [open $library]
     set text [read $handle]

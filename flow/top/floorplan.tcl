@@ -9,6 +9,8 @@ read_top_liberties SS
 read_verilog $::env(OUT)/1_synth.v
 link_design eme_top
 
+source flow/tile/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -69,16 +71,33 @@ set tile_height [um [$tile_master getHeight]]
 # regions, west to east, in um
 set margin 1.08
 set south_channel 3.3
-set feeder_width 10.0
+# The feeder strip holds the layer FIFO, about 1,400 um2 of cells with scan,
+# which a 10 um strip could hold only above the placer's target density, and
+# global placement then diverged. The SRAM channels keep 10 um for the banks'
+# pin wiring.
+set feeder_width 14.0
 set sram_channel_width 10.0
 set lane_head_width 10.0
 set tile_channel_width 3.0
 set east_strip_width 5.4
 set halo 1.08
 
+# Banks stand three high, so that the die keeps an outline near 4:1 with the
+# tile's width set by its cell area. A field is three columns: the first two
+# face a shared channel, and the third faces its own.
+set sram_stack 3
+set field_columns {0 1 1}
+
 # y on a 0.192 um grid keeps M4 and M6 tracks of a tile on the top's tracks, x on 0.576 keeps M3, M5 and M7
 set field_bottom [snap_up [expr {$margin + $south_channel}] 0.192]
-set field_top [expr {$field_bottom + max(2 * $sram_height, $tile_height)}]
+# Stacked banks stand on the 0.192 um grid, since place_macro rounds a bank's
+# y up and one placed at the exact height of the one below would overlap it.
+set bank_rows [list $field_bottom]
+for {set row 1} {$row < $sram_stack} {incr row} {
+    lappend bank_rows [snap_up [expr {[lindex $bank_rows end] + $sram_height + 0.024}] 0.192]
+}
+set fields_top [expr {[lindex $bank_rows end] + $sram_height + 0.024}]
+set field_top [expr {max($fields_top, $field_bottom + $tile_height)}]
 set die_height [snap_up [expr {$field_top + $margin}] 0.27]
 
 set feeder_x $margin
@@ -86,13 +105,21 @@ set x [expr {$feeder_x + $feeder_width}]
 set sram_columns {}
 set sram_channels {}
 foreach field {map depth} {
-    foreach pair {0 1} {
-        lappend sram_columns [list $field $pair 0 $x]
+    set previous_side 1
+    set column 0
+    foreach side $field_columns {
+        if {$side == 1 && $previous_side == 1} {
+            lappend sram_channels [list $x [expr {$x + $sram_channel_width}]]
+            set x [expr {$x + $sram_channel_width}]
+        }
+        lappend sram_columns [list $field $column $side $x]
         set x [expr {$x + $sram_width}]
-        lappend sram_channels [list $x [expr {$x + $sram_channel_width}]]
-        set x [expr {$x + $sram_channel_width}]
-        lappend sram_columns [list $field $pair 1 $x]
-        set x [expr {$x + $sram_width}]
+        if {$side == 0} {
+            lappend sram_channels [list $x [expr {$x + $sram_channel_width}]]
+            set x [expr {$x + $sram_channel_width}]
+        }
+        set previous_side $side
+        incr column
     }
 }
 set lane_head_x $x
@@ -106,17 +133,27 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# map and depth fields: each pair of columns faces its channel, and the north
-# bank is mirrored so that both banks' clock and control pins meet at mid-height
+# map and depth fields: bank b of a field stands in column b / 3 and row b % 3,
+# pins towards the column's channel, and the middle bank is mirrored so that its
+# clock and control pins meet those of the bank below
+set empty_slots {}
 foreach column $sram_columns {
-    lassign $column field pair side x
+    lassign $column field index side x
     set banks [expr {$field eq "map" ? $map_banks : $depth_banks}]
-    set south [lindex $banks [expr {4 * $pair + 2 * $side}]]
-    set north [lindex $banks [expr {4 * $pair + 2 * $side + 1}]]
-    set south_orient [expr {$side == 0 ? "MY" : "R0"}]
-    set north_orient [expr {$side == 0 ? "R180" : "MX"}]
-    place_macro -macro_name [$south getName] -location [list $x $field_bottom] -orientation $south_orient
-    place_macro -macro_name [$north getName] -location [list $x [expr {$field_bottom + $sram_height}]] -orientation $north_orient
+    for {set row 0} {$row < $sram_stack} {incr row} {
+        set bank [expr {$sram_stack * $index + $row}]
+        if {$bank >= [llength $banks]} {
+            lappend empty_slots [list $x [lindex $bank_rows $row] [expr {$x + $sram_width}] [expr {[lindex $bank_rows $row] + $sram_height}]]
+            continue
+        }
+        if {$row % 2 == 0} {
+            set orient [expr {$side == 0 ? "MY" : "R0"}]
+        } else {
+            set orient [expr {$side == 0 ? "R180" : "MX"}]
+        }
+        place_macro -macro_name [[lindex $banks $bank] getName] \
+            -location [list $x [lindex $bank_rows $row]] -orientation $orient
+    }
 }
 
 # tile row, one layout at every position
@@ -145,15 +182,18 @@ foreach box $keep_outs {
     block_placement [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
 }
 
-# routing-only regions: tile channels, the strip above the fields, the macros' tops
+# routing-only regions: tile channels, the strip above the fields, the macros'
+# tops, and the slots in the fields that hold no bank
 set core_top [expr {$die_height - $margin}]
 for {set index 0} {$index < 7} {incr index} {
     set x0 [expr {$tile_x + $index * $tile_pitch + $tile_width}]
     block_placement $x0 $field_bottom [expr {$x0 + $tile_pitch - $tile_width}] $core_top
 }
-set fields_top [expr {$field_bottom + 2 * $sram_height}]
 block_placement [expr {$feeder_x + $feeder_width}] $fields_top $lane_head_x $core_top
-block_placement $tile_x [expr {$field_bottom + $tile_height}] $east_strip_x $core_top
+block_placement $tile_x [expr {$field_bottom + $tile_height}] [expr {$die_width - $margin}] $core_top
+foreach slot $empty_slots {
+    block_placement {*}$slot
+}
 
 # rows: split each row around the blockages so that no tap lands in them
 proc cut_rows_at_blockages {} {
@@ -199,25 +239,50 @@ proc cut_rows_at_blockages {} {
 }
 cut_rows_at_blockages
 
-# open rows in the SRAM channels: a band at the centre of each, as wide as the
-# cell area needs for the target utilization; the rest carries the pins' wiring
+# Open rows are sized from the cell area for the target utilization. The
+# feeder strip, lane head and east strip stay open, and so does the south
+# channel under the fields. Under the tile row the south channel keeps its top
+# rows for the clock trunks and the wrap link's repeaters, and each SRAM channel
+# keeps a band at its centre, wide enough for the target; more rows under the
+# tiles open only when the bands are full. The rest carries wiring only.
 set target_utilization 0.52
-set area_growth 0.20
+set area_growth 0.12
+set trunk_rows_least 4
 set tap_area [expr {[um [[[ord::get_db] findMaster $tap_master] getWidth]] * $row_height}]
-set channel_rows [expr {int((2 * $sram_height) / $row_height)}]
+set channel_rows [expr {int(($fields_top - $field_bottom) / $row_height)}]
+set channel_height [expr {$channel_rows * $row_height}]
 set cells [expr {[cell_area_um2 $block] * (1.0 + $area_growth)}]
-set open_now [placeable_area_um2 $block]
-set channel_now 0.0
-foreach channel $sram_channels {
-    lassign $channel x0 x1
-    set channel_now [expr {$channel_now + ($x1 - $x0 - 2 * $halo) * $channel_rows * $row_height}]
+
+# rows of the south channel under the tile row, clear of the tiles' keep-outs
+set south_row_length [expr {$east_strip_x - $tile_x}]
+set south_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [dbu $tile_x] || [$box xMin] >= [dbu $east_strip_x]} continue
+    if {[um [$box yMax]] <= $field_bottom - $halo + 0.001} {
+        incr south_rows
+    }
 }
-# every row piece gets an endcap at each end, and the band keeps the channel's pieces
+
+# every row piece gets an endcap at each end
 set taps [expr {2 * [llength [$block getRows]] * $tap_area}]
-set needed [expr {($cells + $taps) / $target_utilization - ($open_now - $channel_now)}]
-set band_width [expr {$needed / (4 * $channel_rows * $row_height)}]
-set band_width [expr {min(max($band_width, 5.4), $sram_channel_width - 2 * $halo)}]
-set band_width [snap_up $band_width $site_width]
+set needed [expr {($cells + $taps) / $target_utilization}]
+set open_now [placeable_area_um2 $block]
+set channel_now [expr {[llength $sram_channels] * ([lindex $sram_channels 0 1] - [lindex $sram_channels 0 0] - 2 * $halo) * $channel_height}]
+set south_now [expr {$south_rows * $south_row_length * $row_height}]
+set open_fixed [expr {$open_now - $channel_now - $south_now}]
+
+set band_least 5.4
+set band_most [snap_down [expr {$sram_channel_width - 2 * $halo}] $site_width]
+set trunk_rows $trunk_rows_least
+set wanted [expr {$needed - $open_fixed - $trunk_rows * $south_row_length * $row_height}]
+set band_width [expr {$wanted / ([llength $sram_channels] * $channel_height)}]
+set band_width [snap_up [expr {min(max($band_width, $band_least), $band_most)}] $site_width]
+set wanted [expr {$wanted - $band_width * [llength $sram_channels] * $channel_height}]
+if {$wanted > 0} {
+    set trunk_rows [expr {min($south_rows, $trunk_rows + int(ceil($wanted / ($south_row_length * $row_height))))}]
+}
+
 foreach channel $sram_channels {
     lassign $channel x0 x1
     set centre [expr {($x0 + $x1) / 2}]
@@ -226,6 +291,8 @@ foreach channel $sram_channels {
     block_placement [expr {$x0 + $halo}] $field_bottom $band_x0 $fields_top
     block_placement $band_x1 $field_bottom [expr {$x1 - $halo}] $fields_top
 }
+set south_open_bottom [expr {$margin + ($south_rows - $trunk_rows) * $row_height}]
+block_placement $tile_x $margin $east_strip_x $south_open_bottom
 cut_rows_at_blockages
 
 # ports on the west edge, clk at the south-west corner, then the other
@@ -313,7 +380,8 @@ puts [format "regions: feeder %.2f-%.2f, fields to %.2f, lane head to %.2f, tile
     $feeder_x [expr {$feeder_x + $feeder_width}] $lane_head_x [expr {$lane_head_x + $lane_head_width}] \
     $tile_x $east_strip_x $tile_pitch $east_strip_x [expr {$east_strip_x + $east_strip_width}]]
 puts [format "south channel %.3f-%.3f, fields %.3f-%.3f" $margin $field_bottom $field_bottom $fields_top]
-puts [format "sram channel band %.3f um of %.3f" $band_width $sram_channel_width]
+puts [format "sram channel band %.3f um of %.3f, south channel under the tiles %d of %d rows open" \
+    $band_width $sram_channel_width $trunk_rows $south_rows]
 puts [format "cell area %.1f um2 with %.0f%% allowance, taps %.1f um2, placeable rows %.1f um2, utilization now %.1f%%" \
     $cells [expr {100 * $area_growth}] $taps [placeable_area_um2 $block] \
     [expr {100 * [cell_area_um2 $block] / [placeable_area_um2 $block]}]]

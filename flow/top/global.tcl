@@ -14,7 +14,13 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell [lindex $buffer_cell 0] -net $port -buffer_name input_$port
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Global placement diverges on this floorplan somewhere below 30% overflow,
+# its wire length growing thirtyfold, so it stops there and detailed placement
+# legalizes the rest. The timing-driven repair stays virtual, because the
+# buffers it kept on the nets along the tile row sat over the tiles.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -overflow 0.3
+
+source flow/top/scan_stitch.tcl
 
 # every macro fixed, inside the core and apart from the others
 set block [ord::get_db_block]

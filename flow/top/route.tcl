@@ -1,0 +1,63 @@
+source flow/common/openroad.tcl
+source flow/top/views.tcl
+
+read_db $::env(OUT)/6_cts.odb
+read_top_corners {SS FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_wire_parasitics
+set_dont_use $dont_use
+
+# signals on M2 to M7, the SRAMs' obstructions leave them M5 to M7 above;
+# clocks on M4 to M7, as their wire estimate assumes
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set reports $::env(OUT)/7_route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports.congestion.rpt -verbose
+
+# repair on global-route wires, each round rerouting only what moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {200 200}
+global_route -end_incremental -congestion_report_file $reports.congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement {200 200}
+global_route -end_incremental -congestion_report_file $reports.congestion_timing.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+# ASAP7's technology LEF has no antenna rules, nor has the tile's abstract,
+# so there is nothing to repair and this check only confirms it
+check_antennas
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports.global_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports.global_hold.rpt
+foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "global route %s setup_wns_ps %.1f hold_wns_ps %.1f" $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+}
+
+detailed_route -output_drc $reports.drc.rpt -output_maze $reports.maze.log -drc_report_iter_step 5 \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $reports.antenna.rpt
+
+set violations 0
+if {[file exists $reports.drc.rpt]} {
+    set handle [open $reports.drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+set summary [open $reports.summary w]
+puts $summary "drc_violations $violations"
+close $summary
+puts "drc violations $violations"
+
+save_stage 7_route
+require {$violations == 0} "detailed route left $violations violations"
