@@ -74,3 +74,83 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
      - skew and insertion script and top cell count after hold repair, not run yet (no clock tree)
 
 The review also worked these cases through the plan and found that they hold: the map read-modify-write never meets in a bank for gap-free input with L from 16 to 112; predictive ``meas_tready`` cannot deadlock, since a withheld beat waits at most 15 cycles; the depth lookup is exactly five register edges; lane slot shifting; seam masking by physical column at origins 0, 16 and 37; the pass-two window with WINDOW + 1 rows; a sustained frame at about 4,200 cycles; tile edge track use of about 19%; the wrap link at about 440 ps.
+
+Second reading and changed architecture
+---------------------------------------
+
+A second reading of the plan against the requirements found R12 to R15.
+After trial synthesis the tile came out at about 71,000 cells, 2.7 times its estimate, and the architecture that followed (the die, the neighbor record, the egress port registers and the ring commit) was reviewed in the same way, with only the requirements, the specification and the interface manual, which gave R16 to R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - With a discard that runs through the next ``meas_tlast``, the first frame after power-up is lost whole: the core reset ends with the source idle, the host pulses ``frame_start`` and sends a correct frame, and the discard ends only at that frame's own last beat.
+       The same happens after a core reset during pass two and to the good frame after an early ``meas_tlast``, so a host that waits for ``frame_done`` hangs.
+     - serious
+     - A ``frame_start`` in Discard opens a frame with the next beat, and an early ``meas_tlast`` leads straight to Wait.
+     - ``test=restart``: a frame opened at the first edge after a core reset with the source idle, after a core reset in pass two, and right after an early ``meas_tlast``, each of which must give its layers; it fails with ``frame_start`` ignored in Discard
+   * - R13
+     - A frame cut short in pass one leaves old terrain at new map positions: frame n - 1 at origin row 0, frame n at row 3 cut at measurement beat 1,000, so rows 125 to 127 were never cleared, and frame n + 1 at row 3 sees nothing new to clear and reports world rows 0 to 2 as rows 128 to 130.
+     - serious
+     - A frame that is abandoned makes the next processed frame clear the whole map.
+     - ``test=framing`` and ``test=restart``: exactly this sequence, with the bench requiring the last frame's rows 125 to 127 to be empty apart from the model; it fails when an abandoned frame does not set the whole-map clear
+   * - R14
+     - Ring parameters change in mid-frame, at a different cell in each tile: the host writes the focal length and then the image centre, and each tile takes each value when its own handshake lands, so a frame can run with a mixed pair or with different sets in different tiles, which no bit-exact model can predict.
+     - serious
+     - Parameters take effect only through ``COMMIT``: each tile node copies its registers at the commit, the top node signals ``settled`` 24 ``ring_clk`` cycles later, and the next transform load applies the committed set in every tile at one edge; the first frame after a core reset waits for ``settled``.
+     - ring unit bench (fails on the previous ring node with mixed staged sets); ``test=jumps`` (new intrinsics committed in frame 1 apply in frame 2 in every tile, a single-tile ``COMMIT`` never applies); ``test=reset_min``
+   * - R15
+     - With every SRAM input registered beside its pins and the request also captured at the lane head, the depth lookup takes six edges against a limit of five.
+     - serious
+     - The address register beside each depth bank captures the request straight from the return lane, so the five edges are that register, the SRAM read, the pixel select, the lane head's response register and the tile's capture.
+     - flat timing script, ``depth_request_from_tile_7``; ``test=workload`` and ``test=jumps``, where every tile decides 971 to 4,500 cells by the depth comparison and a response one cycle late in tile 7 fails both
+   * - R16
+     - With tiles 121.8 um wide the die was 1,330 x 176 um, a 7.6:1 strip against about 4:1.
+       The trunk to tile 7's clock pin was about 1,260 um, about 885 ps at the 0.7 ps/um measured on repeated wire, which with a 250 ps tile tree exceeds the 600 ps insertion limit, and the 1,000 um wrap link used the whole neighbor budget with nothing left for skew and OCV.
+     - serious
+     - The SRAMs stand three high, so a tile is 252.72 um tall and 84.24 um wide at 54% utilization, and the die is 968.5 x 258.4 um (3.75:1), with a trunk of about 930 um to tile 7 and a wrap link of about 700 um.
+     - tile routed at this outline (runs/006); the top's placement, clock tree and flat timing on it are not done yet, since its global placement diverges (runs/006)
+   * - R17
+     - The return-slot budget counted 30 ps from tile 0 to the lane head, while the depth request runs on to the address register beside its bank, up to about 150 um further.
+     - moderate
+     - The request's path to the bank is judged flat, to the register beside the bank, rather than by the tile's return budget alone.
+     - flat timing script, ``depth_request_from_tile_7``
+   * - R18
+     - The position of the top's reset distribution register was not stated, and from the feeder strip it could not reach tile 7 within the tile's 500 ps reset budget.
+     - moderate
+     - The register is placed by the timing-driven placer, and its paths to every tile's reset input are judged flat at SS and FF.
+     - flat timing script (reset synchronizer inputs of every tile)
+   * - R19
+     - The adjacent-tile links (neighbor, ring, scan) run flop to flop over a few microns, so hold depends on the skew between neighbors.
+     - moderate
+     - Every tile input has a minimum input delay of 0, so each tile repairs hold against data at the clock edge, and flat hold at FF judges the rest.
+     - flat timing script at FF
+   * - R20
+     - The egress rule read literally (a register empty for the whole cycle before the one that loads it) gives two beats in three cycles and a frame of more than 5,250 cycles.
+     - moderate
+     - The specification states the rule by edges: a register drained at one edge is filled at the next.
+     - ``test=workload``, ``FIGURE frame_cycles`` 4,222
+   * - R21
+     - A ring reset during the settle count that follows a core reset stopped the count, so the first frame waited, with ``meas_tready`` low in mid-frame, until software wrote ``COMMIT``.
+     - moderate
+     - Every tile node resends its committed copy after a ring reset, and the top node restarts the count if the first frame still waits.
+     - ring unit bench, 40 such cases a seed, failing on the previous RTL
+   * - R22
+     - ``ERROR`` did not read 0 from the start of a core reset as stated, and a clear written before the reset and applied after it could erase an error set in the first cycles after the reset.
+     - moderate
+     - Reads return 0 from the fourth ``ring_clk`` edge after ``rst_n`` falls; the top node drops a clear while it sees the core in reset.
+     - ring unit bench, 24 clears a seed across the reset, 16 of which failed on the previous RTL
+   * - R23
+     - The ring bench never reached the case that sets the settle count, a ``COMMIT`` meeting a handshake that opens at tile 7.
+     - moderate
+     - The bench checks every commit against the bound and adds commits 5 ring cycles apart and commits timed against an opening handshake.
+     - ring unit bench, worst staged-set time 102.4 ns against the 164 ns bound
+
+The second review also found that these hold: the 29-bit record and its key order; the confidence sum, since the tile adds the valid count to the weights; the egress output path through its select, and the 12 credits against 10 FIFO entries and two port registers; the settle bound and the cancel race at the func clock ratio; ring packet order through 19 registers; the south channel's track count for the wrap link, trunks and reset.

@@ -33,10 +33,10 @@ The source may start the next frame (``frame_start`` and header) as soon as the 
 Physical
 --------
 
-The macro spans about 176 um north to south, which two SRAMs high set, and its width follows from the tile width, at present about 1,330 um.
+The macro spans about 258 um north to south, which three SRAMs high set, and its width follows from the tile width, at present 968.5 um.
 Supply is on M8 and M9 straps for bumps on a 50 um pitch for each rail, and the block uses no layer above M9.
 The SoC must not route over the block below M9.
 Each SRAM dissipates about 3 mW, which the IR-drop budget of the top includes.
 
-The flow currently ends at placement at both levels, so no routed views (GDS, SPEF, final LEF and Liberty) exist yet.
+The tile is routed and has its GDS, LEF, netlist, SPEF and Liberty views for SS, FF and TT; the top ends at placement, so the block has no routed views yet.
 The SDC for ``func`` and ``shift`` is in ``constraints/``.

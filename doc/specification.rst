@@ -315,7 +315,9 @@ The top advances it by a registered ``step`` broadcast that reaches every tile i
 Every pass-two register in the tiles and the top is clock-gated by ``step``, with the gate enabled by ``step`` or reset, so that gated registers see their reset.
 The layer FIFO's read side, ``frame_done`` and the ``layer_tlast`` count are not gated by ``step``.
 A step is decided only while fewer than 12 layer beats are reserved, which counts the steps in flight, the 10 FIFO entries and the two port registers.
-The port registers take turns at ``layer_tdata``, and a FIFO entry moves only into a port register that was already empty in the previous cycle, so ``layer_tready`` selects the turn and never enables the data registers.
+The port registers take turns at ``layer_tdata``.
+At each edge the oldest FIFO entry moves into the port register that is not showing, or into the showing one when it is empty, provided that register was empty throughout the cycle before that edge.
+A register drained at one edge is therefore filled at the next, one beat a cycle leaves at full rate, and ``layer_tready`` selects the turn and never enables the data registers.
 A pass-two map read is issued only once its step is decided, so the SRAM output is captured in the next cycle whatever happens later.
 
 The first 2,048 steps each read one map word.
@@ -626,7 +628,8 @@ The tiles share one layout, so each tile port carries the budget of the worst po
 The lane from the lane head to tile 7 sets the feed and control budgets: 60 ps from the lane head register, 30 ps to tile 0 and seven feed-throughs of 80 ps bring the own lane to tile 7 650 ps into the cycle.
 The own return slot needs the same 560 ps back, 30 ps to the lane head and 10 ps of setup there, so 600 ps of the cycle lie outside the tile.
 The control broadcast is captured and fed through, so ``east_control_out`` leaves 80 ps after the 650 ps arrival, within the 30 ps setup uncertainty of the cycle.
-The wrap link between tile 7 and tile 0 runs about 1,000 um along the south channel with tiles 121.8 um wide, and its repeaters take about 700 ps at placement.
+The wrap link between tile 7 and tile 0 runs about 700 um along the south channel, and repeaters on such a wire took 0.7 ps/um at placement, about 490 ps.
+The budget allows 700 ps for it, which leaves about 200 ps for clock skew and OCV between the two ends of the die.
 Of the remaining 270 ps of a neighbor transfer, the sending tile gets 160 ps from its clock to the port and the receiving tile 110 ps from the port to its register, so ``*_neighbor_out`` has an output delay of 810 ps and ``*_neighbor_in`` an input delay of 860 ps.
 
 .. list-table:: Tile port budgets at SS, in ps from the mean clock arrival
@@ -672,13 +675,13 @@ From west to east:
      - Width
      - Contents
    * - Feeder strip
-     - 10 um
+     - 14 um
      - stream and ring ports, ingress and egress registers, layer FIFO, reset synchronizers
    * - Map field
-     - 153 um
-     - map banks in two pairs of columns, two SRAMs high; each pair's pins face its 10 um channel, which holds the bank registers and the read select
+     - 119.75 um
+     - map banks in three columns, three SRAMs high; the first two columns face a shared 10 um channel and the third faces its own, and the channels hold the bank registers and the read select
    * - Depth field
-     - 153 um
+     - 119.75 um
      - depth banks in the same arrangement, pixel select registers in the channels
    * - Lane head
      - 10 um
@@ -694,7 +697,7 @@ The SRAM is 33.25 x 84 um with all its pins on the west edge on M4, turned towar
 Bank b of a field stands in column b div 3 and row b mod 3, and the middle bank of each column is mirrored so that its control pins meet those of the bank below.
 Three SRAMs with a core margin and the south channel set the die height, and a tile spans the field height, 252.72 um.
 The tile's width follows from its cell area at 54% utilization, 84.24 um at 70,942 synthesized cells.
-With tiles of that size the die is about 978 x 258 um, a 3.8:1 strip.
+With tiles of that size the die is 968.5 x 258.4 um, a 3.75:1 strip.
 The top's own cells sit in placeable rows only (feeder strip, lane head, the central band of each SRAM channel and the south channel), sized from the top's cell area for 52% utilization; the rest carries placement blockages.
 
 Tiles route and supply on M1 to M6, with supply pins on M6.
@@ -706,7 +709,7 @@ Clock plan
 ----------
 
 ``clk`` enters at the south-west corner and runs east in the south channel as a balanced tree with one tap at each tile's clock pin (south edge, centre) and one at each local tree of the SRAM field and feeders.
-The trunk to tile 7 takes about 300 ps at SS, so a tile's own tree gets at most 250 ps of the 600 ps insertion limit, and the local trees in the top are delayed to match the tiles' internal insertion.
+The trunk to tile 7's clock pin is about 930 um long, so a tile's own tree gets at most 250 ps of the 600 ps insertion limit, and the local trees in the top are delayed to match the tiles' internal insertion.
 Skew across the block is held to 100 ps.
 SRAM clock pins hang on the register tree beside their input registers, so that the SRAM inputs meet their 50 ps hold with few buffers.
 ``ring_clk`` follows the same route with its own tree.

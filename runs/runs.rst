@@ -1,7 +1,7 @@
 Runs
 ====
 
-Timing is at SS, after placement, with ideal clocks; no run has reached the clock tree or routing, so overflow and DRC counts do not exist yet.
+Timing is at SS with ideal clocks up to placement, and with the built tree and extracted wires after routing.
 Each record explains the runs it names.
 
 .. list-table::
@@ -124,5 +124,41 @@ Each record explains the runs it names.
      - n/a
      - n/a
      - n/a
+   * - 005
+     - top, RTL
+     - bench, mutants, four-state
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 006
+     - tile, three-high outline
+     - placement
+     - -0.2
+     - -0.2
+     - -10.8
+     - not run
+     - not run
+     - 11,376
+   * - 006
+     - tile, three-high outline
+     - routed, extracted
+     - +3.7
+     - 0
+     - -60.7
+     - 0
+     - 0
+     - 11,710
+   * - 006
+     - top, three-high outline
+     - global placement diverged
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
 
-The pictures ``eme_tile_place.png`` and ``eme_top_place.png`` show record 002 run 5 and record 003 run 4.
+The pictures ``eme_tile_place.png`` and ``eme_top_place.png`` show record 002 run 5 and record 003 run 4 (two-high outline); ``eme_tile_route.png`` shows the routed tile of record 006.
