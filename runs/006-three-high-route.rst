@@ -62,7 +62,7 @@ The real misses:
      - long leaf wires on the ring_clk tree; smaller leaf clusters not yet tried
    * - gatesim
      - both netlists fail at cycle 1, ``layer beat transferred while no frame is due``
-     - the bench checked outputs before the first core reset, which random power-up state fails
+     - the bench checked outputs before the first core reset, which random power-up state fails; the bench now judges outputs from the third edge after ``rst_n`` falls, as the interface manual states, and ``--only gatesim`` then ran 8 of 8 gate-level runs to BENCH PASS (489 s), while a copy of the RTL without ``layer_tvalid``'s reset still fails 24 of 24 runs from random starts
    * - mutants
      - 83.3% (25 of 30) and 50% (10 of 20) in the tile's own sample
      - open
@@ -104,6 +104,8 @@ Each of these changed one suspect and still diverged at about the same point:
    * - scan enables disconnected from the 10,478 top scan flip-flops
      - yes
    * - the committed flow of commit 225223d (no top scan swap) with three-high banks
+     - yes
+   * - no free rows east of tile 0's west edge during global placement
      - yes
    * - stop at 45% overflow and legalize
      - converged stop, but WNS -407.2 ps after placement

@@ -150,18 +150,21 @@ module eme_tb;
   int ring_fall_count = 0;
   int ring_rise_count = 0;
   int ring_edges_in_core_reset = 0;
-  bit core_released_once = 1'b0;
   bit ring_released_once = 1'b0;
+
+  // outputs are unknown at power-up until the third edge after rst_n falls
+  bit outputs_known = 1'b0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (!rst_n) begin
       fall_count = fall_count + 1;
       rise_count = 0;
+      if (fall_count >= 3)
+        outputs_known = 1'b1;
     end
     else begin
       fall_count = 0;
-      core_released_once = 1'b1;
       if (rise_count < 1000000)
         rise_count = rise_count + 1;
     end
@@ -880,9 +883,8 @@ module eme_tb;
   always @(negedge clk) begin
     bit window;
     bit settled;
-    // the first reset starts from an unknown state, so its outputs are judged three edges later
-    window = (!rst_n && fall_count >= (core_released_once ? 3 : 6)) || (rst_n && rise_count <= 3);
-    settled = rst_n && rise_count > 4;
+    window = outputs_known && ((!rst_n && fall_count >= 3) || (rst_n && rise_count <= 3));
+    settled = outputs_known && rst_n && rise_count > 4;
     layer_tready = choose_ready();
     if (rst_n && rise_count == 1)
       core_reset_released();
@@ -909,7 +911,7 @@ module eme_tb;
     end
 
     // frame_done
-    if (frame_done === 1'b1 && !window) begin
+    if (outputs_known && frame_done === 1'b1 && !window) begin
       if (done_previous) begin
         fail("frame_done is high for more than one cycle");
       end
@@ -923,18 +925,18 @@ module eme_tb;
         done_pulses = done_pulses + 1;
       end
     end
-    done_previous = frame_done === 1'b1;
+    done_previous = outputs_known && frame_done === 1'b1;
     if (pending_done > 0 && cycle > done_deadline && rst_n) begin
       fail("frame_done did not follow the last layer beat within 32 cycles");
       pending_done = 0;
     end
 
     // layer beats
-    if (layer_tvalid === 1'b1 && layer_tready) begin
+    if (outputs_known && layer_tvalid === 1'b1 && layer_tready) begin
       take_layer_beat(layer_tdata, layer_tlast);
       last_progress = cycle;
     end
-    hold_previous = layer_tvalid === 1'b1 && !layer_tready;
+    hold_previous = outputs_known && layer_tvalid === 1'b1 && !layer_tready;
     previous_data = layer_tdata;
     previous_last = layer_tlast;
 

@@ -76,6 +76,5 @@ The main items:
 - The tile holds 70,942 cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001). With the banks three high the tile is 84.24 um wide and the die 968.5 um long.
 - The tile's tree takes 283 ps at SS against its 250 ps share, and the top's trunk is about 930 um, so the 600 ps block-wide insertion is at risk.
 - The tile's neighbor inputs miss hold by up to 61.5 ps; the constraint is corrected but the tile is not yet rerouted, nor with buffered `scan_en`.
-- The bench checks outputs before the first reset, which fails the gate-level runs.
 - Five mutants of the top's sample survive (runs/005); the tile's own sample catches 83.3% and 50%.
 - CI runs `signoff run --only lock,design,bench,mutants` on the top; mutants take about 15 minutes of CI's time.
