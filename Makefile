@@ -94,7 +94,7 @@ $(TILE_OUT)/7_route.odb: $(TILE_OUT)/7_route.stamp
 
 # the last setup misses mended on the routed database by flavor swaps
 $(TILE_OUT)/7_eco.stamp: $(TILE_OUT)/7_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/corners.tcl flow/tile/extract.tcl \
+	@$(PYTHON) scripts/stamp.py $@ $< $(OPENROAD_COMMON) flow/tile/corners.tcl flow/common/names.tcl flow/tile/extract.tcl \
 		flow/tile/eco.tcl $(TILE_FUNC_SDC)
 $(TILE_OUT)/7_eco.odb: $(TILE_OUT)/7_eco.stamp
 	$(call run_stage,7_extract,openroad -exit -no_init flow/tile/extract.tcl)

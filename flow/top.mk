@@ -91,7 +91,7 @@ $(TOP_OUT)/5_place.odb: $(TOP_OUT)/5_place.stamp
 	$(call run_top_stage,5_place,openroad -exit -no_init flow/top/place.tcl)
 
 $(TOP_OUT)/6_cts.stamp: $(TOP_OUT)/5_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/cts.tcl flow/top/trunk.tcl flow/top/scan_reorder.tcl $(TOP_FUNC_SDC) \
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/cts.tcl flow/top/trunk.tcl flow/top/scan_reorder.tcl flow/top/hold_fix.tcl flow/common/names.tcl $(TOP_FUNC_SDC) \
 		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib
 $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.stamp
 	$(call run_top_stage,6_cts,openroad -exit -no_init flow/top/cts.tcl)

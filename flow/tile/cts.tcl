@@ -47,6 +47,53 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -dont_use_dummy_load
+
+# The builder still leaves a few leaf nets much wider than its clusters: on
+# ring_clk it gave two registers 175 um apart one leaf buffer midway, and
+# their clock pins saw 70.7 ps of slew at TT against 60 ps. A register more
+# than 60 um from its leaf buffer gets a copy of that buffer beside it, fed
+# from the leaf buffer's own input, so that its arrival stays about the same.
+# A BUFx4 put beside each such register instead added 26 ps to their
+# arrivals.
+set far_limit 60.0
+proc centre_um {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set far_loads {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [centre_um $driver] dx dy
+    lassign [centre_um $iterm] lx ly
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance > $far_limit} {
+        lappend far_loads [list $iterm $driver $distance]
+    }
+}
+set far_count 0
+foreach load $far_loads {
+    lassign $load iterm driver distance
+    set leaf [$driver getInst]
+    puts [format "far clock load %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getNet] getName] $distance]
+    set name clock_far_[incr far_count]
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    lassign [[$iterm getInst] getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "far clock loads given their own leaf buffer: $far_count"
 estimate_parasitics -placement
 detailed_placement
 set ::clock_tree_built 1
@@ -54,6 +101,67 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 foreach line [insertion_lines] {
     puts "tree $line"
+}
+
+# A neighbor input's budget ends at the tile's mean clock arrival, so a
+# capture register on an early leaf loses the difference, which sizing cannot
+# win back: after routing, west_neighbor_in[22] to
+# pass_two.window_former.fill[51] missed by 0.9 ps at SS with 60 ps of SLVT
+# logic, and its leaf also clocked the registers that launch
+# west_neighbor_out, so a later leaf failed those. The registers at the end
+# of input paths with less than 30 ps of setup slack here move to a copy of
+# their leaf buffer, fed from the same net, so that the routed stage's flavor
+# swap (flow/tile/eco.tcl) can clock them later on their own.
+set input_ends [dict create]
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max 30e-12] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend input_ends [[$driver getInst] getName] $clock_pin
+}
+set input_leaves 0
+dict for {leaf_name pins} $input_ends {
+    set leaf [$block findInst $leaf_name]
+    set loads 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    # a leaf that clocks only such registers stays as it is
+    if {$loads == [llength $pins]} continue
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    set name clock_input_[incr input_leaves]
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    $copy setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    puts [format "input registers: %d of %d loads of %s on %s" [llength $pins] $loads $leaf_name $name]
+}
+if {$input_leaves > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach line [insertion_lines] {
+        puts "input leaves $line"
+    }
 }
 
 # Hold gets a margin, because flat timing inside the top reads a tile's hold

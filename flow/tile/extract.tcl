@@ -1,5 +1,8 @@
 source flow/common/openroad.tcl
 read_db $::env(OUT)/7_route.odb
+# the same renaming as flow/tile/eco.tcl, so that the SPEF's names match its database
+source flow/common/names.tcl
+rename_clashing_nets
 
 # Extraction drops the router's patch wires from the database, so it runs in
 # a session of its own that saves only the parasitics, for the ECO after it.

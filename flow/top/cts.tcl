@@ -382,26 +382,48 @@ source flow/top/scan_reorder.tcl
 estimate_parasitics -placement
 puts [format "reordered setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# repair
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's bar
-# on fractional drives. With only BUFx2, at about 12 ps each at FF, hold
-# repair took 12,934 cells, mostly on scan hops between leaves, and the
-# global route then overflowed by 84,349.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_dont_use $dont_use
-
 # A search out to 200 um ran over 30 minutes on a few hundred new cells, so
 # the wide search runs only for what the narrow one leaves.
-if {[catch {detailed_placement -max_displacement {50 50}} message]} {
-    puts "legalization within 50 um: $message"
-    detailed_placement -max_displacement {200 200}
+proc legalize {} {
+    if {[catch {detailed_placement -max_displacement {50 50}} message]} {
+        puts "legalization within 50 um: $message"
+        detailed_placement -max_displacement {200 200}
+    }
+    estimate_parasitics -placement
 }
+
+proc slacks {label} {
+    puts [format "%s setup_wns_ps %.1f hold_wns_ps %.1f" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Repair, each step on a legal placement. repair_timing -hold left hold
+# cells 87 um from where it had timed them, and slowed cells on setup paths,
+# which then missed by 341 to 356 ps at SS; flow/top/hold_fix.tcl mends hold
+# at each capture pin alone instead. Setup is repaired and legalized first,
+# hold is mended on that, and both once more after the hold cells are legal.
+# The kit's hold cells (HB1xp67 to HB4xp67) fall under the platform's bar on
+# fractional drives; with only BUFx2, at about 12 ps each at FF, hold repair
+# took 12,934 cells, and the global route then overflowed by 84,349.
+source flow/top/hold_fix.tcl
+# the placement stage's fanout limit, so that repair builds trees, not chains
+set_max_fanout 24 [current_design]
+repair_design
+set_max_fanout 100000 [current_design]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+legalize
+slacks "setup repaired"
+hold_fix::run 10.0
+legalize
+slacks "hold repaired"
+repair_timing -setup -setup_margin 0 -repair_tns 100
+hold_fix::run 5.0
+legalize
+slacks "repaired again"
 check_placement -verbose
 global_connect
 check_supplies
+source flow/common/names.tcl
+rename_clashing_nets
 
 # reports at both corners
 set reports $::env(OUT)/6_cts

@@ -73,10 +73,11 @@ set margin 1.08
 set south_channel 3.3
 # The feeder strip holds the layer FIFO, about 1,400 um2 of cells with scan,
 # which a 10 um strip could hold only above the placer's target density, and
-# global placement then diverged. The SRAM channels keep 10 um for the banks'
-# pin wiring.
+# global placement then diverged. The SRAM channels are 12 um wide, open
+# for cells across 9.8 um between the halos: at 10 um, with 7.8 um open, the
+# global route of the placed top overflowed by 8,546, and at 12 um by 488.
 set feeder_width 14.0
-set sram_channel_width 10.0
+set sram_channel_width 12.0
 set lane_head_width 10.0
 set tile_channel_width 3.0
 set east_strip_width 5.4
@@ -272,8 +273,13 @@ set channel_now [expr {[llength $sram_channels] * ([lindex $sram_channels 0 1] -
 set south_now [expr {$south_rows * $south_row_length * $row_height}]
 set open_fixed [expr {$open_now - $channel_now - $south_now}]
 
-set band_least 5.4
+# Each SRAM channel is open across its whole width between the halos. A band
+# sized for the target (5.4 um of 7.8 um) left the channels packed full at
+# placement, so that hold repair after the tree found no free site within
+# tens of um: its 2,633 cells moved 51 um each on average in the final
+# legalization, the wire length grew by 22%, and the global route overflowed.
 set band_most [snap_down [expr {$sram_channel_width - 2 * $halo}] $site_width]
+set band_least $band_most
 set trunk_rows $trunk_rows_least
 set wanted [expr {$needed - $open_fixed - $trunk_rows * $south_row_length * $row_height}]
 set band_width [expr {$wanted / ([llength $sram_channels] * $channel_height)}]

@@ -17,6 +17,11 @@ estimate_parasitics -placement
 # repair_design passes over nets under case analysis, but scan_en and test_mode
 # reach every tile and clock gate and switch in the other modes
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Without a fanout limit repair_design strung the lane head's select nets of
+# about 300 loads into chains of 16 BUFx16f at 47 ps each, and after the tree
+# they missed by 74 ps. With a limit of 24 it builds trees: placed WNS
+# -2.8 ps against -17.5 ps, and 1.5% less cell area.
+set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

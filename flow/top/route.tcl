@@ -33,6 +33,8 @@ proc legalize {} {
 # repair on global-route wires, each round rerouting only what moved; hold
 # repair keeps setup
 estimate_parasitics -global_routing
+# the placement stage's fanout limit, so that repair builds trees, not chains
+set_max_fanout 24 [current_design]
 repair_design
 global_route -start_incremental
 legalize
