@@ -10,6 +10,8 @@ TOP_FUNC_SDC := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_CLOCK_PS := 1000
 TOP_PLACE_DENSITY := 0.70
+# least width in um of the cell band in each SRAM channel
+TOP_SRAM_BAND ?= 5.4
 
 # The tile's routed views serve once its flow has written them; until then
 # views from its placed database, one corner a session.
@@ -22,7 +24,7 @@ TOP_TILE_FINAL_ODB ?= build/eme_tile/8_final.odb
 
 TOP_OPENROAD := flow/common/platform.tcl flow/common/openroad.tcl flow/top/views.tcl
 TOP_ENV = OUT=$(TOP_OUT) SDC=$(TOP_FUNC_SDC) CLOCK_PS=$(TOP_CLOCK_PS) \
-	PLACE_DENSITY=$(TOP_PLACE_DENSITY) TILE_VIEWS=$(TOP_TILE_VIEWS)
+	PLACE_DENSITY=$(TOP_PLACE_DENSITY) TILE_VIEWS=$(TOP_TILE_VIEWS) SRAM_BAND=$(TOP_SRAM_BAND)
 
 define run_top_stage
 	@mkdir -p $(TOP_OUT)/logs
@@ -37,7 +39,7 @@ define run_top_stage
 endef
 
 .PHONY: top-vt top-synth top-views top-floorplan top-pdn top-global top-place top-image \
-	top-utilization top-bumps top-early top-flat top-times top-cts top-route top-final \
+	top-utilization top-bumps top-early top-flat top-times top-cts top-route top-eco top-final \
 	top-skew top-scan-shift top-signoff
 
 top-synth: $(TOP_OUT)/1_synth.v
@@ -49,6 +51,7 @@ top-place: $(TOP_OUT)/5_place.odb
 top-image: $(TOP_OUT)/5_place.png
 top-cts: $(TOP_OUT)/6_cts.odb
 top-route: $(TOP_OUT)/7_route.odb
+top-eco: $(TOP_OUT)/7_eco.odb
 top-final: $(TOP_OUT)/8_final.gds
 
 $(TOP_OUT)/1_synth.stamp: FORCE
@@ -69,7 +72,7 @@ $(TOP_OUT)/tile_views/eme_tile.lef: $(TOP_OUT)/tile_views/views.stamp
 $(TOP_OUT)/2_floorplan.stamp: $(TOP_OUT)/1_synth.v $(TOP_TILE_VIEWS)/eme_tile.lef FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_OUT)/1_synth.v $(TOP_TILE_VIEWS)/eme_tile.lef \
 		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_OPENROAD) flow/top/placeable.tcl flow/top/floorplan.tcl \
-		flow/tile/scan_swap.tcl
+		flow/tile/scan_swap.tcl -- SRAM_BAND=$(TOP_SRAM_BAND)
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.stamp
 	$(call run_top_stage,2_floorplan,openroad -exit -no_init flow/top/floorplan.tcl)
 
@@ -97,11 +100,19 @@ $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.stamp
 	$(call run_top_stage,6_cts,openroad -exit -no_init flow/top/cts.tcl)
 
 $(TOP_OUT)/7_route.stamp: $(TOP_OUT)/6_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/route.tcl $(TOP_FUNC_SDC)
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/route.tcl flow/top/hold_fix.tcl $(TOP_FUNC_SDC)
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.stamp
 	$(call run_top_stage,7_route,openroad -exit -no_init flow/top/route.tcl)
 
-$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_route.odb FORCE
+# extraction and flavor-swap ECO on the routed top
+$(TOP_OUT)/7_eco.stamp: $(TOP_OUT)/7_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/extract.tcl flow/top/eco.tcl $(TOP_FUNC_SDC) \
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib
+$(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_eco.stamp
+	$(call run_top_stage,7_extract,openroad -exit -no_init flow/top/extract.tcl)
+	$(call run_top_stage,7_eco,openroad -exit -no_init flow/top/eco.tcl)
+
+$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/final.tcl flow/top/gds.py flow/top/placeable.tcl \
 		$(TOP_FUNC_SDC) $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/eme_tile.lef
 $(TOP_OUT)/8_final.gds: $(TOP_OUT)/8_final.stamp
@@ -158,6 +169,6 @@ top-signoff: $(TOP_OUT)/8_final.gds
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_route 8_final 8_gds; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_route 7_extract 7_eco 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true

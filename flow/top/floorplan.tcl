@@ -73,11 +73,10 @@ set margin 1.08
 set south_channel 3.3
 # The feeder strip holds the layer FIFO, about 1,400 um2 of cells with scan,
 # which a 10 um strip could hold only above the placer's target density, and
-# global placement then diverged. The SRAM channels are 12 um wide, open
-# for cells across 9.8 um between the halos: at 10 um, with 7.8 um open, the
-# global route of the placed top overflowed by 8,546, and at 12 um by 488.
+# global placement then diverged. The SRAM channels keep 10 um, the
+# specification's most, for the banks' pin wiring.
 set feeder_width 14.0
-set sram_channel_width 12.0
+set sram_channel_width 10.0
 set lane_head_width 10.0
 set tile_channel_width 3.0
 set east_strip_width 5.4
@@ -273,13 +272,16 @@ set channel_now [expr {[llength $sram_channels] * ([lindex $sram_channels 0 1] -
 set south_now [expr {$south_rows * $south_row_length * $row_height}]
 set open_fixed [expr {$open_now - $channel_now - $south_now}]
 
-# Each SRAM channel is open across its whole width between the halos. A band
-# sized for the target (5.4 um of 7.8 um) left the channels packed full at
-# placement, so that hold repair after the tree found no free site within
-# tens of um: its 2,633 cells moved 51 um each on average in the final
-# legalization, the wire length grew by 22%, and the global route overflowed.
+# Each SRAM channel keeps a band at its centre open for cells, SRAM_BAND um
+# wide at least (make's TOP_SRAM_BAND), more if the target needs it, the
+# rest of the channel for the banks' pin wiring. A band of 5.4 um left the
+# channels packed full, so that hold repair's cells after the tree moved 51
+# um on average in the final legalization, the wire length grew by 22% and
+# the global route overflowed by 38,328; the whole 7.8 um between the halos
+# overflowed by 8,546 at placement.
+set band_least $::env(SRAM_BAND)
 set band_most [snap_down [expr {$sram_channel_width - 2 * $halo}] $site_width]
-set band_least $band_most
+require {$band_least <= $band_most} "SRAM_BAND $band_least um exceeds the channel's $band_most um"
 set trunk_rows $trunk_rows_least
 set wanted [expr {$needed - $open_fixed - $trunk_rows * $south_row_length * $row_height}]
 set band_width [expr {$wanted / ([llength $sram_channels] * $channel_height)}]

@@ -41,9 +41,14 @@ legalize
 global_route -end_incremental -congestion_report_file $reports.congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10
-set_dont_use $dont_use
+# hold at each failing pin alone, as after the tree (flow/top/hold_fix.tcl),
+# timed on global-route wires
+source flow/top/hold_fix.tcl
+for {set round 0} {$round < 3} {incr round} {
+    set added [hold_fix::round 5.0]
+    estimate_parasitics -global_routing
+    if {$added == 0} break
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports.congestion_timing.rpt

@@ -1,0 +1,117 @@
+source flow/common/openroad.tcl
+source flow/top/views.tcl
+read_db $::env(OUT)/7_route.odb
+set corners {SS FF}
+read_top_corners $corners
+set ::clock_tree_built 1
+set_dont_use $dont_use
+
+# The last misses after routing are cut on the extracted wires by flavor
+# swaps, which keep each cell's footprint and pins, so that the routing
+# stands: setup paths take SLVT cells, hold paths slower flavors where
+# setup has room.
+foreach corner $corners {
+    read_spef -corner $corner $::env(OUT)/7_route.spef
+}
+read_constraints $::env(SDC)
+
+proc worst {side} {
+    set values {}
+    foreach corner $::corners {
+        lappend values [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+    }
+    return $values
+}
+
+proc slacks {label} {
+    set line $label
+    foreach corner $::corners setup [worst max] hold [worst min] {
+        append line [format " %s setup %.1f hold %.1f" $corner $setup $hold]
+    }
+    puts $line
+    return $line
+}
+
+# data cells of a path, clock tree cells left out
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        lappend cells $inst
+    }
+    return [lsort -unique $cells]
+}
+
+set before [slacks before]
+
+# setup: every LVT or RVT cell on a path below 3 ps (find_timing_paths takes
+# the SDC's unit, ps) takes its SLVT
+# twin, as long as no corner's hold falls below 0 or its value before
+set swapped_setup 0
+for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    set hold_before [worst min]
+    foreach path [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 3.0 -sort_by_slack] {
+        foreach inst [path_cells $path] {
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base flavor]} continue
+            set twin [[ord::get_db] findMaster ${base}SL]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            set ok 1
+            foreach now [worst min] was $hold_before {
+                if {$now < min($was, 0.0)} {
+                    set ok 0
+                }
+            }
+            if {$ok} {
+                incr moved
+            } else {
+                $inst swapMaster [[ord::get_db] findMaster $name]
+            }
+        }
+    }
+    puts "setup round $round: $moved cells to SLVT"
+    incr swapped_setup $moved
+    if {$moved == 0} break
+}
+
+# hold: cells on a path below 0 at any corner take a slower flavor (SLVT to
+# LVT to RVT) while the worst setup slack stays at or above its value before
+set swapped_hold 0
+set slower {SL L L R}
+for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    set setup_before [tcl::mathfunc::min {*}[worst max]]
+    foreach path [find_timing_paths -path_delay min -group_path_count 300 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+        foreach inst [path_cells $path] {
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base flavor]} continue
+            if {[string match SDFH* $name] || [string match ICG* $name]} continue
+            set twin [[ord::get_db] findMaster ${base}[dict get $slower $flavor]]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            if {[tcl::mathfunc::min {*}[worst max]] >= min($setup_before, 0.0)} {
+                incr moved
+            } else {
+                $inst swapMaster [[ord::get_db] findMaster $name]
+            }
+        }
+    }
+    puts "hold round $round: $moved cells to a slower flavor"
+    incr swapped_hold $moved
+    if {$moved == 0} break
+}
+set after [slacks after]
+
+set summary [open $::env(OUT)/7_eco.summary w]
+puts $summary $before
+puts $summary $after
+puts $summary "cells_to_slvt $swapped_setup"
+puts $summary "cells_to_slower $swapped_hold"
+close $summary
+save_stage 7_eco
