@@ -214,6 +214,33 @@ Each record explains the runs it names.
      - 67,372
      - not run
      - 8,214
+   * - 009
+     - tile, leaf copies and leaf flavor swap
+     - routed, sign-off open on one hold path (-0.196 ps at FF) and one slew
+     - +0.3
+     - 0.0
+     - -0.2 (sign-off, FF)
+     - 0
+     - 0
+     - 11,864
+   * - 009
+     - top, 5.4 um bands, hold at the pins
+     - placement
+     - -5.6
+     - -17.8
+     - +10.0
+     - not run
+     - not run
+     - 6,859
+   * - 009
+     - top
+     - clock tree
+     - -1.5
+     - -1.5
+     - -7.8
+     - 6,478
+     - not run
+     - not measured
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 007 on the three-high die; ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the overflowing regions of the top's global route after its clock tree (record 008).

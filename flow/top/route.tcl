@@ -30,16 +30,22 @@ proc legalize {} {
     }
 }
 
-# repair on global-route wires, each round rerouting only what moved; hold
-# repair keeps setup
+# Repair on global-route wires, each step followed by a whole new global
+# route: the incremental route after repair ran single-threaded for over 15
+# minutes with 3,960 of overflow left (and 75 minutes without an end in
+# runs/008), where the whole route takes about five.
+proc route_again {label} {
+    global_route -congestion_iterations 10 -allow_congestion \
+        -congestion_report_file $::env(OUT)/7_route.congestion_$label.rpt
+    estimate_parasitics -global_routing
+}
 estimate_parasitics -global_routing
 # the placement stage's fanout limit, so that repair builds trees, not chains
 set_max_fanout 24 [current_design]
 repair_design
-global_route -start_incremental
+set_max_fanout 100000 [current_design]
 legalize
-global_route -end_incremental -congestion_report_file $reports.congestion_design.rpt
-estimate_parasitics -global_routing
+route_again design
 repair_timing -setup
 # hold at each failing pin alone, as after the tree (flow/top/hold_fix.tcl),
 # timed on global-route wires
@@ -49,9 +55,8 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -global_routing
     if {$added == 0} break
 }
-global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $reports.congestion_timing.rpt
+route_again timing
 check_placement -verbose
 global_connect
 check_supplies

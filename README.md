@@ -76,11 +76,12 @@ OpenROAD runs use 4 threads; `make -j3` keeps side-by-side runs within 15 cores.
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top's routing, GDS and sign-off run. After the clock tree stage the top's global route overflowed by 67,372 (M6 28,691, M4 16,375) with 1.74 m of wire, over the south half of the SRAM channels, where the depth and map banks' 256-bit buses cross on M6, the only horizontal layer above the SRAMs; the placed top overflows by only 335. The tree stage filled the placeable rows from 51.5% to 60.7%, 7,682 of its cells hold cells, 6,735 of whose chains ended on scan inputs. The flow now walks the top's scan chains leaf by leaf after the tree (commit f804cd8): in a trial on the same placement that halved the hold cells and took the overflow to 38,328 (1.55 m); the rest follows the legalization after hold repair, which raised the wire length by 23%. The routing run on the earlier tree was stopped after 75 minutes in its incremental global route (runs/008).
-- Block-wide insertion: the trunk reaches the tile pins at 415 ps at SS over 918 um, so with the tile's own tree the top's registers are balanced to about 650 to 760 ps at SS, against 600 ps. Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
-- The tile's clock pin slew on two ring-clock pins, 70.7 ps at TT against 60 ps (runs/008).
+- The tile's sign-off run (runs/009) passes 23 checks and misses two items: hold at FF by 0.196 ps on one neighbor input path, and slew on one net (325.1 ps at SS, 367.4 ps at FF, against 320 ps). The first needs hold steps in the tile's ECO, as the top's ECO has; the second a larger slew margin in the route stage, which reroutes the tile.
+- The top: the tree stage's global route overflowed by 67,372 in runs/008. The cause was `repair_timing -hold`, whose cells could not sit at their pins in full channels and moved 51 um each in the final legalization, and which slowed cells on setup paths. The flow now mends hold at each failing pin alone (`flow/top/hold_fix.tcl`) and repairs in steps on legal placements; with the same 10 um channels and 5.4 um bands the tree stage ends at setup -1.5 ps and hold -7.8 ps, and its global route overflows by 6,478 with 1.22 m of wire (runs/009). See runs/009 for the routing run.
+- Block-wide insertion: the trunk reaches the tile pins at about 415 ps at SS over 918 um, so the top's registers are balanced to about 670 to 780 ps at SS, against 600 ps. Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
+- The flow's path searches in `flow/tile/eco.tcl` and `flow/top/hold_fix.tcl` pass their margins in seconds where `find_timing_paths` takes ps, so they act on paths below 0 ps rather than below their margins (runs/009).
 - The tile holds 71,144 synthesized cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001).
-- `make signoff` has not yet run end to end: the top does not route, so its steps would fail at the top's final stage.
+- `make signoff` has not yet run end to end; this session built and signed off stage by stage.
 - CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time.
 
 ## RTL freeze
@@ -91,6 +92,6 @@ An RTL change after it needs a reason from a report, a review finding or a faili
 | Level | Die, um | Core, um | Utilization | Target |
 |---|---|---|---|---|
 | `eme_tile` | 84.24 x 252.72 | (1.08, 0.27) to (83.16, 252.45) | 57.3% of the core, routed | 54% |
-| `eme_top` | 968.544 x 258.39 | (1.08, 1.08) to (967.464, 257.31) | 51.5% of the placeable rows placed, 60.7% after the clock tree stage | 52% |
+| `eme_top` | 968.544 x 258.39 | (1.08, 1.08) to (967.464, 257.31) | 50.7% of the placeable rows placed (runs/009; 51.5% in runs/008, 60.7% after that tree stage) | 52% |
 
-Figures from runs/008 at commit 8f430de.
+Figures from runs/008 at commit 8f430de and runs/009 at commit 593f6ab.
