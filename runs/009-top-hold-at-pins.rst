@@ -126,3 +126,12 @@ With it, the 5.4 um band of record 008 serves (``TOP_SRAM_BAND``, commit 593f6ab
 The band of 5.4 um took record 008's overflow of 38,328 to 67,372 (1.55 to 1.74 m) down to 6,478 (1.22 m).
 Its tree: tile pins at 414.6 ps, target 646.2 ps; the top's 10,390 registers at 668.4 to 775.9 ps at SS (skew 107.6 ps; FF 110.4 ps); ``ring_clk`` 582.2 to 606.0 ps.
 The nine endpoints with no setup room are ``meas_tvalid`` into the ingress (-7.8 ps) and ``ingress.shadow[216..219]`` to ``sequencer.active_x[0..3]`` (-1.7 to -5.0 ps): their setup paths run from the latest leaves to the earliest ones.
+
+The tree stage's database also passed ``scripts/scan_shift.py``, 110,293 of 110,293 flip-flops of the top and its eight tiles through 16 chains, and ``scripts/vt_share.tcl``, SLVT 5.0% of 37,255 cells; ``make top-utilization`` on the placement gave 50.7% of the placeable rows, within 3 points of 52%.
+
+Top route stage
+---------------
+
+The route stage's first run on this tree ran its incremental global route after repair_design single-threaded for over 15 minutes and was stopped; the stage now routes the whole design again after each repair step (commit f2be72b), which took about six minutes.
+Its first global route overflowed by 3,960 with 1.23 m of wire.
+On global-route wires setup read -246.0 ps at SS (TNS -70,664 ps over 1,003 endpoints), worst on ``map_controller.read_data[139]``, an SRAM read-data register, where the tree stage's placement estimate had read -1.5 ps; the stage was in that repair when this record closed.

@@ -242,5 +242,5 @@ Each record explains the runs it names.
      - not run
      - not measured
 
-``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 007 on the three-high die; ``eme_tile_route.png`` shows the routed tile of record 006.
+``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the overflowing regions of the top's global route after its clock tree (record 008).

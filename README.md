@@ -6,25 +6,25 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed tile, 84.24 x 252.72 um, cells in red](runs/eme_tile_route.png)
 
-**Not signed off.** The tile is routed with its GDS and views; its sign-off run passes 25 checks with only clock pin slew open on two ring-clock pins. The top is placed and has its clock trunks and trees, but its global route overflows after the tree stage (67,372; 38,328 with the chains walked leaf by leaf), so it has no routed database, GDS or sign-off run yet (`signoff/pending`, runs/008).
+**Not signed off.** The tile is routed with its GDS and views; its sign-off run passes 23 checks and misses hold at FF by 0.196 ps on one input path and the slew limit on one net (runs/009). The top is placed and has its clock trunks and trees; with hold now mended at each pin, the tree stage ends at setup -1.5 ps and hold -7.8 ps and its global route overflows by 6,478 (67,372 in runs/008). Its routing run was still repairing on global-route wires when this record closed, so the top has no routed database, GDS or sign-off run yet (`signoff/pending`, runs/009).
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile routed +0.1 ps in sign-off (FF +34.9 ps); top placed -26.2 ps; top after its clock tree -58.5 ps on `layer_tdata` | runs/008 | 8f430de |
-| Hold at SS and FF | >= 0 | tile +4.5 ps (sign-off); top +3.9 ps after its clock tree | runs/008 | 8f430de |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile routed +0.251 ps in sign-off; top placed -5.6 ps, after its clock tree -1.5 ps; -246.0 ps on the route stage's global-route wires before repair | runs/009 | 593f6ab |
+| Hold at SS and FF | >= 0 | tile -0.196 ps at FF on one input path (sign-off); top -7.8 ps after its clock tree on nine endpoints with no setup room | runs/009 | 0664044; 593f6ab |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 248.3 ps at SS in sign-off (share 250 ps; 241.1 to 298.3 ps to its registers in the flow's report), skew 60.6 ps; top trunk 415 ps to the tile pins, top registers 657.1 to 757.5 ps at SS, skew 100.4 ps (FF 104.6 ps), with placement wires; not measured flat, since the top is not routed | runs/008 | 8f430de |
-| Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; `layer_tdata` 58.5 ps short after the top's clock tree | runs/008 | 8f430de |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 239.1 to 299.2 ps to its registers at SS in the flow's report, skew 60.1 ps; top trunk 414.6 ps to the tile pins, top registers 668.4 to 775.9 ps at SS, skew 107.6 ps (FF 110.4 ps), with placement wires; not measured flat, since the top is not routed | runs/009 | 593f6ab |
+| Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; after the top's clock tree every port path meets setup, and `meas_tvalid` misses hold by 7.8 ps | runs/009 | 593f6ab |
 | Flat timing across the tile boundaries | within the period at SS | placed top with routed tiles: every tile-to-tile and top-to-tile group positive (wrap link +158.6 ps); not run on a routed top | runs/007 | f404394 |
-| Utilization | tile 54%, top 52% | tile 57.3% routed; top 51.5% placed, 60.7% after its clock tree | runs/008 | 8f430de |
+| Utilization | tile 54%, top 52% | tile 57.3% routed; top 50.7% of the placeable rows placed | runs/009 | 0664044; 593f6ab |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top not routed | runs/008 | 8f430de |
-| SLVT share | at most 28% | tile 4.6% routed (2.7% placed); top 4.6% after its clock tree | runs/008 | 8f430de |
+| SLVT share | at most 28% | tile 4.6% routed (runs/008); top 5.0% after its clock tree | runs/008; runs/009 | 8f430de; 593f6ab |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile passes sign-off; top not run | runs/008 | 8f430de |
-| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains; top: 16 chains through the top and all tiles shifted a pattern on the two-high floorplan (runs/006), not run on this top | runs/008; runs/006 | 8f430de; 6bdc724 |
+| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/008); top: 110,293 of 110,293 flip-flops of the top and its eight tiles shift through 16 chains on the top's clock tree database | runs/008; runs/009 | 8f430de; 593f6ab |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
 | Layer stream against the model | match on the sustained workload | top bench 12 of 12 runs pass (runs/007); tile bench 8 of 8 and tile gate-level runs 8 of 8 in sign-off | runs/007; runs/008 | 21be675; 8f430de |
