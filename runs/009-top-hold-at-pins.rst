@@ -134,4 +134,12 @@ Top route stage
 
 The route stage's first run on this tree ran its incremental global route after repair_design single-threaded for over 15 minutes and was stopped; the stage now routes the whole design again after each repair step (commit f2be72b), which took about six minutes.
 Its first global route overflowed by 3,960 with 1.23 m of wire.
-On global-route wires setup read -246.0 ps at SS (TNS -70,664 ps over 1,003 endpoints), worst on ``map_controller.read_data[139]``, an SRAM read-data register, where the tree stage's placement estimate had read -1.5 ps; the stage was in that repair when this record closed.
+On global-route wires setup read -246.0 ps at SS (TNS -70,664 ps over 1,003 endpoints), worst on ``map_controller.read_data[139]``, an SRAM read-data register, where the tree stage's placement estimate had read -1.5 ps.
+``repair_timing -setup`` took it to -18.3 ps (TNS -57.4 ps over 15 endpoints, worst ``layer_tdata[224]``) with 708 resized cells, 532 of them to a faster flavor, and 28 buffers.
+Hold at the pins then found 2,345 endpoints below 0 ps and planned 4,957 cells, and the stage stopped with ``invalid command name "NULL"``: the cell names started again at ``hold_pin_1``, which the tree stage's cells already held, so ``dbInst_create`` returned nothing.
+``flow/top/hold_fix.tcl`` now skips names in use; the stage has not run again with it.
+
+Where this leaves the top:
+
+- the tree stage estimates clock and signal wires from placement (``set_wire_rc -clock -layer M6`` for the trees), and global-route wires moved setup by up to 244 ps and hold on 2,345 endpoints, against 600 after the tree; the tree's wire estimate against its global routes is the next thing to read, before more repair;
+- the route stage's whole global routes take about 12 minutes with pin access and six without, and its repairs about 10, so a full run with detailed routing needs about two hours.

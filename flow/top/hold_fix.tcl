@@ -85,7 +85,11 @@ proc hold_fix::round {margin} {
         set iterm [sta::sta_to_db_pin $pin]
         lassign $location x y
         for {set k 0} {$k < $cells} {incr k} {
+            # names stay apart from those of an earlier stage's cells
             set name hold_pin_[incr count]
+            while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+                set name hold_pin_[incr count]
+            }
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
             $inst setPlacementStatus PLACED

@@ -6,7 +6,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed tile, 84.24 x 252.72 um, cells in red](runs/eme_tile_route.png)
 
-**Not signed off.** The tile is routed with its GDS and views; its sign-off run passes 23 checks and misses hold at FF by 0.196 ps on one input path and the slew limit on one net (runs/009). The top is placed and has its clock trunks and trees; with hold now mended at each pin, the tree stage ends at setup -1.5 ps and hold -7.8 ps and its global route overflows by 6,478 (67,372 in runs/008). Its routing run was still repairing on global-route wires when this record closed, so the top has no routed database, GDS or sign-off run yet (`signoff/pending`, runs/009).
+**Not signed off.** The tile is routed with its GDS and views; its sign-off run passes 23 checks and misses hold at FF by 0.196 ps on one input path and the slew limit on one net (runs/009). The top is placed and has its clock trunks and trees; with hold now mended at each pin, the tree stage ends at setup -1.5 ps and hold -7.8 ps and its global route overflows by 6,478 (67,372 in runs/008). Its routing run repaired setup on global-route wires from -246.0 ps to -18.3 ps, then stopped in hold repair on a name clash (since mended) with 2,345 endpoints to mend, so the top has no routed database, GDS or sign-off run yet (`signoff/pending`, runs/009).
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
@@ -77,7 +77,7 @@ The list of checks that are not yet met stands in `signoff/pending`, each with i
 The main items:
 
 - The tile's sign-off run (runs/009) passes 23 checks and misses two items: hold at FF by 0.196 ps on one neighbor input path, and slew on one net (325.1 ps at SS, 367.4 ps at FF, against 320 ps). The first needs hold steps in the tile's ECO, as the top's ECO has; the second a larger slew margin in the route stage, which reroutes the tile.
-- The top: the tree stage's global route overflowed by 67,372 in runs/008. The cause was `repair_timing -hold`, whose cells could not sit at their pins in full channels and moved 51 um each in the final legalization, and which slowed cells on setup paths. The flow now mends hold at each failing pin alone (`flow/top/hold_fix.tcl`) and repairs in steps on legal placements; with the same 10 um channels and 5.4 um bands the tree stage ends at setup -1.5 ps and hold -7.8 ps, and its global route overflows by 6,478 with 1.22 m of wire (runs/009). See runs/009 for the routing run.
+- The top: the tree stage's global route overflowed by 67,372 in runs/008. The cause was `repair_timing -hold`, whose cells could not sit at their pins in full channels and moved 51 um each in the final legalization, and which slowed cells on setup paths. The flow now mends hold at each failing pin alone (`flow/top/hold_fix.tcl`) and repairs in steps on legal placements; with the same 10 um channels and 5.4 um bands the tree stage ends at setup -1.5 ps and hold -7.8 ps, and its global route overflows by 6,478 with 1.22 m of wire (runs/009). Its routing run stopped in hold repair on global-route wires, where 2,345 endpoints missed hold against 600 after the tree: the tree stage's wire estimates against the global routes are the next thing to read (runs/009).
 - Block-wide insertion: the trunk reaches the tile pins at about 415 ps at SS over 918 um, so the top's registers are balanced to about 670 to 780 ps at SS, against 600 ps. Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
 - The flow's path searches in `flow/tile/eco.tcl` and `flow/top/hold_fix.tcl` pass their margins in seconds where `find_timing_paths` takes ps, so they act on paths below 0 ps rather than below their margins (runs/009).
 - The tile holds 71,144 synthesized cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001).
