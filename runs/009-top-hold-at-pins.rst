@@ -137,7 +137,10 @@ Its first global route overflowed by 3,960 with 1.23 m of wire.
 On global-route wires setup read -246.0 ps at SS (TNS -70,664 ps over 1,003 endpoints), worst on ``map_controller.read_data[139]``, an SRAM read-data register, where the tree stage's placement estimate had read -1.5 ps.
 ``repair_timing -setup`` took it to -18.3 ps (TNS -57.4 ps over 15 endpoints, worst ``layer_tdata[224]``) with 708 resized cells, 532 of them to a faster flavor, and 28 buffers.
 Hold at the pins then found 2,345 endpoints below 0 ps and planned 4,957 cells, and the stage stopped with ``invalid command name "NULL"``: the cell names started again at ``hold_pin_1``, which the tree stage's cells already held, so ``dbInst_create`` returned nothing.
-``flow/top/hold_fix.tcl`` now skips names in use; the stage has not run again with it.
+``flow/top/hold_fix.tcl`` now skips names in use (commit af73b1e).
+The stage ran again with it, on the same tree (the tree stage rebuilt with identical figures): setup repair again reached -18.3 ps, hold at the pins added 4,957 cells on 2,345 endpoints and 120 more on 101, and left 161 endpoints short of setup room; the legalization after it moved cells 3.1 um on average and raised the HPWL by 15%.
+That is record 008's fault again, now on global-route wires: four times the tree stage's hold cells do not fit at their pins.
+The run was stopped in the global route that follows, before detailed routing, at the end of the session.
 
 Where this leaves the top:
 
