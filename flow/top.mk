@@ -12,6 +12,10 @@ TOP_CLOCK_PS := 1000
 TOP_PLACE_DENSITY := 0.70
 # least width in um of the cell band in each SRAM channel
 TOP_SRAM_BAND ?= 5.4
+# detailed route: the router's last iteration (its own default is 64) and the
+# violations that the stage lets pass (none, unless a run is recorded so)
+TOP_DROUTE_END_ITER ?= 64
+TOP_DRC_LIMIT ?= 0
 
 # The tile's routed views serve once its flow has written them; until then
 # views from its placed database, one corner a session.
@@ -39,7 +43,7 @@ define run_top_stage
 endef
 
 .PHONY: top-vt top-synth top-views top-floorplan top-pdn top-global top-place top-image \
-	top-utilization top-bumps top-early top-flat top-times top-cts top-route top-eco top-final \
+	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-final \
 	top-skew top-scan-shift top-signoff
 
 top-synth: $(TOP_OUT)/1_synth.v
@@ -50,6 +54,7 @@ top-global: $(TOP_OUT)/4_global.odb
 top-place: $(TOP_OUT)/5_place.odb
 top-image: $(TOP_OUT)/5_place.png
 top-cts: $(TOP_OUT)/6_cts.odb
+top-groute: $(TOP_OUT)/7_groute.odb
 top-route: $(TOP_OUT)/7_route.odb
 top-eco: $(TOP_OUT)/7_eco.odb
 top-final: $(TOP_OUT)/8_final.gds
@@ -99,10 +104,16 @@ $(TOP_OUT)/6_cts.stamp: $(TOP_OUT)/5_place.odb FORCE
 $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.stamp
 	$(call run_top_stage,6_cts,openroad -exit -no_init flow/top/cts.tcl)
 
-$(TOP_OUT)/7_route.stamp: $(TOP_OUT)/6_cts.odb FORCE
+$(TOP_OUT)/7_groute.stamp: $(TOP_OUT)/6_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/route.tcl flow/top/rebalance.tcl flow/top/hold_fix.tcl $(TOP_FUNC_SDC)
+$(TOP_OUT)/7_groute.odb: $(TOP_OUT)/7_groute.stamp
+	$(call run_top_stage,7_groute,openroad -exit -no_init flow/top/route.tcl)
+
+$(TOP_OUT)/7_route.stamp: $(TOP_OUT)/7_groute.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/common/platform.tcl flow/common/openroad.tcl flow/top/droute.tcl \
+		-- DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) DRC_LIMIT=$(TOP_DRC_LIMIT)
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.stamp
-	$(call run_top_stage,7_route,openroad -exit -no_init flow/top/route.tcl)
+	$(call run_top_stage,7_route,DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) DRC_LIMIT=$(TOP_DRC_LIMIT) openroad -exit -no_init flow/top/droute.tcl)
 
 # extraction and flavor-swap ECO on the routed top
 $(TOP_OUT)/7_eco.stamp: $(TOP_OUT)/7_route.odb FORCE

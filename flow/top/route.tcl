@@ -74,8 +74,13 @@ route_slacks "leaves rebalanced"
 # put 2,077 HB4xp67 cells on 1,555 endpoints; in the full channel bands the
 # legalization moved them up to 63.5 um (HPWL +15%), chains of them then
 # drove up to 61 fF with 1,468 ps of slew, and setup fell from -48.9 to
-# -2,065.9 ps at SS (runs/010). What misses hold after routing is left to the
-# ECO's flavor swaps and listed.
+# -2,065.9 ps at SS (runs/010). Keeping only the cells that landed within
+# 8 um of their pins (1,595 of 2,392) did not serve either: the band in the
+# depth field's shared channel had no room even for those, legalization
+# within 50 um failed on 51 cells (DPL-0036), the wider search moved
+# depth_bank[1]'s write data registers away from their SRAM, and setup fell
+# to -970.6 ps at SS, hold to -251.8 ps at FF (runs/011). What misses hold
+# after routing is left to the ECO's flavor swaps and listed.
 legalize
 route_again timing
 route_slacks "routed globally"
@@ -97,25 +102,5 @@ foreach corner {SS FF} {
         [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
 }
 
-# the global route's result, from which detailed routing can start again
-write_db $::env(OUT)/7_route_global.odb
-
-# detailed route alone takes 8 threads
-set_thread_count 8
-detailed_route -output_drc $reports.drc.rpt -output_maze $reports.maze.log -drc_report_iter_step 5 \
-    -verbose 1
-set_thread_count 4
-
-set violations 0
-if {[file exists $reports.drc.rpt]} {
-    set handle [open $reports.drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
-set summary [open $reports.summary w]
-puts $summary "drc_violations $violations"
-close $summary
-puts "drc violations $violations"
-
-save_stage 7_route
-require {$violations == 0} "detailed route left $violations violations"
+# the global route's result, from which detailed routing starts
+save_stage 7_groute
