@@ -180,6 +180,6 @@ top-signoff: $(TOP_OUT)/8_final.gds
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_route 7_extract 7_eco 8_final 8_gds; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true

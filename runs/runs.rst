@@ -268,6 +268,24 @@ Each record explains the runs it names.
      - 12,296
      - not run
      - not measured
+   * - 011
+     - top, detailed route of record 010's last global route
+     - detailed route stopped at iteration 19 (three hours)
+     - -89.6 (global route)
+     - not measured
+     - -132.1 (FF, global route)
+     - 12,296
+     - 1,727
+     - not measured
+   * - 011
+     - top, hold cells kept within 8 um of their pins
+     - global route; setup broken, left out
+     - -970.6 (global route)
+     - not measured
+     - -251.8 (FF, global route)
+     - not counted
+     - not run
+     - not measured
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

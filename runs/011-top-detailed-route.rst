@@ -1,0 +1,76 @@
+The top's detailed route, its hold picture and hold cells in the channels
+=========================================================================
+
+Runs of 2026-12-24, on the route stage's database of record 010 (commit 3dc13e7: leaf buffers at their registers, leaves balanced again on global-route wires, no hold cells on those wires).
+``eme_top`` is the flow's run; ``top_h`` is the route stage with a hold step, on a copy of the same tree-stage database; the hold picture is a probe script on ``eme_top``'s last global route.
+
+Detailed route as a stage of its own
+------------------------------------
+
+The route stage now ends at its last global route and saves ``7_groute.odb``; ``flow/top/droute.tcl`` (stage ``7_route``) routes in detail from it, so a new detailed route no longer repeats the global route's 50 minutes.
+Its global-route part is the commands of record 010 unchanged, so record 010's last global route (``7_route_global.odb``, setup -89.6 ps at SS, hold -132.1 ps at FF) served as ``7_groute.odb``.
+``TOP_DROUTE_END_ITER`` bounds the router's iterations (default 64, the router's own) and ``TOP_DRC_LIMIT`` is the number of violations that the stage lets pass (default 0); both enter the stage's stamp.
+
+Detailed route without a bound (8 threads, stopped)
+---------------------------------------------------
+
+Violations after each of iterations 0 to 19, in about 3.5 to 5.5 minutes each:
+26,148, 8,534, 7,100, 3,339, 3,039, 2,907, 2,766, 2,657, 2,625, 2,429, 2,159, 1,956, 1,822, 1,739, 1,534, 1,444, 1,429, 4,979, 2,284, 1,727.
+It was stopped at iteration 19, after about three hours, since it could not end within the session.
+The report after iteration 5 (2,766 violations: 1,117 end-of-line keep-out, 896 shorts, 347 metal spacing, 280 end-of-line spacing, 242 cut spacing, 25 cut shorts) puts 2,348 of its 2,907 markers at x = 160 to 180 um, the depth field's shared channel and the SRAM edges beside it, on M2 to M6; 76 at x = 100 um on M6.
+That channel carries the pins of six banks and their write and read data registers; the global route's overflow lies there too (record 010).
+
+Hold on the last global route (probe)
+-------------------------------------
+
+A fresh global route of ``7_groute.odb`` in a probe session (4 threads, both corners loaded) gave 1,547 endpoints below 0 ps of hold at FF and 538 at SS; nearly all have setup room (at most 55 of a group below 50 ps of setup slack).
+Largest groups at FF (endpoints, worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst
+   * - layer_egress.entry
+     - layer_egress.held_data
+     - 376
+     - -52.7
+   * - map_controller.bank SRAM read data
+     - map_controller.read_data
+     - 214
+     - -63.5
+   * - ingress.shadow
+     - lane_head.slot.low
+     - 208
+     - -57.5
+   * - ingress.beat_data
+     - depth_bank.server.data
+     - 204
+     - -110.3
+   * - lane_head.measurement
+     - lane_head.measurement
+     - 114
+     - -49.4
+   * - depth_bank SRAM read data
+     - depth_bank.server.depth
+     - 83
+     - -77.7
+   * - meas_tdata
+     - ingress.beat_data
+     - 57
+     - -63.8
+
+The worst at FF is map_controller.bank[7].write_data into depth_bank[1].server.data (scan input, -166.5 ps).
+Tracing depth_bank[1]'s write clock on the guides: its gate stands at x = 170.5 um in the channel, the two levels below it at x = 255.8 um east of the depth field, and the leaf buffers back at x = 170 to 175 um; the gate's net has 88.6 um of half-perimeter and 348.3 um of guides, the next level's nets 111 um and 318 um.
+The register trees' upper levels in the SRAM channels stand outside the field, as the tree builder left them, and their wires across the SRAMs detour on the global route.
+
+Hold cells within 8 um of their pins (``top_h``)
+-----------------------------------------------
+
+After the leaves' balancing (setup -48.9 ps at SS, hold -144.7 ps at FF), every endpoint below 10 ps of hold got its chain of HB4xp67 cells at its pin, as far as its setup room allowed (``flow/top/hold_fix.tcl``): 2,392 cells on 1,799 endpoints, 152 endpoints short of setup room.
+Legalization within 50 um failed on 51 cells (DPL-0036: depth_bank[1] and [4] write data registers and hold cells), and the search out to 200 um moved them.
+The 797 hold cells that landed more than 8 um from their pins came out again (1,595 kept).
+On the next global route setup was -970.6 ps at SS (depth_bank[1].server.data[206] into its SRAM, 918 ps of slew on a 70 fF wire once the register had moved) and hold -251.8 ps at FF.
+The channel's band has no room even for the cells that stay near their pins, so the route stage adds none (commit d1a4958) and this hold stays pending.

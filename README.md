@@ -6,7 +6,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed tile, 84.24 x 252.72 um, cells in red](runs/eme_tile_route.png)
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml --record` at commit cfa96ec gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010). The top is placed and has its clock trunks and trees, with skew 70.3 ps at SS and 75.9 ps at FF; it is not routed yet, so it has no GDS or sign-off run. Its route stage repairs setup on global-route wires from -294.6 ps to -6.1 ps at SS, and its first global route overflows by 12,296; hold cells added on those wires could not sit at their pins and took setup to -2,065.9 ps, so the stage no longer adds them, and its run without them was routing when this was written (`signoff/pending`, runs/010).
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml --record` at commit cfa96ec gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010). The top is placed and has its clock trunks and trees, with skew 70.3 ps at SS and 75.9 ps at FF; it is not routed yet, so it has no GDS or sign-off run. Its route stage repairs setup on global-route wires from -294.6 ps to -6.1 ps at SS, and its first global route overflows by 12,296; hold cells added on those wires could not sit at their pins and took setup to -2,065.9 ps, so the stage adds none (runs/010). Detailed routing of its last global route stood at 1,727 violations after 20 iterations and three hours, most in the depth field's shared SRAM channel, and was stopped; a run bounded to four iterations was under way when this was written (`signoff/pending`, runs/011).
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
@@ -47,7 +47,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-cts top-route top-final` | top: clock trunks and trees, routing, final timing and GDS against the tile's views |
+| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
 | `make four-state` | four-state reset simulation in Icarus |
@@ -76,7 +76,7 @@ OpenROAD runs use 4 threads; `make -j3` keeps side-by-side runs within 15 cores.
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top is not routed. On the global route the tree builder's leaf buffers, 85 to 88 um from their registers in the SRAM channels, made the clock slow and uneven (hold missed on 2,311 endpoints); the tree stage now moves each leaf buffer to its registers, and the route stage balances the leaves again on its wires (runs/010). The first global route still overflows by 12,296, mostly by one or two tracks in the SRAM field, and hold misses by up to 144.7 ps at FF on about 1,556 endpoints there, mostly the ingress data into the depth banks' registers in the channels. Hold cells do not fit at those pins: added on global-route wires they were legalized up to 63.5 um away and took setup to -2,065.9 ps, so the route stage no longer adds them and that hold stays open. The next step is room for hold cells in the channel bands, or a clock for the depth banks' write registers that arrives with the ingress registers'.
+- The top is not routed. On the global route the tree builder's leaf buffers, 85 to 88 um from their registers in the SRAM channels, made the clock slow and uneven (hold missed on 2,311 endpoints); the tree stage now moves each leaf buffer to its registers, and the route stage balances the leaves again on its wires (runs/010). The first global route still overflows by 12,296, mostly by one or two tracks in the SRAM field, and hold misses by up to 144.7 ps at FF on about 1,556 endpoints there, mostly the ingress data into the depth banks' registers in the channels. Hold cells do not fit at those pins: added on global-route wires they were legalized up to 63.5 um away and took setup to -2,065.9 ps, so the route stage no longer adds them and that hold stays open. Hold cells kept within 8 um of their pins did not fit either: legalizing them pushed 51 cells, among them depth bank 1's write data registers, out of the depth field's shared channel, and setup fell to -970.6 ps (runs/011). That channel holds six banks' pins and data registers, and detailed routing leaves most of its violations there (runs/011). The gated write trees of the banks in it run out to x = 255.8 um and back across the SRAMs, so their wires detour on the global route. The next step is less in that channel (a floorplan with a channel for every SRAM column, which widens the die) and the upper tree levels inside the channels.
 - Block-wide insertion: the trunk reaches the tile pins at about 415 ps at SS over 918 um, so the top's registers are balanced to about 670 to 780 ps at SS, against 600 ps. Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
 - `flow/tile/cts.tcl` passes `-slack_max 30e-12` where it means 30 ps, so its move of input-capture registers to their own leaf copies acts only on paths below 0 ps; the ECO and hold-at-pins scripts now take ps (runs/010).
 - The tile holds 71,144 synthesized cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001).
