@@ -74,3 +74,32 @@ Legalization within 50 um failed on 51 cells (DPL-0036: depth_bank[1] and [4] wr
 The 797 hold cells that landed more than 8 um from their pins came out again (1,595 kept).
 On the next global route setup was -970.6 ps at SS (depth_bank[1].server.data[206] into its SRAM, 918 ps of slew on a 70 fF wire once the register had moved) and hold -251.8 ps at FF.
 The channel's band has no room even for the cells that stay near their pins, so the route stage adds none (commit d1a4958) and this hold stays pending.
+
+Bounded detailed route, ECO, final and GDS (``eme_top``)
+-------------------------------------------------------
+
+So that the top has a routed database, GDS and sign-off run, however dirty, ``make top-final TOP_DROUTE_END_ITER=4 TOP_DRC_LIMIT=100000`` routed record 010's last global route for iterations 0 to 4 only (2,147 s on 8 threads): 26,148, 8,534, 7,100, 3,339 and 3,039 violations, the same figures as the unbounded run's first five.
+The 3,039 left are 1,160 end-of-line keep-out, 940 shorts, 374 metal spacing, 284 end-of-line spacing, 253 cut spacing and 28 cut shorts; 2,769 of them lie at x = 150 to 190 um, the depth field's shared channel.
+The stage's allowance of 100,000 violations was set on the command line for this run only; the flow's default stays 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - extracted, before the ECO
+     - SS setup -144.9 ps, hold -131.3 ps; FF setup +98.2 ps, hold -156.1 ps
+   * - ECO (flavor swaps)
+     - 680 cells to SLVT for setup, 959 cells to a slower flavor for hold; SS setup -37.8 ps, hold -113.6 ps; FF setup +103.4 ps, hold -142.3 ps
+   * - final (after the rename below)
+     - SS setup -37.5 ps, hold -114.0 ps; FF setup +103.6 ps, hold -141.2 ps; setup TNS -188.3 ps, hold TNS -35,411.8 ps; 39,476 cells and 7,773.7 um2 as the final stage counts them, utilization 57.5%
+   * - GDS
+     - 203 cells, 0 errors in the merge (16 s)
+
+These figures are on wires with 940 shorts, so they are estimates of a layout that is not yet legal.
+
+The first sign-off run on this GDS stopped its netlist checks at Yosys: ``final.v`` declared ``clock_leaf_delay_1`` both as a wire and as an instance, since the flow's clock and hold cells name each new net after its cell.
+The final stage now renames every net that shares its name with an instance (900 nets here) before it writes anything, and the run above is the final stage after that change.
+The sign-off run's placement and grid checks passed, so their pending rows are gone.
+
+``eme_top_drc.png`` shows where the 3,039 violations lie.

@@ -23,6 +23,26 @@ foreach net {VDD VSS} {
 
 # ASAP7 ships no metal fill rules, so the layout gets no metal fill.
 
+# A Verilog module cannot declare a wire and an instance of one name, and
+# the flow's clock and hold cells (rebalance, hold at the pins, leaf
+# copies, delay chains) name each new net after its cell: Yosys refused
+# final.v at clock_leaf_delay_1 (runs/011). Each such net takes a name of
+# its own before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    set suffix 0
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        set new ${name}_net[incr suffix]
+    }
+    $net rename $new
+    incr renamed
+}
+puts "nets renamed apart from their cells: $renamed"
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 set final $::env(OUT)/8_final
