@@ -72,6 +72,11 @@ scheme = "synchroniser"
 from = ["top_ring.settled"]
 reason = "settle flag into the sequencer; each level lasts at least one ring_clk cycle, longer than a clk cycle"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["sequencer.first_frame"]
+reason = "level flag, set by reset and cleared once when the first frame starts, read by the top node through a two-flop synchronizer to restart its settle count"
+
 # both resets assert asynchronously and release through their synchronizers
 [[crossing]]
 scheme = "reset"
