@@ -41,6 +41,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.5]
 
+# scan flip-flops and chains come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the floorplan swaps every top flip-flop for a scan flip-flop and placement stitches the top's chains between the scan ports and the tiles"
+
 # clk and ring_clk crossings at the top's ring node
 [[crossing]]
 scheme = "synchroniser"
