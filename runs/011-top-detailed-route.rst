@@ -110,7 +110,8 @@ Sign-off run and own scripts on the first GDS
 ``signoff run signoff/eme_top.toml -j 4`` on this GDS (started 15:11 UTC; it was still running at the time of writing, with drc, timing, power and ir to come).
 Finished so far: lock, size, placement, grid, design, antenna and structure pass (the last three had pending rows with nothing left under them, now removed).
 crossings: ``sequencer.first_frame`` into ``top_ring.first_frame_sync`` had no entry (now listed), and the shift-mode entry for the functional inputs matched nothing.
-equiv and rtl: 10,469 of 10,473 registers (9,951 of 9,962 against the RTL) and 16 (23) tile inputs, the first of them ``position[0].tile/west_scan_in``, differ; ``signoff/eme_top.toml`` had no ``[[inserted]]`` entry holding ``scan_en`` at 0 for the flow's scan, as the tile's has, and now has one (a run of equiv and crossings on it had not ended at the time of writing).
+equiv and rtl: 10,469 of 10,473 registers (9,951 of 9,962 against the RTL) and 16 (23) tile inputs, the first of them ``position[0].tile/west_scan_in``, differ; ``signoff/eme_top.toml`` had no ``[[inserted]]`` entry holding ``scan_en`` at 0 for the flow's scan, as the tile's has, and now has one.
+A run of equiv and crossings with it (``--only equiv,crossings``, own folder): every register matches, and 16 of 13,296 tile inputs still differ, ``position[0].tile/west_scan_in[0]`` to ``[15]``, which the synthesized netlist feeds from the ``scan_in`` ports and the flow's chains from the top's own last scan flip-flops; crossings leaves only the shift-mode entry that matches nothing.
 lvs: 273 shorts, VDD to VSS among them, from the detailed route's 940 short markers.
 
 ``make top-skew`` (``scripts/clock_skew.tcl``, flat, both netlists and both SPEFs): clk reaches its registers at up to 989.5 ps at SS, 828.5 ps at TT and 747.1 ps at FF, with block-wide skew of 429.5, 388.7 and 378.8 ps, against 600 and 100 ps.
