@@ -117,3 +117,8 @@ lvs: 273 shorts, VDD to VSS among them, from the detailed route's 940 short mark
 ``make top-skew`` (``scripts/clock_skew.tcl``, flat, both netlists and both SPEFs): clk reaches its registers at up to 989.5 ps at SS, 828.5 ps at TT and 747.1 ps at FF, with block-wide skew of 429.5, 388.7 and 378.8 ps, against 600 and 100 ps.
 The top's own 10,406 registers spread from 560.0 to 989.5 ps at SS; the tiles' 11,997 registers each from about 655 to 727 ps.
 On the extracted wires the top's register tree is far less even than on the placement wires (661.3 to 731.7 ps, record 010), which is the hold seen on the global route.
+
+``make top-flat`` (``scripts/flat_timing.tcl``, both netlists, the top's and the tiles' extracted SPEF, propagated clocks): setup WNS -876.3 ps and hold WNS -789.0 ps at SS, -506.1 and -581.8 ps at FF, far below what the flow's own timing of the top against the tile views reads (-37.5 ps setup at SS, -141.2 ps hold at FF); the cause is not yet traced.
+Across the tile boundaries at SS: control to tile 7 -156.5 ps (setup), feed to tile 7 +30.4 ps, return from tile 0 -100.0 ps (hold), wrap link -48.8 ps and back -15.6 ps, neighbor links +65.8 ps and better; at FF return from tile 0 -77.0 ps (hold), the rest positive.
+``make top-utilization TOP_UTILIZATION_STAGE=8_final``: 7,773.7 um2 of cells on 13,530.5 um2 of placeable rows, 57.5%, which fails the 52% target by more than its 3 points.
+``make top-vt``: 4,023 SLVT of 39,476 cells, 10.2%, within 28%.
