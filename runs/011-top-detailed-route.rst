@@ -122,3 +122,10 @@ On the extracted wires the top's register tree is far less even than on the plac
 Across the tile boundaries at SS: control to tile 7 -156.5 ps (setup), feed to tile 7 +30.4 ps, return from tile 0 -100.0 ps (hold), wrap link -48.8 ps and back -15.6 ps, neighbor links +65.8 ps and better; at FF return from tile 0 -77.0 ps (hold), the rest positive.
 ``make top-utilization TOP_UTILIZATION_STAGE=8_final``: 7,773.7 um2 of cells on 13,530.5 um2 of placeable rows, 57.5%, which fails the 52% target by more than its 3 points.
 ``make top-vt``: 4,023 SLVT of 39,476 cells, 10.2%, within 28%.
+
+Further checks of the same sign-off run (after 2,318 s): macros, power, parasitics, corners, constrained, exceptions, sdc, ir, bench and coverage pass (the pending rows with nothing left under them are removed).
+slack: setup -39.0 ps at SS on 7 endpoints (layer_tready into layer_egress.reserved[3]) and -18.9 ps on 6 outputs; hold -114.0 ps at SS (381 endpoints), -112.3 ps at TT (799) and -141.2 ps at FF (1,401), the same in shift mode.
+electrical: 794 pins over the slew limit at SS, the worst the tiles' ``test_mode`` pins at 2.376 ns: the top's ``test_mode`` input, held by case analysis, is left unbuffered by the flow's repair.
+clocks: port registers up to 101.5 ps from their mean at SS (limit 50), clock slew up to 126.0 ps at TT (limit 60) on 628 pins at depth bank 1's write registers.
+routing: the detailed route's shorts and spacing violations, 34 of 38 rule items failing.
+``make top-scan-shift``: 110,293 of 110,293 flip-flops shifted through the 16 chains (pass).
