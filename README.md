@@ -6,7 +6,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed tile, 84.24 x 252.72 um, cells in red](runs/eme_tile_route.png)
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml --record` at commit cfa96ec gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010). The top is placed and has its clock trunks and trees, with skew 70.3 ps at SS and 75.9 ps at FF; it is not routed yet, so it has no GDS or sign-off run. Its route stage repairs setup on global-route wires from -294.6 ps to -6.1 ps at SS, and its first global route overflows by 12,296; hold cells added on those wires could not sit at their pins and took setup to -2,065.9 ps, so the stage adds none (runs/010). Detailed routing of its last global route stood at 1,727 violations after 20 iterations and three hours, most in the depth field's shared SRAM channel, and was stopped; a run bounded to five iterations left 3,039 violations (940 shorts), 2,769 of them in that channel, and gave the top its first GDS: after the ECO's flavor swaps, setup -37.5 ps at SS and hold -141.2 ps at FF on those wires (`signoff/pending`, runs/011).
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml --record` at commit cfa96ec gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010). The top is placed and has its clock trunks and trees, with skew 70.3 ps at SS and 75.9 ps at FF; it is not routed yet, so it has no GDS or sign-off run. Its route stage repairs setup on global-route wires from -294.6 ps to -6.1 ps at SS, and its first global route overflows by 12,296; hold cells added on those wires could not sit at their pins and took setup to -2,065.9 ps, so the stage adds none (runs/010). Detailed routing of its last global route stood at 1,727 violations after 20 iterations and three hours, most in the depth field's shared SRAM channel, and was stopped; a run bounded to five iterations left 3,039 violations (940 shorts), 2,769 of them in that channel, and gave the top its first GDS: after the ECO's flavor swaps, setup -37.5 ps at SS and hold -141.2 ps at FF on those wires. Its first sign-off run reads setup -39.0 ps at SS and hold -141.2 ps at FF on 1,401 endpoints, 273 shorts in LVS, and the tiles' unbuffered test_mode at 2.376 ns of slew; flat, clk reaches its registers at up to 989.5 ps with 429.5 ps of skew at SS, and scan shift passes through all 110,293 flip-flops (`signoff/pending`, runs/011).
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
