@@ -130,3 +130,8 @@ clocks: port registers up to 101.5 ps from their mean at SS (limit 50), clock sl
 routing: the detailed route's shorts and spacing violations, 34 of 38 rule items failing.
 ``make top-scan-shift``: 110,293 of 110,293 flip-flops shifted through the 16 chains (pass).
 - gatesim passes on the routed top's final netlist (24 of 25 items; the one fail was its stale pending row, now removed); mutants pass.
+
+The whole run ended after 4,886 s in ``SIGNOFF FAIL eme_top (not signed off): 9 passed`` (``011-top-signoff.txt`` lists its check lines).
+Most of its failed checks failed only on pending rows with nothing left under them (gatesim, structure, macros, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels); those rows are removed.
+Open: equiv, rtl, crossings, routing, drc (14 of 17 rule items, at the depth field's channel, x = 171 to 176 um), lvs, slack, clocks, electrical and record.
+Figures: power 330.1 mW at the workload (303.7 mW of it in the eight tiles and sixteen SRAMs, as their views state), static drop 2.39% (16.7 mV) from the bump sites, 1,236,003 um of wire.
