@@ -286,6 +286,15 @@ Each record explains the runs it names.
      - not counted
      - not run
      - not measured
+   * - 011
+     - top, detailed route bounded to five iterations, ECO, final, GDS
+     - routed with violations, GDS, sign-off run (SIGNOFF FAIL, 9 passed)
+     - -39.0 (sign-off, SS)
+     - -0.115 ns (sign-off, SS, 7 endpoints)
+     - -141.2 (sign-off, FF, 1,401 endpoints)
+     - 12,296 (first global route)
+     - 3,039
+     - 7,773.7 um2 of cells, 57.5% of the placeable rows
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
