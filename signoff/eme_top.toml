@@ -43,10 +43,10 @@ output_ns = [0.0, 4.5]
 
 # scan flip-flops and chains come from the flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "position[0].tile/west_scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the floorplan swaps every top flip-flop for a scan flip-flop and placement stitches the top's chains between the scan ports and the tiles"
+reason = "the floorplan swaps every top flip-flop for a scan flip-flop and placement stitches the top's chains between the scan ports and the tiles, so tile 0's chain inputs come from the top's last scan flip-flops and not from the scan ports; with scan_en at 0 the tile's chain inputs reach only its scan flip-flops' unselected inputs"
 
 # clk and ring_clk crossings at the top's ring node
 [[crossing]]
@@ -89,13 +89,6 @@ reason = "level flag, set by reset and cleared once when the first frame starts,
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "each reset enters only its own two-flop reset synchronizer"
-
-# shift mode bounds the functional inputs like asynchronous ports
-[[crossing]]
-scheme = "static"
-from = ["meas_tvalid", "meas_tdata", "meas_tlast", "layer_tready", "frame_start", "ring_in_valid", "ring_in_data"]
-modes = ["shift"]
-reason = "the functional inputs are held still while the chains shift"
 
 [power]
 # bump sites, written by scripts/eme_top_bumps.tcl
