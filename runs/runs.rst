@@ -295,10 +295,6 @@ Each record explains the runs it names.
      - 12,296 (first global route)
      - 3,039
      - 7,773.7 um2 of cells, 57.5% of the placeable rows
-
-``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
-``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
-``eme_top_drc.png`` shows the 3,039 violations left by record 011's detailed route bounded to five iterations (``scripts/congestion_boxes.py`` on ``7_route.drc.rpt``, drawn by ``flow/top/image.py``): they lie in the south half of the depth field's shared channel at x = 172 um and at its mouth, and a few in the map field's channel at x = 96 um.
    * - 012
      - top, a channel for every SRAM column (trial, not kept)
      - first global route of the route stage
@@ -308,3 +304,7 @@ Each record explains the runs it names.
      - 11,185 (first global route)
      - not run
      - 6,938.4 um2 placed, 40.7% of the placeable rows
+
+``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
+``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
+``eme_top_drc.png`` shows the 3,039 violations left by record 011's detailed route bounded to five iterations (``scripts/congestion_boxes.py`` on ``7_route.drc.rpt``, drawn by ``flow/top/image.py``): they lie in the south half of the depth field's shared channel at x = 172 um and at its mouth, and a few in the map field's channel at x = 96 um.
