@@ -134,6 +134,8 @@ tile-scan-shift: $(TILE_OUT)/4_global.odb
 	$(PYTHON) scripts/scan_shift.py --odb $< --top $(TILE) --out $(TILE_OUT)/scan_shift
 
 SIGNOFF_OUT ?= build/signoff
+# whole runs write their figures to runs/signoff.csv, to be committed with the run's record
+SIGNOFF_RECORD ?= --record
 
 tile-early: $(TILE_OUT)/4_global.odb
 	signoff run signoff/$(TILE).toml --early $< --out $(SIGNOFF_OUT)/$(TILE).early
@@ -145,7 +147,7 @@ tile-bench:
 # beside the report
 tile-signoff: $(TILE_OUT)/8_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(TILE).toml -j 4 --out $(SIGNOFF_OUT)/$(TILE) > $(SIGNOFF_OUT)/$(TILE).log 2>&1; \
+	signoff run signoff/$(TILE).toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TILE) > $(SIGNOFF_OUT)/$(TILE).log 2>&1; \
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TILE).log; exit $$status
 
 tile-image: $(TILE_OUT)/5_place.png

@@ -176,7 +176,7 @@ top-scan-shift: $(TOP_OUT)/8_final.gds
 
 top-signoff: $(TOP_OUT)/8_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_OUT)/$(TOP) > $(SIGNOFF_OUT)/$(TOP).log 2>&1; \
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP) > $(SIGNOFF_OUT)/$(TOP).log 2>&1; \
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
