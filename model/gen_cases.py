@@ -137,7 +137,7 @@ class Sequence:
         return tuple(self.parameters[name] for name in ("fx", "fy", "cx", "cy"))
 
     def frame(self, origin, number, yaw=0.0, pitch=0.49, roll=0.0, ghost=False, translation=None, extremes=(),
-              filled_rows=(), blank_rows=(), spread=0.0, stripes=False):
+              filled_rows=(), blank_rows=(), spread=0.0, stripes=False, flat_depth=None):
         # origin in unwrapped world cells
         course = self.course
         corner = np.array([40.0 * origin[0], 40.0 * origin[1], 0.0])
@@ -157,6 +157,8 @@ class Sequence:
         if stripes:
             # far returns in even pixel columns and none in odd ones, so that a pixel off by one shows
             depth = [MAX_DEPTH if pixel % 2 == 0 else 0 for pixel in range(model.PIXELS)]
+        if flat_depth is not None:
+            depth = [flat_depth] * model.PIXELS
 
         heights, variances = self.measure(origin, robot, forward, ghost, extremes, filled_rows, blank_rows, spread)
         beats = [header.encode()] + model.encode_depth(depth) + model.encode_measurements(heights, variances)
@@ -239,6 +241,7 @@ def workload():
 JUMPS_FX = 0x0800
 JUMPS_CX = (0x1e40, 0x2022, 0x1ec6, 0x1ffc, 0x1e8a, 0x2068, 0x1f14, 0x1fd0)
 JUMPS_FY = 0x2a80
+JUMPS_FAR_FOCAL = 0x8000
 
 
 def jumps():
@@ -265,6 +268,17 @@ def jumps():
     single = model.ring_packet(3, model.COMMIT_ADDRESS, 0)
     sequence.send_during(beats, 400, [fy, single])
     beats += sequence.frame((65536, 264), 0x01, yaw=-0.07, extremes=rear, spread=0.3, stripes=True)
+
+    # long focal lengths for the far frames
+    far_fx = model.ring_packet(model.NODE_ALL_TILES, model.REGISTERS.index("fx"), JUMPS_FAR_FOCAL)
+    far_fy = model.ring_packet(model.NODE_ALL_TILES, model.REGISTERS.index("fy"), JUMPS_FAR_FOCAL)
+    sequence.send_during(beats, 1200, [far_fx, far_fy, COMMIT])
+
+    # A camera 8.3 km away puts every cell about 50 pixels beyond the right edge of the image, then beyond
+    # its bottom edge, where the pixel quotients overflow their six bits. The flat depth image makes a
+    # cell taken as inside the image an occluded one, which raises its variance.
+    beats += sequence.frame((65536, 264), 0x02, translation=(5400000, 0, 8300000), flat_depth=30000)
+    beats += sequence.frame((65536, 264), 0x03, translation=(0, 5400000, 8300000), flat_depth=30000)
     return sequence, beats, None, []
 
 
