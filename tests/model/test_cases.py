@@ -44,7 +44,13 @@ def test_jumps_replay():
     produced = [word for frame in engine.frames if frame.completed for word in frame.layers]
     assert produced == expected
     commits = [frame.parameters for frame in engine.frames]
-    assert commits[0] == commits[1] != commits[2] == commits[3]
+    assert commits[0] == commits[1] != commits[2] == commits[3] != commits[4] == commits[5]
+
+    # the far frames leave every cell outside the image
+    for frame in engine.frames[4:]:
+        assert frame.counts.get("behind", 0) == 0
+        assert sum(frame.counts.get(outcome, 0) for outcome in model.DECIDED) == 0
+        assert frame.counts["outside"] > model.CELLS // 2
 
 
 @pytest.mark.parametrize("name", NAMES)
