@@ -28,7 +28,7 @@ The RTL is frozen at commit f404394 (see "RTL freeze" below).
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
 | Layer stream against the model | match on the sustained workload | top bench 12 of 12 runs pass (runs/007); tile bench 8 of 8 and tile gate-level runs 8 of 8 in sign-off | runs/007; runs/008 | 21be675; 8f430de |
-| Mutants | 85% and 70% | top sample 93.3% (28 of 30), 85% (17 of 20) in CI; tile sample 93.3%, 85% in sign-off | runs/007; runs/008 | d0940c1; 8f430de |
+| Mutants | 85% and 70% | top sample 93.3% (28 of 30), 90% (18 of 20); tile sample 93.3%, 85% in sign-off | runs/013; runs/008 | a265155; 8f430de |
 | Pin twins | each east pin on its west twin's track | 1,117 pairs, 0 mismatches | runs/008 | 8f430de |
 | Tile size | about 26,000 cells | 71,144 synthesized at WINDOW 3, 76,973 routed | runs/008; runs/010 | 8f430de; bc8f9c4 |
 | Top size | about 17,000 cells | 30,343 synthesized | runs/007 | b24a4cc |
