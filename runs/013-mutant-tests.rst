@@ -14,7 +14,7 @@ The RTL is the same in both, so both draw the same mutants.
    * - bench
      - 16 of 16 items, 12 of 12 runs pass
      - 16 of 16 items, 12 of 12 runs pass
-   * - run time of the 12 bench runs
+   * - Verilator walltime of the 12 bench runs
      - 19.1 s (``jumps`` 0.66 s)
      - 15.4 s (``jumps`` 0.76 s)
    * - mutants over all modules (bar 26 of 30)
@@ -49,7 +49,7 @@ The mutant's bench from ``build/mut0`` with ``+test=jumps +signoff_mutant=101`` 
 
    BENCH FAIL cycle 25026: frame 5 beat 516 (logical row 32, strip column 4) lane 2: slope 0 roughness 0 step 15 confidence 54, expected slope 0 roughness 0 step 15 confidence 55
 
-A replay of the model with the divider copy in place of its projection, with either axis's overflow flag ignored in every tile, changes 1,435 to 1,575 beats of every lane in the far frames.
+A replay of the model with the divider copy in place of its projection, with either axis's overflow flag ignored in every tile, changes 1,435 to 1,575 beats of every lane in the far frames (for the vertical flag, in the second far frame alone).
 The horizontal flag alone was already exposed in tiles 4 to 7 by the earlier frames of ``jumps``, but not in tiles 0 to 3.
 The model tests check that both far frames leave every cell outside the image and that the new set applies from the fifth frame.
 
@@ -67,7 +67,7 @@ Survivors left
      - Changes no output. The ``x`` row of that group is the carry of the digit rows 3 to 5, of which only row 3 has a bit below bit 6 (the +1 of digit 2's negation, at bit 4), so ``x`` is always 0 at bit 5. A Yosys ``sat -tempinduct`` run on the multiplier alone, the original against a copy with the fault, proved the products equal, and the same run with the fault on bit 16 found a difference. Record 005's reading of a one-LSB variance change does not hold for this bit.
    * - 22
      - bit 0 of tile 6's ring snapshot stuck at 1 while the snapshot is held
-     - Out of reach at the specified clocks. The held value differs only from the second ``ring_clk`` edge after the load, and the core takes the snapshot within three ``clk`` cycles of the request. The only late take is after a core reset that cut an open handshake, and the node then stays pending and sends its committed copy again, which overwrites the staged set before ``settled`` rises. Ring reads never return the staged set.
+     - Out of reach at the specified clocks. The held value differs only from the ``ring_clk`` edge after the one that loaded it, and the core takes the snapshot within three ``clk`` cycles of the request. The only late take is after a core reset that cut an open handshake, and the node then stays pending and sends its committed copy again, which overwrites the staged set before ``settled`` rises. Ring reads never return the staged set.
    * - 102
      - the map controller's write-back schedule without its reset
      - Out of reach at the specified reset length. The schedule has 35 stages, its input ``issue_schedule`` is held at 0 in reset, and the shortest core reset is 40 ``clk`` cycles, so the schedule is empty whenever a reset ends.
