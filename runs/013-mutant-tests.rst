@@ -70,7 +70,7 @@ Survivors left
      - Out of reach at the specified clocks. The held value differs only from the ``ring_clk`` edge after the one that loaded it, and the core takes the snapshot within three ``clk`` cycles of the request. The only late take is after a core reset that cut an open handshake, and the node then stays pending and sends its committed copy again, which overwrites the staged set before ``settled`` rises. Ring reads never return the staged set.
    * - 102
      - the map controller's write-back schedule without its reset
-     - Out of reach at the specified reset length. The schedule has 35 stages, its input ``issue_schedule`` is held at 0 in reset, and the shortest core reset is 40 ``clk`` cycles, so the schedule is empty whenever a reset ends.
+     - Out of reach at the specified reset length. The schedule has 35 stages, its input from the sequencer is held at 0 in reset, and the shortest core reset is 40 ``clk`` cycles, so the schedule is empty whenever a reset ends.
    * - 104
      - the sign of tile 2's vertical image coordinate stuck at 0
      - Redundant with the overflow flag. Camera-frame coordinates lie within ±(2^23 + 2^17) mm, so a negative numerator is above -2^41, its bits 41 to 9 are at least 2^32, and the division always overflows against a 24-bit distance. This is argued from the bounds and was not proved by a tool.
