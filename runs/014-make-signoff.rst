@@ -146,3 +146,5 @@ Sign-off of the top
 ``signoff run signoff/eme_top.toml --only levels`` after the tile's run passed (6 s).
 ``make signoff`` now runs the tile's sign-off steps beside the top's build and the top's sign-off after both, which also takes the tile's sign-off out of the run's length.
 The top's power figure in this run, 120.1 mW, is far below record 011's 330.1 mW: the top's own cells and SRAMs give 72.1 mW in its instance table, which leaves about 6.0 mW for each tile, where the tile's own run states 26.3 mW. The tile's run was not there when the top's power check ran, so that check is run again below.
+``signoff run signoff/eme_top.toml --only power,ir --record`` after the tile's run counts each tile with the 26.28 mW of its own run: power 330.3 mW at the workload (303.7 mW of it in the eight tiles and sixteen SRAMs), static drop 2.43% (17.0 mV) from the bump sites, both passing; its figure replaced the 120.1 mW in ``runs/signoff.csv``.
+Its record check failed only on the pending row, which it read before the row was removed.

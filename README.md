@@ -6,24 +6,24 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed tile, 84.24 x 252.72 um, cells in red](runs/eme_tile_route.png)
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml --record` at commit cfa96ec gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010). The top is placed and has its clock trunks and trees, with skew 70.3 ps at SS and 75.9 ps at FF; it is not routed yet, so it has no GDS or sign-off run. Its route stage repairs setup on global-route wires from -294.6 ps to -6.1 ps at SS, and its first global route overflows by 12,296; hold cells added on those wires could not sit at their pins and took setup to -2,065.9 ps, so the stage adds none (runs/010). Detailed routing of its last global route stood at 1,727 violations after 20 iterations and three hours, most in the depth field's shared SRAM channel, and was stopped; a run bounded to five iterations left 3,039 violations (940 shorts), 2,769 of them in that channel, and gave the top its first GDS: after the ECO's flavor swaps, setup -37.5 ps at SS and hold -141.2 ps at FF on those wires. Its first sign-off run reads setup -39.0 ps at SS and hold -141.2 ps at FF on 1,401 endpoints, 273 shorts in LVS, and the tiles' unbuffered test_mode at 2.376 ns of slew; flat, clk reaches its registers at up to 989.5 ps with 429.5 ps of skew at SS, and scan shift passes through all 110,293 flip-flops (`signoff/pending`, runs/011).
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010), and `make signoff` rebuilt it from an empty folder to the same cells and figures (runs/014). The top is routed with violations and has a GDS and a whole sign-off run, which fails. `make signoff` at commit 6863095, with the top's detailed route bounded to six iterations, built both levels in 3 hours 35 minutes and ran both sign-offs and the project's checks (runs/014). The top's run reads 22 checks passed, among them equiv, rtl, crossings, gatesim, mutants, coverage, power and IR drop. It is open on routing, DRC and LVS (3,070 route violations, 229 shorts, nearly all in the depth field's shared SRAM channel), on slack (setup -344.1 ps at SS from one net left unbuffered after the route stage's setup repair, hold -116.7 ps at FF on 1,194 endpoints), on clock slew and port-register skew, and on slew. Its levels check failed only because the run started beside the tile's, which `make signoff` now orders. The open items and their figures stand in `signoff/pending`.
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +1.167 ps in sign-off; top placed -1.9 ps, after its clock tree -4.3 ps; -294.6 ps on the route stage's first global route, -6.1 ps after setup repair there | runs/010 | cfa96ec; bc8f9c4 |
-| Hold at SS and FF | >= 0 | tile +3.238 ps at FF in sign-off; top -23.7 ps after its clock tree on 54 endpoints with no setup room, -144.7 ps at FF on the route stage's global-route wires | runs/010 | cfa96ec; bc8f9c4 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +1.167 ps in sign-off; top -344.1 ps in sign-off on 30 endpoints, all behind one net left unbuffered over 180 um; -70.4 ps with the route stage's test-net repair in a pass of its own (trial T1) | runs/014 | 6863095 |
+| Hold at SS and FF | >= 0 | tile +3.238 ps at FF in sign-off; top -140.0 ps at SS and -116.7 ps at FF on 1,194 endpoints in sign-off, mostly the ingress data into the depth banks in the shared channel, where hold cells do not fit (runs/011) | runs/014 | 6863095 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
 | Insertion delay, skew | 600 ps, 100 ps block-wide | tile 239.1 to 299.2 ps to its registers at SS in the flow's report, skew 60.1 ps; top trunk 414.6 ps to the tile pins, top registers 661.3 to 731.7 ps at SS, skew 70.3 ps (FF 75.9 ps), with placement wires; not measured flat, since the top is not routed | runs/009; runs/010 | 593f6ab; bc8f9c4 |
 | Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; after the top's clock tree every port path meets setup, and `meas_tvalid` misses hold by 7.8 ps | runs/009 | 593f6ab |
-| Flat timing across the tile boundaries | within the period at SS | placed top with routed tiles: every tile-to-tile and top-to-tile group positive (wrap link +158.6 ps); not run on a routed top | runs/007 | f404394 |
-| Utilization | tile 54%, top 52% | tile 57.4% routed; top 50.7% of the placeable rows placed | runs/010 | bc8f9c4 |
+| Flat timing across the tile boundaries | within the period at SS | routed top of record 011, register paths: setup -156.5 ps (control to tile 7) and hold -114.0 ps at SS; the return from tile 0 misses hold by 100.0 ps | runs/012 | 5085485 |
+| Utilization | tile 54%, top 52% | tile 57.4% routed; top 57.7% of the placeable rows routed | runs/014 | 6863095 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
-| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top not routed | runs/008 | 8f430de |
+| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7 | runs/014 | 6863095 |
 | SLVT share | at most 28% | tile 4.6% routed (3,506 of 76,973 cells); top 5.0% after its clock tree (runs/009) | runs/010; runs/009 | bc8f9c4; 593f6ab |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile passes sign-off; top not run | runs/008 | 8f430de |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 2.43% (17.0 mV) at 330.3 mW | runs/014 | 6863095 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/008); top: 110,293 of 110,293 flip-flops of the top and its eight tiles shift through 16 chains on the top's clock tree database | runs/008; runs/009 | 8f430de; 593f6ab |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
@@ -76,11 +76,11 @@ OpenROAD runs use 4 threads; `make -j3` keeps side-by-side runs within 15 cores.
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top is not routed. On the global route the tree builder's leaf buffers, 85 to 88 um from their registers in the SRAM channels, made the clock slow and uneven (hold missed on 2,311 endpoints); the tree stage now moves each leaf buffer to its registers, and the route stage balances the leaves again on its wires (runs/010). The first global route still overflows by 12,296, mostly by one or two tracks in the SRAM field, and hold misses by up to 144.7 ps at FF on about 1,556 endpoints there, mostly the ingress data into the depth banks' registers in the channels. Hold cells do not fit at those pins: added on global-route wires they were legalized up to 63.5 um away and took setup to -2,065.9 ps, so the route stage no longer adds them and that hold stays open. Hold cells kept within 8 um of their pins did not fit either: legalizing them pushed 51 cells, among them depth bank 1's write data registers, out of the depth field's shared channel, and setup fell to -970.6 ps (runs/011). That channel holds six banks' pins and data registers, and detailed routing leaves most of its violations there (runs/011). The gated write trees of the banks in it run out to x = 255.8 um and back across the SRAMs, so their wires detour on the global route. The next step is less in that channel (a floorplan with a channel for every SRAM column, which widens the die) and the upper tree levels inside the channels.
+- The top's route is not legal. Its first global route overflows by 12,296, mostly on M6, which alone carries horizontal wiring over the SRAMs (the SRAMs block M1 to M4), and a detailed route bounded to six iterations leaves about 3,000 violations, nearly all in the depth field's shared SRAM channel, which holds six banks' pins and data registers (runs/011, runs/014). A floorplan with a channel for every SRAM column cut the overflow only to 11,185 and made the clock tree later, so it was not kept (runs/012). Hold misses by up to 117 to 197 ps at FF on the ingress data into the depth banks' registers in that channel, where hold cells do not fit: on global-route wires they were legalized up to 63.5 um away and took setup to -2,065.9 ps, and kept within 8 um of their pins they pushed 51 cells out of the channel (runs/010, runs/011). The clock arrival there moves by tens of picoseconds from one global route to the next, which the route stage's leaf balancing does not hold (runs/014).
 - Block-wide insertion: the trunk reaches the tile pins at about 415 ps at SS over 918 um, so the top's registers are balanced to about 670 to 780 ps at SS, against 600 ps. Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
 - `flow/tile/cts.tcl` passes `-slack_max 30e-12` where it means 30 ps, so its move of input-capture registers to their own leaf copies acts only on paths below 0 ps; the ECO and hold-at-pins scripts now take ps (runs/010).
 - The tile holds 71,144 synthesized cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001).
-- `make signoff` has not yet run end to end; the levels were built and signed off stage by stage.
+- `make signoff` ran end to end once (runs/014); its top detailed route is bounded to six iterations, set on the command line, since an unbounded one does not end within a session.
 - CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time.
 
 ## RTL freeze
