@@ -176,22 +176,19 @@ define signoff_steps
 		fi; \
 	done
 endef
-.PHONY: signoff signoff-build signoff-tile signoff-top
+.PHONY: signoff signoff-top-build signoff-tile signoff-top
 signoff:
 	@rm -rf $(SIGNOFF_OUT)/steps && mkdir -p $(SIGNOFF_OUT)/steps
-	@if $(MAKE) --no-print-directory signoff-build > $(SIGNOFF_OUT)/steps/build.log 2>&1; then \
-		echo "SIGNOFF STEP PASS build"; touch $(SIGNOFF_OUT)/steps/build.pass; \
-	else \
-		echo "SIGNOFF STEP FAIL build"; tail -5 $(SIGNOFF_OUT)/steps/build.log; touch $(SIGNOFF_OUT)/steps/build.fail; \
-	fi
-	@$(MAKE) --no-print-directory -j2 signoff-tile signoff-top
+	$(call signoff_steps,tile-views)
+	@$(MAKE) --no-print-directory -j2 signoff-tile signoff-top-build
+	@$(MAKE) --no-print-directory signoff-top
 	@passed=$$(ls $(SIGNOFF_OUT)/steps | grep -c '\.pass$$'); failed=$$(ls $(SIGNOFF_OUT)/steps | grep -c '\.fail$$'); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# both levels to GDS, one stage at a time
-signoff-build:
-	$(MAKE) --no-print-directory tile-views
-	$(MAKE) --no-print-directory top-final
+# The top's levels check needs the tile's own verdict on the same GDS, so
+# the tile's sign-off runs beside the top's build and the top's after both.
+signoff-top-build:
+	$(call signoff_steps,top-final)
 
 signoff-tile:
 	$(call signoff_steps,$(SIGNOFF_TILE_STEPS))

@@ -148,3 +148,29 @@ Sign-off of the top
 The top's power figure in this run, 120.1 mW, is far below record 011's 330.1 mW: the top's own cells and SRAMs give 72.1 mW in its instance table, which leaves about 6.0 mW for each tile, where the tile's own run states 26.3 mW. The tile's run was not there when the top's power check ran, so that check is run again below.
 ``signoff run signoff/eme_top.toml --only power,ir --record`` after the tile's run counts each tile with the 26.28 mW of its own run: power 330.3 mW at the workload (303.7 mW of it in the eight tiles and sixteen SRAMs), static drop 2.43% (17.0 mV) from the bump sites, both passing; its figure replaced the 120.1 mW in ``runs/signoff.csv``.
 Its record check failed only on the pending row, which it read before the row was removed.
+
+Project checks of the top
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``top-flat`` (both netlists and SPEF, register paths)
+     - fail: SS setup -344.1 ps, hold -140.0 ps; FF setup -64.5 ps, hold -116.7 ps. Across the tile boundaries at SS: control to tile 7 -167.3 ps (setup), return from tile 0 -45.2 ps (hold), wrap link -40.8 ps and back -23.2 ps (setup); at FF the return from tile 0 -28.8 ps (hold), the rest positive
+   * - ``top-skew``
+     - fail: clk reaches its registers at up to 964.9 ps at SS, 807.7 ps at TT and 728.4 ps at FF, with block-wide skew of 414.2, 372.9 and 356.1 ps; the top's own registers spread from 550.7 to 964.9 ps at SS
+   * - ``top-utilization``
+     - pass at its default stage, placement: 50.7% of the placeable rows; the final stage counts 57.7% after routing
+   * - ``top-vt``
+     - pass: 4,907 SLVT of 39,775 cells, 12.3%
+   * - ``top-scan-shift``
+     - still compiling in Verilator when this record was written; it passed on record 011's top (110,293 flip-flops)
+
+Changes after the run
+---------------------
+
+- ``flow/top/route.tcl`` takes T1's two repair passes.
+- ``make signoff`` runs ``tile-views``, then the tile's sign-off steps beside ``top-final``, then the top's steps, so that the top's levels check finds the tile's verdict.
+- Not yet run: a ``make signoff`` with both changes, and the top's flat timing and skew on T1's database.

@@ -313,6 +313,33 @@ Each record explains the runs it names.
      - n/a
      - n/a
      - n/a
+   * - 014
+     - tile, make signoff from an empty folder
+     - routed, signed off (SIGNOFF PASS, 26 checks)
+     - +1.2 (sign-off)
+     - 0.0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 11,875
+   * - 014
+     - top, make signoff, detailed route bounded to six iterations
+     - routed with violations, GDS, sign-off run (SIGNOFF FAIL, 22 passed)
+     - -344.1 (sign-off, SS, 30 endpoints)
+     - -1,304.7 (final stage)
+     - -116.7 (sign-off, FF, 1,194 endpoints)
+     - 12,296 (first global route)
+     - 3,070
+     - 7,382.7
+   * - 014 T1
+     - top, test nets repaired in a pass of their own
+     - final stage, no sign-off run
+     - -70.4 (final stage)
+     - -330.6 (final stage)
+     - -196.4 (final stage, FF)
+     - 12,296 (first global route)
+     - 3,036
+     - not measured
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

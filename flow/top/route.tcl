@@ -52,8 +52,11 @@ estimate_parasitics -global_routing
 route_slacks "first global route"
 # the placement stage's fanout limit, so that repair builds trees, not chains
 set_max_fanout 24 [current_design]
-# Repair passes over nets under case analysis. On these wires the top's
-# test_mode net to all eight tiles reached 2.376 ns of slew at SS (runs/011).
+repair_design
+# Repair passes over nets under case analysis, so the test nets are repaired
+# in a pass of their own: on these wires the top's test_mode net to all eight
+# tiles reached 2.376 ns of slew at SS (runs/011), and lifting the case
+# analysis for the main pass changed its whole result (runs/014).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -15,14 +15,14 @@ The RTL is frozen at commit f404394 (see "RTL freeze" below).
 | Hold at SS and FF | >= 0 | tile +3.238 ps at FF in sign-off; top -140.0 ps at SS and -116.7 ps at FF on 1,194 endpoints in sign-off, mostly the ingress data into the depth banks in the shared channel, where hold cells do not fit (runs/011) | runs/014 | 6863095 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 239.1 to 299.2 ps to its registers at SS in the flow's report, skew 60.1 ps; top trunk 414.6 ps to the tile pins, top registers 661.3 to 731.7 ps at SS, skew 70.3 ps (FF 75.9 ps), with placement wires; not measured flat, since the top is not routed | runs/009; runs/010 | 593f6ab; bc8f9c4 |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 248.3 ps at SS in its sign-off run; top flat with all eight tiles: up to 964.9 ps at SS, 807.7 ps at TT, 728.4 ps at FF, skew 414.2, 372.9 and 356.1 ps; the trunk alone reaches the tile pins at 415 ps at SS (runs/010) | runs/014 | 6863095 |
 | Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; after the top's clock tree every port path meets setup, and `meas_tvalid` misses hold by 7.8 ps | runs/009 | 593f6ab |
-| Flat timing across the tile boundaries | within the period at SS | routed top of record 011, register paths: setup -156.5 ps (control to tile 7) and hold -114.0 ps at SS; the return from tile 0 misses hold by 100.0 ps | runs/012 | 5085485 |
-| Utilization | tile 54%, top 52% | tile 57.4% routed; top 57.7% of the placeable rows routed | runs/014 | 6863095 |
+| Flat timing across the tile boundaries | within the period at SS | routed top, register paths: setup -344.1 ps and hold -140.0 ps at SS (the sign-off endpoints); control to tile 7 -167.3 ps, wrap link -40.8 ps, the return from tile 0 -45.2 ps of hold | runs/014 | 6863095 |
+| Utilization | tile 54%, top 52% | tile 57.4% routed; top 50.7% of the placeable rows placed, 57.7% routed | runs/014 | 6863095 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7 | runs/014 | 6863095 |
-| SLVT share | at most 28% | tile 4.6% routed (3,506 of 76,973 cells); top 5.0% after its clock tree (runs/009) | runs/010; runs/009 | bc8f9c4; 593f6ab |
+| SLVT share | at most 28% | tile 4.6% routed (3,506 of 76,973 cells); top 12.3% routed (4,907 of 39,775 cells) | runs/014 | 6863095 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 2.43% (17.0 mV) at 330.3 mW | runs/014 | 6863095 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/008); top: 110,293 of 110,293 flip-flops of the top and its eight tiles shift through 16 chains on the top's clock tree database | runs/008; runs/009 | 8f430de; 593f6ab |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
@@ -77,7 +77,7 @@ The list of checks that are not yet met stands in `signoff/pending`, each with i
 The main items:
 
 - The top's route is not legal. Its first global route overflows by 12,296, mostly on M6, which alone carries horizontal wiring over the SRAMs (the SRAMs block M1 to M4), and a detailed route bounded to six iterations leaves about 3,000 violations, nearly all in the depth field's shared SRAM channel, which holds six banks' pins and data registers (runs/011, runs/014). A floorplan with a channel for every SRAM column cut the overflow only to 11,185 and made the clock tree later, so it was not kept (runs/012). Hold misses by up to 117 to 197 ps at FF on the ingress data into the depth banks' registers in that channel, where hold cells do not fit: on global-route wires they were legalized up to 63.5 um away and took setup to -2,065.9 ps, and kept within 8 um of their pins they pushed 51 cells out of the channel (runs/010, runs/011). The clock arrival there moves by tens of picoseconds from one global route to the next, which the route stage's leaf balancing does not hold (runs/014).
-- Block-wide insertion: the trunk reaches the tile pins at about 415 ps at SS over 918 um, so the top's registers are balanced to about 670 to 780 ps at SS, against 600 ps. Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
+- Block-wide insertion and skew: the trunk reaches the tile pins at about 415 ps at SS over 918 um, so the top's registers are balanced to about 660 to 730 ps at SS on placement wires, against 600 ps, and on routed wires they spread from 550.7 to 964.9 ps (runs/014). Three trunk designs missed it (runs/007, runs/008), so it stays pending with that cause: the trunk is 918 um long where the plan allowed for about 630 um.
 - `flow/tile/cts.tcl` passes `-slack_max 30e-12` where it means 30 ps, so its move of input-capture registers to their own leaf copies acts only on paths below 0 ps; the ECO and hold-at-pins scripts now take ps (runs/010).
 - The tile holds 71,144 synthesized cells against the estimated 26,000, because both passes carry exact integer divisions and products every cycle (runs/001).
 - `make signoff` ran end to end once (runs/014); its top detailed route is bounded to six iterations, set on the command line, since an unbounded one does not end within a session.
