@@ -154,3 +154,13 @@ After trial synthesis the tile came out at about 71,000 cells, 2.7 times its est
      - ring unit bench, worst staged-set time 102.4 ns against the 164 ns bound
 
 The second review also found that these hold: the 29-bit record and its key order; the confidence sum, since the tile adds the valid count to the weights; the egress output path through its select, and the 12 credits against 10 FIFO entries and two port registers; the settle bound and the cancel race at the func clock ratio; ring packet order through 19 registers; the south channel's track count for the wrap link, trunks and reset.
+
+Shared depth write registers
+----------------------------
+
+The routing count of record 015 found the cell band of the depth field's shared channel 98% full beside banks 0 and 3, and the change that followed lets banks 3 to 5 take the write data register of the bank across the channel (record 019).
+It was reviewed from the requirements, the specification and the change alone.
+The review found that the synthesis script still asserted 64 SRAM input nets and 4,256 registers, so synthesis would stop, and that the new port was named like the word address. Both were fixed in the same change.
+It found that every SRAM write of every bank keeps its address, data, enables and edge in functional mode, by construction and in a side-by-side simulation of the old and new servers over 200,000 cycles with random resets, writes, requests and ``test_mode``.
+In scan shift, bank 3 now writes bank 0's chain contents instead of its own, which no frame reads, since each frame rewrites depth words 0 to 191 before its first lookup.
+Banks k and k + 3 have their write data pins at the same height, so each shared bit crosses the 10 um channel straight, and the read path, the five-edge depth lookup and the SRAM clock lead are unchanged.

@@ -52,6 +52,8 @@ Memories
 The pooled depth image is 64 x 48 pixels.
 Pixel (u, v) has index i = 64 v + u and holds the depth along the camera axis in mm, where 0 means no return.
 All eight depth banks hold the same image.
+Every depth bank registers its own address, enables and pixel select, and banks 0 to 2 and 6 and 7 register the write data beside their pins.
+Banks 3 to 5 face banks 0 to 2 across the depth field's shared channel, row by row, and take their write data from the register of the bank opposite, which is loaded on the same write.
 SRAM contents are undefined after power-up.
 
 Frame
@@ -682,7 +684,7 @@ From west to east:
      - map banks in three columns, three SRAMs high; the first two columns face a shared 10 um channel and the third faces its own, and the channels hold the bank registers and the read select
    * - Depth field
      - 119.75 um
-     - depth banks in the same arrangement, pixel select registers in the channels
+     - depth banks in the same arrangement, pixel select registers in the channels; banks 3 to 5 take the write data register of the bank across the shared channel
    * - Lane head
      - 10 um
      - lane registers, depth server capture and launch, control broadcaster

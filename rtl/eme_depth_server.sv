@@ -1,5 +1,8 @@
 module eme_depth_server
   import eme_pkg::*;
+#(
+  parameter bit OWN_WRITE_REGISTER = 1'b1
+)
 (
   input  logic clk,
   input  logic rst_n,
@@ -9,6 +12,7 @@ module eme_depth_server
   input  logic write_valid,
   input  logic [7:0] write_word,
   input  logic [255:0] write_data,
+  output logic [255:0] write_data_registered,
   output logic [DEPTH_W-1:0] depth
 );
 
@@ -16,7 +20,6 @@ module eme_depth_server
   logic we;
   logic [7:0] address;
   logic [255:0] data;
-  logic write_clock;
   logic [3:0] select_first;
   logic [3:0] select_second;
   logic [255:0] word;
@@ -38,16 +41,26 @@ module eme_depth_server
     select_second <= select_first;
   end
 
-  eme_clock_gate write_gate (
-    .clk(clk),
-    .enable(write_valid),
-    .test_enable(test_mode),
-    .gated_clk(write_clock)
-  );
+  // A bank without its own write register takes the word registered by the
+  // bank across its channel, which is loaded on the same write.
+  if (OWN_WRITE_REGISTER) begin : write_register
+    logic write_clock;
 
-  always_ff @(posedge write_clock) begin
-    data <= write_data;
+    eme_clock_gate write_gate (
+      .clk(clk),
+      .enable(write_valid),
+      .test_enable(test_mode),
+      .gated_clk(write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      data <= write_data;
+    end
+  end else begin : shared_write_register
+    assign data = write_data;
   end
+
+  assign write_data_registered = data;
 
   eme_sram sram (
     .clk(clk),

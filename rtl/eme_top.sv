@@ -194,8 +194,18 @@ module eme_top
   );
 
   // depth banks, one per tile
+  // Banks 0 to 2 and 3 to 5 stand in two columns that face one channel, row
+  // by row, and every bank writes the same word at the same time, so each
+  // bank of the second column takes the write register of the bank across
+  // the channel. That keeps 768 registers and their clock out of the channel.
+  logic [TILES-1:0][255:0] depth_write_data;
+
   for (genvar k = 0; k < TILES; k++) begin : depth_bank
-    eme_depth_server server (
+    localparam int PARTNER = (k >= 3 && k < 6) ? k - 3 : k;
+
+    eme_depth_server #(
+      .OWN_WRITE_REGISTER(PARTNER == k)
+    ) server (
       .clk(clk),
       .rst_n(core_reset_n),
       .test_mode(test_mode),
@@ -203,7 +213,8 @@ module eme_top
       .request_pixel(west_return[0][k*RETURN_W + RETURN_PIXEL_LSB +: PIXEL_W]),
       .write_valid(depth_write),
       .write_word(depth_word),
-      .write_data(beat_data),
+      .write_data(PARTNER == k ? beat_data : depth_write_data[PARTNER]),
+      .write_data_registered(depth_write_data[k]),
       .depth(depth_response[k*DEPTH_W +: DEPTH_W])
     );
   end
