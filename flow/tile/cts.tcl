@@ -25,28 +25,141 @@ proc insertion_lines {} {
     return $lines
 }
 
-# The tree builder moves the pass-two clock gate to the middle of its
-# registers wherever it was placed, so only its drive is chosen here. The
-# gate drives the first wire of its branch, and the x1 RVT gate from
-# synthesis took 34 ps at SS.
+# The x1 RVT gate from synthesis took 34 ps at SS on the first wire of its
+# branch. An x8 gate drives the first level of its tree from the clock pin
+# (below), about 30 fF of wire, where an x4 gate needed a buffer after it.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+        $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
     }
 }
 
-# Leaf clusters of up to 30 registers within 25 um hold clock-pin slew at
-# TT to 50 ps with global-route wires, against the 60 ps limit. A 30 um
-# diameter still left one 106 um leaf net at 66.6 ps, and clusters of 40
-# within 60 um gave leaf nets up to 190 um long and 190 ps at the ring_clk
-# pins. The builder balances the gated and the free branches by
-# itself. Its dummy loads stop it with CTS-0118 on this kit, so none are
-# used.
+# Leaf clusters of up to 40 registers within 25 um leave 185 leaves under
+# the pass-two gate, five buffers deep, against 245 leaves and six buffers
+# with clusters of 30. Wider clusters leave long leaf nets and slow clock
+# pins: a 30 um diameter left one 106 um leaf net at 66.6 ps at TT against
+# 60 ps. The builder's dummy loads stop it with CTS-0118 on this kit, so
+# none are used.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
+    -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -dont_use_dummy_load
+
+# clk roots at the pin
+# The builder roots both branches of clk at the middle of their registers,
+# 126 um north of the clock pin, so the pin's own driver carried that wire
+# (48 to 68 ps at SS), and each branch then passed two or three buffers in
+# a row before its tree split. The gate is placed at the pin and drives the
+# first level of its tree itself. The free branch keeps its first buffer,
+# moved to the pin, to repeat the wire to the root of its tree, and the
+# buffers between them are removed. With the free root at the pin as well,
+# its registers came 2.5 ps later on average.
+proc clock_output {inst} {
+    set iterm [$inst findITerm Y]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm GCLK]
+    }
+    return [$iterm getNet]
+}
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc is_clock_buffer {inst} {
+    return [regexp {^BUFx} [[$inst getMaster] getName]]
+}
+proc remove_clock_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [clock_output $inst]
+    foreach iterm [clock_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+proc place_at_pin {inst row} {
+    global pin_x row_y row_step
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] [expr {$row_y + $row * $row_step}]
+    $inst setPlacementStatus PLACED
+}
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set row_y [[$block getCoreArea] yMin]
+set row_step [ord::microns_to_dbu $row_height]
+
+set gate ""
+foreach iterm [clock_loads [$clock_port getNet]] {
+    set inst [$iterm getInst]
+    set chain {}
+    while {[is_clock_buffer $inst]} {
+        set loads [clock_loads [clock_output $inst]]
+        if {[llength $loads] != 1} break
+        lappend chain $inst
+        set inst [[lindex $loads 0] getInst]
+    }
+    set first ""
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        set chain [lassign $chain first]
+    }
+    foreach buffer $chain {
+        puts "clock root: [$buffer getName] removed ahead of [$inst getName]"
+        remove_clock_buffer $buffer
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+        place_at_pin $gate 1
+        set loads [clock_loads [clock_output $gate]]
+        if {[llength $loads] == 1 && [is_clock_buffer [[lindex $loads 0] getInst]]} {
+            puts "clock root: [[[lindex $loads 0] getInst] getName] removed after [$gate getName]"
+            remove_clock_buffer [[lindex $loads 0] getInst]
+        }
+    } elseif {$first ne ""} {
+        place_at_pin $first 0
+    }
+}
+
+# mean arrival of each branch
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+            lappend sinks {*}[clock_sinks [clock_output $inst]]
+        } else {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+proc branch_means {gated} {
+    set sums {gated 0.0 free 0.0}
+    set counts {gated 0 free 0}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set branch [expr {[dict exists $gated [[sta::sta_to_db_inst [$pin instance]] getName]] ? "gated" : "free"}]
+        dict set sums $branch [expr {[dict get $sums $branch] + 1e12 * [dict get $corners SS]}]
+        dict incr counts $branch
+    }
+    return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] \
+        [expr {[dict get $sums free] / [dict get $counts free]}]]
+}
+if {$gate ne ""} {
+    set gated {}
+    foreach name [clock_sinks [clock_output $gate]] {
+        dict set gated $name 1
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    lassign [branch_means $gated] gated_mean free_mean
+    puts [format "clock root: mean arrival at SS, gated %.1f ps, free %.1f ps" $gated_mean $free_mean]
+}
 
 # The builder still leaves a few leaf nets much wider than its clusters: on
 # ring_clk it gave two registers 175 um apart one leaf buffer midway, and
@@ -110,11 +223,13 @@ foreach line [insertion_lines] {
 # logic, and its leaf also clocked the registers that launch
 # west_neighbor_out, so a later leaf failed those. The registers at the end
 # of input paths with less than 30 ps of setup slack here move to a copy of
-# their leaf buffer, fed from the same net, so that the routed stage's flavor
-# swap (flow/tile/eco.tcl) can clock them later on their own.
+# their leaf buffer, fed through a BUFx4f from the same net, so that they are
+# clocked later on their own. With the tree rooted at the pin their registers
+# came 31.7 ps before the mean and missed by 7.6 ps after routing, which
+# the ECO's flavor swap alone did not mend (runs/017).
 set input_ends [dict create]
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max 30e-12] {
+        -endpoint_path_count 1 -slack_max 30] {
     set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
     if {$cell eq ""} continue
     set inst [sta::sta_to_db_inst $cell]
@@ -148,7 +263,14 @@ dict for {leaf_name pins} $input_ends {
     $copy setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set feed_net [odb::dbNet_create $block ${name}_feed]
+    $feed_net setSigType CLOCK
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] ${name}_delay]
+    $feed setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+    $feed setPlacementStatus PLACED
+    [$feed findITerm A] connect [[$leaf findITerm A] getNet]
+    [$feed findITerm Y] connect $feed_net
+    [$copy findITerm A] connect $feed_net
     [$copy findITerm Y] connect $net
     foreach pin $pins {
         $pin disconnect

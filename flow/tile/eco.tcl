@@ -163,10 +163,13 @@ puts "leaf buffers swapped to a slower flavor: $leaves_swapped"
 # Sign-off loads one corner at a time and read FF hold 0.5 ps below this
 # stage on a neighbor input, so every endpoint under the hold margin gets
 # slower flavors (SLVT to LVT to RVT) on its path's own data cells. On an
-# input path the launch side cannot be slowed, and registers are left alone
-# since they load the clock tree. A swap stays only if every path through
-# the cell keeps the setup reserve and the worst setup slack holds, because
-# the neighbor inputs are setup-critical too.
+# input path the launch side cannot be slowed. A scan link from one
+# register's output straight to the next one's SI has no data cell, so
+# there the launching register is slowed instead, since its clock pin load
+# changes by only 0.02 fF between flavors. A swap
+# stays only if every path through the cell keeps the setup reserve and the
+# worst setup slack holds, because the neighbor inputs are setup-critical
+# too.
 set setup_reserve 2.0
 set setup_floor [tcl::mathfunc::min {*}[worst max]]
 set slower {SL L L R}
@@ -175,10 +178,18 @@ for {set round 0} {$round < 4} {incr round} {
     set moved 0
     set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
     foreach {endpoint cells} [path_cells $paths] {
+        set data_cells 0
+        foreach cell $cells {
+            set name [[[sta::sta_to_db_inst $cell] getMaster] getName]
+            if {![regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $name]} {
+                incr data_cells
+            }
+        }
         foreach cell $cells {
             set inst [sta::sta_to_db_inst $cell]
             set name [[$inst getMaster] getName]
-            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $name]} continue
+            set launch [expr {$data_cells == 0 && $cell eq [lindex $cells 0] && [regexp {^(SDF|DFF)} $name]}]
+            if {!$launch && [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $name]} continue
             if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base flavor]} continue
             set twin [[ord::get_db] findMaster ${base}[dict get $slower $flavor]]
             if {$twin eq "NULL"} continue

@@ -45,8 +45,8 @@ foreach corner {SS FF} {
 # nor checks antennas. With no rule to apply, check_antennas still ran over
 # 20 minutes on the scan enable's 12,478 pins without finishing.
 
-# detailed route alone takes 8 threads
-set_thread_count 8
+# detailed route alone takes 8 threads unless DROUTE_THREADS says otherwise
+set_thread_count [expr {[info exists ::env(DROUTE_THREADS)] ? $::env(DROUTE_THREADS) : 8}]
 detailed_route -output_drc $reports.drc.rpt -output_maze $reports.maze.log -drc_report_iter_step 5 -verbose 1
 set_thread_count 4
 
