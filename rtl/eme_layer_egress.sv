@@ -20,6 +20,7 @@ module eme_layer_egress
   // The FIFO and the two port registers together must cover that, so that steps can follow every cycle.
   localparam int DEPTH = 10;
   localparam int CAPACITY = DEPTH + 2;
+  localparam int PORT_SELECTS = 16;
 
   logic strobe_clock;
   logic [3:0] write_index;
@@ -82,6 +83,7 @@ module eme_layer_egress
   logic [1:0][255:0] held_data;
   logic [1:0] held_last;
   logic shown;
+  logic [PORT_SELECTS-1:0] shown_copy;
   logic fill_slot;
   logic load;
   logic [1:0] loaded;
@@ -168,7 +170,21 @@ module eme_layer_egress
     end
   end
 
-  assign layer_tdata = held_data[shown];
+  // Each 16 bits of the port take their select from a copy of shown, so
+  // that no select net spans the whole port: one select for all 256
+  // multiplexers missed the output budget by 209 ps after global routing.
+  // Synthesis keeps the copies apart.
+  for (genvar k = 0; k < PORT_SELECTS; k++) begin : port_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shown_copy[k] <= 1'b0;
+      end else if (transfer) begin
+        shown_copy[k] <= ~shown;
+      end
+    end
+
+    assign layer_tdata[16*k +: 16] = held_data[shown_copy[k]][16*k +: 16];
+  end
 
   // places reserved by steps in flight, the FIFO and the port registers
   // The count is formed without the port transfer, which then only selects one of two values,

@@ -25,6 +25,12 @@ set sram_inputs {t:fakeram7_256x256 %ci1:+[addr_in,we_in,wd_in,ce_in] t:fakeram7
 select -set sram_registers {*}$sram_inputs %ci1 t:\$dff %i
 setattr -set keep 1 @sram_registers
 select -clear
+
+# the layer port's select copies are equal registers by design
+select -set select_copies w:layer_egress.shown_copy %ci1 t:\$dff %i
+select -assert-count 16 @select_copies
+setattr -set keep 1 @select_copies
+select -clear
 synth -top eme_top -flatten -noabc
 
 # each SRAM input net comes straight from its own flop and feeds nothing
@@ -34,6 +40,8 @@ select -set sram_nets {*}$sram_inputs
 select -assert-count 61 @sram_nets
 select -assert-count 3488 @sram_nets %ci1 t:\$_*DFF* %i
 select -assert-none @sram_nets %co1 w:* %d t:fakeram7_256x256 %d
+
+select -assert-count 16 w:layer_egress.shown_copy* %ci1 t:\$_*DFF* %i
 
 # flip-flops take the names of the registers they hold
 splitnets
