@@ -8,6 +8,7 @@ Ports, registers and the outcome of every conflict are in the interface manual, 
 
 The macro is not signed off.
 The figures below come from the routed databases of ``make signoff`` (runs/014) unless another run is named.
+That top was built before the changes of runs/019, which moved the measurement ports, shared the depth banks' write registers and copied the layer port's select, and the current top has been taken to global routing only, so its routed figures will differ.
 At that run the top's detailed route was bounded to six iterations and left 3,070 violations with 229 shorts, and setup and hold both miss at SS and FF (see "Not checked" at the end).
 
 Outline
@@ -25,7 +26,8 @@ Pins
 
 Every signal pin is on the west edge, on M4 and M6 by turns from one pin to the next.
 A pin is 0.2 um deep and 0.024 um wide on M4 or 0.032 um wide on M6.
-The pin order document lists every pin with its layer and offset, and the table below gives the span of each interface from south to north (runs/014).
+The pin order document lists every pin with its layer and offset, and the table below gives the span of each interface from south to north (runs/019).
+The measurement stream stands at the middle of the edge, because its bus fans out from there to every depth bank row, and the layer stream's data bits run below and above it.
 
 .. list-table::
    :header-rows: 1
@@ -39,12 +41,15 @@ The pin order document lists every pin with its layer and offset, and the table 
    * - frame
      - ``frame_start``, ``frame_done``
      - 4.284 to 4.688
+   * - layer stream, first part
+     - ``layer_tready``, ``layer_tvalid``, ``layer_tlast``, ``layer_tdata[0:146]``
+     - 5.148 to 71.248
    * - measurement stream
      - ``meas_tvalid``, ``meas_tready``, ``meas_tlast``, ``meas_tdata[0:255]``
-     - 5.148 to 119.676
-   * - layer stream
-     - ``layer_tready``, ``layer_tvalid``, ``layer_tlast``, ``layer_tdata[0:255]``
-     - 120.08 to 234.576
+     - 71.724 to 186.204
+   * - layer stream, second part
+     - ``layer_tdata[147:255]``
+     - 186.64 to 234.576
    * - ring in
      - ``ring_in_data[0:7]``, ``ring_in_valid``
      - 235.02 to 238.572

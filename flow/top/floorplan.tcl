@@ -340,6 +340,14 @@ foreach name [lsort $ports] {
     }
 }
 
+# The measurement bus fans out to every depth bank row and to the lane
+# head, so its ports stand at the middle of the edge and the bus enters the
+# depth field at its middle row.
+set measurement [lsearch -all -inline -glob $ordered meas_*]
+set others [lsearch -all -inline -not -glob $ordered meas_*]
+set split [expr {([llength $ordered] - [llength $measurement]) / 2}]
+set ordered [concat [lrange $others 0 [expr {$split - 1}]] $measurement [lrange $others $split end]]
+
 set pin_bottom 1.6
 set pin_top [expr {$die_height - 1.6}]
 set pin_pitch [expr {($pin_top - $pin_bottom) / ([llength $ordered] - 1)}]
