@@ -448,6 +448,105 @@ Each record explains the runs it names.
      - 12,296 (first global route)
      - not run
      - not measured
+   * - 019
+     - tile, tree rooted at its clock pin, ECO for scan links without a data cell
+     - routed, signed off (SIGNOFF PASS, 27 checks)
+     - +2.1 (sign-off)
+     - 0.0
+     - +1.6 (sign-off, FF)
+     - 0
+     - 0
+     - 11,854.3
+   * - 019 A
+     - top, fence for banks 0 and 3 in the depth field's shared channel, south row
+     - first global route, stopped
+     - -326.6 (first global route)
+     - not recorded
+     - -210.0 (FF, first global route)
+     - 42,070
+     - not run
+     - 6,855.8 (placed)
+   * - 019 B
+     - top, fences in the south and middle rows
+     - first global route, stopped
+     - -224.2 (first global route)
+     - not recorded
+     - -239.5 (FF, first global route)
+     - 33,100
+     - not run
+     - 6,855.8 (placed)
+   * - 019 C
+     - top, banks 3 to 5 share the write registers of banks 0 to 2, tile of record 014
+     - global route
+     - -218.8
+     - not recorded
+     - -252.1 (FF)
+     - 6,873 (first global route)
+     - not run
+     - 6,512.1 (placed)
+   * - 019 D
+     - top, C on the tile of commit 84e8887
+     - global route
+     - -139.4
+     - not recorded
+     - -227.3 (FF)
+     - 6,652 (first global route)
+     - not run
+     - 6,515.8 (placed)
+   * - 019 E
+     - top, D with the measurement ports at the middle of the edge
+     - first global route, stopped
+     - -339.9 (first global route)
+     - not recorded
+     - -261.7 (FF, first global route)
+     - 5,721
+     - not run
+     - 6,476.8 (placed)
+   * - 019 F
+     - top, D with clocks on M5 to M7
+     - slew repair, stopped
+     - -411.8 (after slew repair)
+     - not recorded
+     - -343.9 (FF, after slew repair)
+     - 4,311 (first global route)
+     - not run
+     - 6,515.8 (placed)
+   * - 019 G
+     - top, E with clocks on M5 to M7
+     - first global route, stopped
+     - -444.4 (first global route)
+     - not recorded
+     - -230.5 (FF, first global route)
+     - 3,131
+     - not run
+     - 6,476.8 (placed)
+   * - 019 H
+     - top, E with 16 layer port selects and the gated trees' buffers at their registers
+     - first global route
+     - -444.9 (first global route)
+     - not recorded
+     - -225.8 (FF, first global route)
+     - 7,947
+     - not run
+     - 6,480.0 (placed)
+   * - 019 J
+     - top, main line at d87c861 (E with 16 layer port selects)
+     - first global route
+     - -510.0 (first global route)
+     - not recorded
+     - -251.3 (FF, first global route)
+     - 5,406
+     - not run
+     - 6,480.0 (placed)
+   * - 019 K
+     - top, J with SRAM channel bands of 4.644 um
+     - first global route, stopped
+     - -243.9 (first global route)
+     - not recorded
+     - -236.7 (FF, first global route)
+     - 8,194
+     - not run
+     - 6,537.4 (placed)
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

@@ -8,31 +8,31 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 014: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 26 checks (setup +1.167 ps at SS, hold +3.238 ps at FF; runs/010), and `make signoff` rebuilt it from an empty folder to the same cells and figures (runs/014). The top is routed with violations and has a GDS, hand-off views and a whole sign-off run, which fails with 22 checks passed (runs/014). It is open on routing, DRC and LVS (3,070 route violations and 229 shorts, nearly all in the south row of the depth field's shared SRAM channel, runs/015), on setup and hold, on clock slew, port-register skew and slew, and on block-wide insertion and skew. Release 1.0 is not made, since neither the top's sign-off nor an unbounded detailed route has been reached. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: with its clock tree rooted at the clock pin, `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps, clock latency 190.4 ps at SS; runs/019, commit 84e8887). The top was last routed in runs/014, with violations, a GDS, hand-off views and a whole sign-off run, which fails with 22 checks passed. Since then the main line has changed the top (runs/019: depth banks 3 to 5 share the write registers of banks 0 to 2, the measurement ports stand at the middle of the west edge, and the layer port's select has 16 copies), which took the first global route's overflow from 12,296 to 5,721, and that top has been taken to global routing only. It is open on routing, DRC and LVS (3,070 route violations and 229 shorts, nearly all in the south row of the depth field's shared SRAM channel, runs/015), on setup and hold, on clock slew, port-register skew and slew, and on block-wide insertion and skew. Release 1.0 is not made, since neither the top's sign-off nor an unbounded detailed route has been reached. The open items and their figures stand in `signoff/pending`.
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +1.167 ps in sign-off; top -344.1 ps in sign-off on 30 endpoints, all behind one net left unbuffered over 180 um; -70.4 ps with the route stage's test-net repair in a pass of its own (trial T1) | runs/014 | 6863095 |
-| Hold at SS and FF | >= 0 | tile +3.238 ps at FF in sign-off; top -140.0 ps at SS and -116.7 ps at FF on 1,194 endpoints in sign-off, mostly the ingress data into the depth banks in the shared channel, where hold cells do not fit (runs/011) | runs/014 | 6863095 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +2.1 ps in sign-off (runs/019, 84e8887); top -344.1 ps in sign-off on 30 endpoints, all behind one net left unbuffered over 180 um; -70.4 ps with the route stage's test-net repair in a pass of its own (trial T1) | runs/014 | 6863095 |
+| Hold at SS and FF | >= 0 | tile +1.6 ps at FF in sign-off (runs/019, 84e8887); top -140.0 ps at SS and -116.7 ps at FF on 1,194 endpoints in sign-off, mostly the ingress data into the depth banks in the shared channel, where hold cells do not fit (runs/011) | runs/014 | 6863095 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 248.3 ps at SS in its sign-off run; top flat with all eight tiles: up to 964.9 ps at SS, 807.7 ps at TT, 728.4 ps at FF, skew 414.2, 372.9 and 356.1 ps; the trunk alone reaches the tile pins at 415 ps at SS (runs/010) | runs/014 | 6863095 |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.4 ps at SS and skew 51.1 ps in its sign-off run (runs/019, 84e8887); top flat with all eight tiles: up to 964.9 ps at SS, 807.7 ps at TT, 728.4 ps at FF, skew 414.2, 372.9 and 356.1 ps; the trunk alone reaches the tile pins at 415 ps at SS (runs/010) | runs/014 | 6863095 |
 | Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; after the top's clock tree every port path meets setup, and `meas_tvalid` misses hold by 7.8 ps | runs/009 | 593f6ab |
 | Flat timing across the tile boundaries | within the period at SS | routed top, register paths: setup -344.1 ps and hold -140.0 ps at SS (the sign-off endpoints); control to tile 7 -167.3 ps, wrap link -40.8 ps, the return from tile 0 -45.2 ps of hold | runs/014 | 6863095 |
-| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.4% and 57.7% | runs/014 | 6863095 |
+| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 places at 47.9 to 48.2% and fails the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank | runs/014; runs/019 | 6863095; d87c861 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7 | runs/014 | 6863095 |
-| SLVT share | at most 28% | tile 4.6% routed (3,506 of 76,973 cells); top 12.3% routed (4,907 of 39,775 cells) | runs/014 | 6863095 |
+| SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 12.3% routed (4,907 of 39,775 cells) | runs/014 | 6863095 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 2.43% (17.0 mV) at 330.3 mW | runs/014 | 6863095 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 110,293 of 110,293 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/018) | runs/014; runs/018 | 6863095 |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
 | Layer stream against the model | match on the sustained workload | top bench 12 of 12 runs pass (runs/007); tile bench 8 of 8 and tile gate-level runs 8 of 8 in sign-off | runs/007; runs/008 | 21be675; 8f430de |
-| Mutants | 85% and 70% | top sample 93.3% (28 of 30), 90% (18 of 20), two survivors proved to change no output and two out of reach within the specification; tile sample 93.3%, 85% in sign-off | runs/016; runs/008 | 78121b5; 8f430de |
+| Mutants | 85% and 70% | top sample 90% (27 of 30), 90% (18 of 20), three survivors shown to change no output and two out of reach within the specification (runs/019, 8da8aba); tile sample 93.3%, 85% in sign-off | runs/019; runs/008 | 8da8aba; 8f430de |
 | Pin twins | each east pin on its west twin's track | 1,117 pairs, 0 mismatches | runs/008 | 8f430de |
-| Tile size | planned at its synthesized count, about 71,000 cells at WINDOW 3 (first estimate 26,000), since both passes carry exact integer divisions and products every cycle | 71,144 synthesized, 76,973 routed | runs/008; runs/014 | 8f430de; 6863095 |
+| Tile size | planned at its synthesized count, about 71,000 cells at WINDOW 3 (first estimate 26,000), since both passes carry exact integer divisions and products every cycle | 71,144 synthesized, 77,157 routed | runs/008; runs/019 | 8f430de; 84e8887 |
 | Top size | about 17,000 cells | 30,343 synthesized | runs/007 | b24a4cc |
 
 ## Building
@@ -97,18 +97,19 @@ The views of record 014's databases were built in 18 min 49 s (runs/018); the to
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top's route is not legal. Its first global route overflows by 12,296, and a detailed route bounded to six iterations leaves about 3,000 violations (runs/014). Record 015 counted demand against supply by channel and layer: 47% of the overflow lies in the south row of the depth field's shared SRAM channel, where banks 0 and 3's registers and 230 repeaters of the measurement bus fill the cell strip and 244 write-data cells spill into the south channel, so their wires run down and back up through the SRAM pins' zone. A wider strip in that row made it worse (13,975), and a channel for every SRAM column gained little (runs/012, runs/018).
-- Hold misses by 117 to 197 ps at FF on the ingress data into the depth banks in that channel, where hold cells do not fit (runs/010, runs/011, runs/014).
-- Setup at SS misses behind single-load nets of the map read select that stand 174 um long from placement on, within the slew limit on a straight route, and that each new global route can detour to twice their length. A repair after the last global route, a 100 um wire limit and repair margins did not serve (runs/018).
-- Block-wide insertion and skew: the trunk's 920 um from the south-west corner cost about 500 ps at SS, the tile's tree 239 to 299 ps, and the route stage's leaf balancing pushes the top's registers later still, to 964.9 ps (runs/014, runs/018). A tile tree rooted at its clock pin reaches its registers by 212.4 ps at SS but misses setup by 7.6 ps, so it waits on the branch `tile-clock-share` (runs/017).
-- `flow/tile/cts.tcl` on the main line passes `-slack_max 30e-12` where it means 30 ps, so its move of input-capture registers to their own leaf copies acts only on paths below 0 ps; the branch above corrects it, and the main line keeps the signed-off tile's script until a tile built with the correction signs off.
-- `make signoff` ran end to end once (runs/014); its top detailed route is bounded to six iterations, set on the command line, since an unbounded one does not end within a session.
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time.
+- The top's route is not legal. Record 014's top overflowed by 12,296 on its first global route and kept about 3,000 violations after a detailed route bounded to six iterations. Record 015 traced 47% of that overflow to the south row of the depth field's shared SRAM channel, and the main line now cuts the demand there at its source: banks 3 to 5 share the write registers of the banks across the channel, and the measurement bus enters the depth field at its middle row. The first global route now overflows by 5,406, most of it M6 in that channel row and M7 clock wire in the feeder strip (runs/019). Fences, narrower bands and clocks on M5 to M7 each made it worse or slowed the clocks.
+- Hold misses by about 230 ps at FF on the data into depth bank 1's write registers, whose clock tree's upper buffers the tree builder puts in the lane head, 40 to 85 um across the SRAM columns, so that their wires detour on the global route. Pulling them to their registers cut the detours but raised the overflow to 7,947 (runs/019).
+- Setup at SS misses on the map read select, on `meas_tvalid` into the sequencer after its 400 ps input budget, and, on record 014's top, on the layer port, whose select the main line now copies 16 times (runs/018, runs/019).
+- Block-wide insertion and skew: the tile now reaches its registers by 190.4 ps at SS (runs/019), but the trunk's 920 um from the south-west corner take about 410 ps at SS to the tiles' pins, and the top's registers are balanced to about 600 to 680 ps at the tree stage, later once routed (runs/014, runs/018, runs/019).
+- Utilization at freeze: the changed top places at 47.9% of its placeable rows against 52%, since its SRAM channel bands keep their least width; bands sized for 52% overflowed by 8,194 (runs/019).
+- `make signoff` ran end to end once (runs/014); its top detailed route is bounded to six iterations, set on the command line, since an unbounded one does not end within a session. The main line's top has not been through it.
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit d87c861 (11 passed, 0 failed).
 
 ## RTL freeze
 
 The RTL of both levels is frozen at commit f404394, with 99.8% of lines and 98.9% of branches covered by the top's bench (runs/007).
 An RTL change after it needs a reason from a report, a review finding or a failing test, written in its commit.
+Two have been made, both for the top (runs/019): depth banks 3 to 5 take the write data register of the bank across the shared channel (f6d17d0, from the channel count of runs/015), and the layer port's multiplexers take their select from 16 copies of one register (8da8aba, from the port's setup miss in runs/019).
 
 | Level | Die, um | Core, um | Utilization | Target |
 |---|---|---|---|---|
