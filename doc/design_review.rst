@@ -71,7 +71,7 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
      - Insertion delay only just fits: about 300 ps of trunk to tile 7 plus a 250 to 300 ps tile tree, and hold buffers on 4,256 SRAM inputs could push the top past its cell ceiling.
      - moderate
      - Tile tree at most 250 ps; SRAM inputs registered beside their pins and SRAM clocks on the register tree.
-     - not met: the trunk reaches the tile pins at 415 ps at SS over 918 um, not about 300 ps, and the tile's tree reads 248.3 ps in its sign-off run (241 to 298 ps to its registers in the flow's report), so the top's registers are balanced to 657 to 758 ps at SS; hold repair after the tree added 7,682 cells, 6,735 of them on scan hops between clock leaves, and about 4,000 once the chains walk leaf by leaf; the flat script is not run, since the top does not route yet (runs/008)
+     - not met: the trunk reaches the tile pins at 415 ps at SS over 918 um, not about 300 ps, and the tile's tree reads 248.3 ps in its sign-off run (241 to 298 ps to its registers in the flow's report), so the top's registers are balanced to 657 to 758 ps at SS; hold repair after the tree added 7,682 cells, 6,735 of them on scan hops between clock leaves, and about 4,000 once the chains walk leaf by leaf; the flat script is not run, since the top does not route yet (runs/008); with its tree rooted at the clock pin the tile reads 190.4 ps in its sign-off run (runs/019)
 
 The review also worked these cases through the plan and found that they hold: the map read-modify-write never meets in a bank for gap-free input with L from 16 to 112; predictive ``meas_tready`` cannot deadlock, since a withheld beat waits at most 15 cycles; the depth lookup is exactly five register edges; lane slot shifting; seam masking by physical column at origins 0, 16 and 37; the pass-two window with WINDOW + 1 rows; a sustained frame at about 4,200 cycles; tile edge track use of about 19%; the wrap link at about 440 ps.
 

@@ -228,3 +228,9 @@ With the cells 5.8% smaller, the bands of the SRAM channels stay at their least 
 Trial K is trial J with the least band width at 4.6 um, which lets the floorplan size the bands for 52% (4.644 um).
 It placed at 51.2% and setup -1.9 ps, but its tree's skew at SS rose to 155.5 ps (606.1 to 761.6 ps) and the first global route overflowed by 8,194 (M6 4,148, M4 861) with 2.26 m of wire, against 5,406 and 2.05 m.
 It was stopped, and the bands stay at 5.4 um, so that the utilization check stays failed on the main line.
+
+``scripts/channel_demand.tcl`` on trial J's tree-stage database repeats its first global route (5,400 of overflow by the grid's count) and puts 1,438 of it in the depth field's shared channel south of y = 88.5 um, against 5,723 in record 015, 96 in the map field's south row (1,191 in record 015), 198 in the south channel under the depth field and 1,930 in the feeder strip, nearly all M7 clock wire under its strap pair.
+In the depth channel's south row the demand is 82.70 mm against 123.76 mm of supply (91.68 mm in record 015), of which the depth SRAM pin nets take 42.41 mm (57.79) and the measurement bus 12.75 mm (18.72).
+Its overflow is now mostly M6 (686 of 1,438), where the depth SRAM pin nets fill 47% of the overflowing gcells' demand, the measurement bus 24% and the map read bus 11%.
+``eme_top_hot_layers_019.png`` draws trial J's overflowing gcells layer by layer, as ``eme_top_hot_layers.png`` does for record 015: the M3 and M5 hot spots beside banks 0 and 3 are gone, and M6 over the depth field's first two columns and M7 at the channel's south end remain.
+Clock nets with guides over 50 um beyond their span number 39, against 56 in trial C.
