@@ -200,7 +200,41 @@ Placed setup went from -83.4 ps to -3.1 ps, with the map read select now first a
 And every buffer below a clock gate was moved to the centre of the registers it clocks before legalization (106 buffers), since the builder had put the upper levels of the depth banks' write trees in the lane head at x = 255.8 um, 40 to 85 um across the SRAM columns from both their gate and their registers, and the root of bank 0's tree in the south channel.
 The tree stage then read ``clk`` at 619.8 to 680.6 ps at SS (skew 60.8 ps against 84.9 ps in trial D), and the clock nets with guides over 50 um beyond their span fell from 56 to 35.
 But the first global route overflowed by 7,947 against trial E's 5,721 (M6 3,521, M7 3,019, M4 755), 2,387 of it in the depth field's shared channel south of y = 88.5 um, where the depth SRAM pin nets grew from 39.46 to 44.47 mm and the clock classes from 2.09 to 2.90 mm: the pulled buffers took band sites beside the banks' pins, and the clock wires now ran through the congested rows.
-The pull is not kept.
+It did what it was meant to do for the clock, though.
+Trial H's route stage went on to its end, with hold 117.8 ps better at SS and 107.9 ps better at FF than trial D's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup, ps
+     - SS hold, ps
+     - FF setup, ps
+     - FF hold, ps
+   * - slew and load repaired
+     - -319.0
+     - -138.6
+     - +42.6
+     - -154.0
+   * - setup repaired
+     - -76.8
+     - -138.6
+     - +72.9
+     - -154.0
+   * - leaves rebalanced
+     - -121.9
+     - -108.9
+     - +72.7
+     - -130.9
+   * - routed globally
+     - -225.4
+     - -89.5
+     - +97.6
+     - -119.4
+
+against trial D's -139.4, -207.3, +26.9 and -227.3 ps at the stage's end.
+Its worst setup and hold paths are now input paths, ``meas_tdata[12]`` into ``ingress.beat_data[12]`` (-225.4 ps at SS) and ``meas_tvalid`` into the sequencer's position registers (-219.0 ps), ``meas_tdata[26]`` into ``ingress.beat_data[26]`` (-119.4 ps of hold at FF), whose budgets end at the mean clock arrival while these port registers are clocked away from it; depth bank 1's write registers follow at -112.8 ps of hold at FF.
+The pull is not kept, since the route's legality comes first and it raised the overflow by 2,541; the gated trees need room in the channel bands beside their registers before it can serve.
 
 The main line (trial J)
 -----------------------
@@ -234,3 +268,13 @@ In the depth channel's south row the demand is 82.70 mm against 123.76 mm of sup
 Its overflow is now mostly M6 (686 of 1,438), where the depth SRAM pin nets fill 47% of the overflowing gcells' demand, the measurement bus 24% and the map read bus 11%.
 ``eme_top_hot_layers_019.png`` draws trial J's overflowing gcells layer by layer, as ``eme_top_hot_layers.png`` does for record 015: the M3 and M5 hot spots beside banks 0 and 3 are gone, and M6 over the depth field's first two columns and M7 at the channel's south end remain.
 Clock nets with guides over 50 um beyond their span number 39, against 56 in trial C.
+
+Not checked
+-----------
+
+No detailed route was run on any trial, since none came near zero overflow, so the top's DRC, LVS, extracted timing, flat timing and block-wide insertion were not measured on the changed design; ``signoff/pending`` keeps record 014's routed figures beside these.
+The trials ran side by side and were judged on their first global route; only C, D and H went through the whole route stage, and trials C and D only on the RTL before the layer port's select copies.
+The side-by-side simulation named in the design review ran in the review and is not a project test.
+Survivor 29's argument is written, not a formal proof.
+The tile's views of this record were copied into each trial's build folder, so the trials' stamps name ``build/views_br``, not the tile's own folder; their content is that of the signed-off tile.
+The handoff views and ``make signoff`` were not rebuilt for the changed top.

@@ -522,11 +522,11 @@ Each record explains the runs it names.
      - 6,476.8 (placed)
    * - 019 H
      - top, E with 16 layer port selects and the gated trees' buffers at their registers
-     - first global route
-     - -444.9 (first global route)
+     - global route
+     - -225.4
      - not recorded
-     - -225.8 (FF, first global route)
-     - 7,947
+     - -119.4 (FF)
+     - 7,947 (first global route)
      - not run
      - 6,480.0 (placed)
    * - 019 J
