@@ -254,6 +254,17 @@ The first global route overflowed by 5,406, with 2.05 m of wire:
    Total          7152316       2052368           28.70%            18 / 16 / 5406
 
 and read setup -510.0 ps and hold -251.9 ps at SS, setup -41.5 ps and hold -251.3 ps at FF.
+The route stage went on to its end:
+
+.. code-block:: text
+
+   slew and load repaired SS setup -352.2 hold -204.2 FF setup -24.0 hold -210.4
+   setup repaired SS setup -127.6 hold -204.2 FF setup 107.9 hold -210.4
+   leaves rebalanced SS setup -147.3 hold -179.7 FF setup 93.8 hold -194.9
+   routed globally SS setup -136.6 hold -245.5 FF setup 137.8 hold -254.5
+
+No ``layer_tdata`` path is among its 20 worst setup paths now, which trial D led with -139.4 ps.
+The worst are ``meas_tvalid`` into the sequencer's position registers and the ingress's index (-136.6 to -110.9 ps), and the worst hold paths end at depth bank 1's write registers (-254.5 ps at FF), as in trials C and D.
 
 Narrower SRAM channel bands (trial K)
 -------------------------------------
@@ -273,7 +284,7 @@ Not checked
 -----------
 
 No detailed route was run on any trial, since none came near zero overflow, so the top's DRC, LVS, extracted timing, flat timing and block-wide insertion were not measured on the changed design; ``signoff/pending`` keeps record 014's routed figures beside these.
-The trials ran side by side and were judged on their first global route; only C, D and H went through the whole route stage, and trials C and D only on the RTL before the layer port's select copies.
+The trials ran side by side and were judged on their first global route; only C, D, H and J went through the whole route stage, and trials C and D only on the RTL before the layer port's select copies.
 The side-by-side simulation named in the design review ran in the review and is not a project test.
 Survivor 29's argument is written, not a formal proof.
 The tile's views of this record were copied into each trial's build folder, so the trials' stamps name ``build/views_br``, not the tile's own folder; their content is that of the signed-off tile.

@@ -531,11 +531,11 @@ Each record explains the runs it names.
      - 6,480.0 (placed)
    * - 019 J
      - top, main line at d87c861 (E with 16 layer port selects)
-     - first global route
-     - -510.0 (first global route)
+     - global route
+     - -136.6
      - not recorded
-     - -251.3 (FF, first global route)
-     - 5,406
+     - -254.5 (FF)
+     - 5,406 (first global route)
      - not run
      - 6,480.0 (placed)
    * - 019 K
