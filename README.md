@@ -98,8 +98,8 @@ The list of checks that are not yet met stands in `signoff/pending`, each with i
 The main items:
 
 - The top's route is not legal. Record 014's top overflowed by 12,296 on its first global route and kept about 3,000 violations after a detailed route bounded to six iterations. Record 015 traced 47% of that overflow to the south row of the depth field's shared SRAM channel, and the main line now cuts the demand there at its source: banks 3 to 5 share the write registers of the banks across the channel, and the measurement bus enters the depth field at its middle row. The first global route now overflows by 5,406, most of it M6 in that channel row and M7 clock wire in the feeder strip (runs/019). Fences, narrower bands and clocks on M5 to M7 each made it worse or slowed the clocks.
-- Hold misses by about 230 ps at FF on the data into depth bank 1's write registers, whose clock tree's upper buffers the tree builder puts in the lane head, 40 to 85 um across the SRAM columns, so that their wires detour on the global route. Pulling them to their registers cut the detours but raised the overflow to 7,947 (runs/019).
-- Setup at SS misses on the map read select, on `meas_tvalid` into the sequencer after its 400 ps input budget, and, on record 014's top, on the layer port, whose select the main line now copies 16 times (runs/018, runs/019).
+- Hold misses by 254.5 ps at FF at the end of the main line's route stage, on the data into depth bank 1's write registers, whose clock tree's upper buffers the tree builder puts in the lane head, 40 to 85 um across the SRAM columns, so that their wires detour on the global route. Pulling them to their registers cut the detours but raised the overflow to 7,947 (runs/019).
+- Setup at SS misses by 136.6 ps at the end of the main line's route stage, on `meas_tvalid` into the sequencer's position registers, ten logic levels after its 400 ps input budget. The layer port, which led record 014's misses, is out of the worst paths since its select has 16 copies (runs/019).
 - Block-wide insertion and skew: the tile now reaches its registers by 190.4 ps at SS (runs/019), but the trunk's 920 um from the south-west corner take about 410 ps at SS to the tiles' pins, and the top's registers are balanced to about 600 to 680 ps at the tree stage, later once routed (runs/014, runs/018, runs/019).
 - Utilization at freeze: the changed top places at 47.9% of its placeable rows against 52%, since its SRAM channel bands keep their least width; bands sized for 52% overflowed by 8,194 (runs/019).
 - `make signoff` ran end to end once (runs/014); its top detailed route is bounded to six iterations, set on the command line, since an unbounded one does not end within a session. The main line's top has not been through it.
