@@ -1,5 +1,5 @@
 Tile sign-off with its new tree, and the top's channel demand cut at its source
-==============================================================================
+===============================================================================
 
 Runs of 2026-12-25.
 The tile was carried from its tree stage to sign-off on branch ``tile-clock-share``, in a folder of its own seeded with the signed-off tile's synthesis, floorplan, grid and placement (records 010 and 014), and then merged.
