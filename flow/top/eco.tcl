@@ -1,6 +1,13 @@
 source flow/common/openroad.tcl
 source flow/top/views.tcl
-read_db $::env(OUT)/7_route.odb
+# one ECO round: the database named by ECO_IN and its extraction in,
+# ECO_OUT out (flow/top.mk runs two rounds)
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $::env(OUT)/$eco_in.odb
+# as in the extraction's session, so that the SPEF's names match
+source flow/common/names.tcl
+rename_clashing_nets
 set corners {SS FF}
 read_top_corners $corners
 set ::clock_tree_built 1
@@ -11,9 +18,10 @@ set_dont_use $dont_use
 # stands: setup paths take SLVT cells, hold paths slower flavors where
 # setup has room.
 foreach corner $corners {
-    read_spef -corner $corner $::env(OUT)/7_route.spef
+    read_spef -corner $corner $::env(OUT)/$eco_in.spef
 }
 read_constraints $::env(SDC)
+set_wire_parasitics
 
 # A corner's worst slack, in ps, from its worst path: on the tile's ECO
 # sta::worst_slack_scene went stale once pin slacks were read between swaps.
@@ -113,12 +121,45 @@ for {set round 0} {$round < 4} {incr round} {
     incr swapped_hold $moved
     if {$moved == 0} break
 }
-set after [slacks after]
+set after [slacks "after swaps"]
 
-set summary [open $::env(OUT)/7_eco.summary w]
+# What still misses hold takes hold cells (flow/top/eco_hold.tcl); the
+# global router follows the edits, and only the new nets and those whose
+# pins changed are routed again, with the route stage's layers.
+source flow/top/eco_hold.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set hold_cells [eco_hold::run 5.0]
+puts "eco hold: [eco_hold::unroute_touched] routed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/$eco_out.congestion.rpt
+foreach item $eco_hold::short {
+    puts [format "eco hold: %s at %.1f ps, %s" {*}$item]
+}
+set violations 0
+if {$hold_cells > 0} {
+    eco_hold::report_far
+    check_placement -verbose
+    puts "eco hold: [llength [eco_hold::touched_nets]] nets routed again"
+    set_thread_count 8
+    detailed_route -output_drc $::env(OUT)/$eco_out.drc.rpt -verbose 1
+    set_thread_count 4
+    if {[file exists $::env(OUT)/$eco_out.drc.rpt]} {
+        set handle [open $::env(OUT)/$eco_out.drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+}
+global_connect
+check_supplies
+
+set summary [open $::env(OUT)/$eco_out.summary w]
 puts $summary $before
 puts $summary $after
 puts $summary "cells_to_slvt $swapped_setup"
 puts $summary "cells_to_slower $swapped_hold"
+puts $summary "hold_cells $hold_cells"
+puts $summary "hold_endpoints_short [llength $eco_hold::short]"
+puts $summary "drc_violations $violations"
 close $summary
-save_stage 7_eco
+save_stage $eco_out
