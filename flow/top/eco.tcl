@@ -131,6 +131,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 set hold_cells [eco_hold::run 5.0]
+puts "eco hold: [eco_hold::drop_orphans] cells taken out destroyed"
 puts "eco hold: [eco_hold::unroute_touched] routed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/$eco_out.congestion.rpt
 foreach item $eco_hold::short {

@@ -32,6 +32,8 @@ namespace eval eco_hold {
     # chains added: pin name -> {iterm original_net {inst net ...}}
     variable chains [dict create]
     variable short {}
+    # cells taken out of their chains, destroyed after the last timing read
+    variable orphans {}
 }
 
 proc eco_hold::pin_location {iterm} {
@@ -200,9 +202,13 @@ proc eco_hold::insert {pin cells} {
     dict set chains $key [list $iterm $original $added]
 }
 
-# The last cells that a round put ahead of a pin are taken out again.
+# The last cells put ahead of a pin are taken out of its chain. They are
+# only disconnected here: OpenSTA crashed in its next search after a cell
+# was destroyed in this session, so drop_orphans destroys them once the
+# timing is no longer read.
 proc eco_hold::undo {key cells} {
     variable chains
+    variable orphans
     lassign [dict get $chains $key] iterm original added
     set keep [lrange $added 0 end-[expr {2 * $cells}]]
     set gone [lrange $added end-[expr {2 * $cells - 1}] end]
@@ -210,8 +216,9 @@ proc eco_hold::undo {key cells} {
     set feed [[[lindex $gone 0] findITerm A] getNet]
     $iterm disconnect
     foreach {inst net} $gone {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        lappend orphans $inst $net
     }
     $iterm connect $feed
     if {[llength $keep] == 0} {
@@ -219,6 +226,17 @@ proc eco_hold::undo {key cells} {
     } else {
         dict set chains $key [list $iterm $original $keep]
     }
+}
+
+proc eco_hold::drop_orphans {} {
+    variable orphans
+    foreach {inst net} $orphans {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set count [expr {[llength $orphans] / 2}]
+    set orphans {}
+    return $count
 }
 
 # Only the given cells move: every other placed cell is LOCKED for the
@@ -262,6 +280,7 @@ proc eco_hold::run {margin} {
         lassign $plan pin cells
         dict set extracted [get_full_name $pin] [get_property $pin slack_max]
     }
+    puts "eco hold: extracted slacks read, estimating"
     estimate_parasitics -placement
     set estimated [dict create]
     foreach plan $plans {
@@ -277,8 +296,10 @@ proc eco_hold::run {margin} {
             lappend movable $inst
         }
     }
+    puts "eco hold: cells inserted, legalizing"
     legalize $movable
     estimate_parasitics -placement
+    puts "eco hold: judging setup on estimated wires"
     set removed 0
     foreach plan $plans {
         lassign $plan pin cells
