@@ -637,8 +637,53 @@ Each record explains the runs it names.
      - 1,427 (first global route)
      - not run
      - not recorded
+   * - 021
+     - top, record 020's trial S detailed-routed
+     - detailed route
+     - -102.2 (extracted)
+     - not recorded
+     - -91.9 (FF, extracted)
+     - 343 gcell edges (last global route)
+     - 0 violations
+     - not recorded
+   * - 021
+     - top, ECO with hold cells after routing, one round on the worst path's pin (not kept)
+     - final
+     - -20.3
+     - -252.8
+     - -61.8 (FF), TNS -7,005.5
+     - not run
+     - 0 violations
+     - 7,635.4
+   * - 021
+     - top, ECO in two rounds on a pin of every failing path (main line)
+     - final, sign-off
+     - -25.5
+     - -284.7
+     - -62.9 (SS), -56.9 (FF), TNS -425.6
+     - not run
+     - 0 in the router; sign-off DRC and LVS pass
+     - 7,658.4
+   * - 021
+     - top, a third ECO round by hand (not kept)
+     - final
+     - -20.3
+     - -79.7
+     - -62.9 (SS), -56.9 (FF), TNS -317.9
+     - not run
+     - 0 violations in the router
+     - 7,659.6
+   * - 021 slew
+     - top, repair_design on the third round's routed top (not kept)
+     - detailed route
+     - -13.0 (estimated)
+     - not recorded
+     - -57.2 (estimated)
+     - not run
+     - 2 violations after 64 iterations
+     - not recorded
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
 ``eme_top_drc.png`` shows the 3,039 violations left by record 011's detailed route bounded to five iterations (``scripts/congestion_boxes.py`` on ``7_route.drc.rpt``, drawn by ``flow/top/image.py``): they lie in the south half of the depth field's shared channel at x = 172 um and at its mouth, and a few in the map field's channel at x = 96 um.
-``eme_top_route.png`` shows the routed top of record 014 without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.
+``eme_top_route.png`` shows the routed top of record 021 (two ECO rounds) without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.

@@ -6,26 +6,27 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed top, 968.5 x 258.4 um](runs/eme_top_route.png)
 
-The routed top of record 014: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
+The routed top of record 021: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: with its clock tree rooted at the clock pin, `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps, clock latency 190.4 ps at SS; runs/019, commit 84e8887). The top was last routed in runs/014, with violations, a GDS, hand-off views and a whole sign-off run, which fails with 22 checks passed. Since then the main line has changed the top (runs/019: depth banks 3 to 5 share the write registers of banks 0 to 2, the measurement ports stand at the middle of the west edge, and the layer port's select has 16 copies), and runs/020 (the nets are repaired before the placer's last pass, the SRAM clocks share one spine of repeaters along the south channel, and the clock buffers in the feeder strip are spread across it), which took the first global route's overflow from 12,296 to 1,587 and the route stage's end to setup -80.8 ps and hold -55.1 ps at SS, hold -59.1 ps at FF, on global-route wires; that top has been taken to global routing only. It is open on routing, DRC and LVS (record 014's 3,070 route violations and 229 shorts, nearly all in the south row of the depth field's shared SRAM channel, runs/015; no detailed route since), on setup and hold, on clock slew, port-register skew and slew, and on block-wide insertion and skew. Release 1.0 is not made, since neither the top's sign-off nor an unbounded detailed route has been reached. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is now detailed-routed with the flow's own settings and no violations, and its sign-off run passes routing, DRC (on its 505 windows) and LVS; it ran at commit eff24d5 and fails with 23 checks passed, on setup (-25.5 ps at SS, 28 endpoints), hold (-62.9 ps at SS on 3 endpoints, -56.9 ps at FF on 23), slew (336 pins over the limit at SS) and port-register clock skew (up to 66.9 ps against 50 at FF); routing, DRC and LVS failed in that run only on their pending rows, which had nothing left under them and are removed (runs/021). The project's checks on the same top: flat timing fails (setup -31.7 ps at SS, control into tile 7), block-wide insertion and skew fail (749.8 ps and 267.2 ps at SS against 600 and 100), utilization and SLVT share pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +2.1 ps in sign-off (runs/019, 84e8887); top -344.1 ps in sign-off on 30 endpoints, all behind one net left unbuffered over 180 um; -70.4 ps with the route stage's test-net repair in a pass of its own (trial T1); the main line's top -80.8 ps at the end of its route stage, on global-route wires (runs/020 trial S, 3ffcb0f) | runs/014 | 6863095 |
-| Hold at SS and FF | >= 0 | tile +1.6 ps at FF in sign-off (runs/019, 84e8887); top -140.0 ps at SS and -116.7 ps at FF on 1,194 endpoints in sign-off, mostly the ingress data into the depth banks in the shared channel, where hold cells do not fit (runs/011); the main line's top -55.1 ps at SS and -59.1 ps at FF at the end of its route stage, on global-route wires (runs/020 trial S, 3ffcb0f) | runs/014 | 6863095 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +2.1 ps in sign-off (runs/019, 84e8887); top -25.5 ps in sign-off on 28 of 25,428 endpoints: `meas_tvalid` into the ingress's index and the lane head's select into its slot registers | runs/021 | eff24d5 |
+| Hold at SS and FF | >= 0 | tile +1.6 ps at FF in sign-off (runs/019, 84e8887); top -62.9 ps at SS on 3 endpoints and -56.9 ps at FF on 23 in sign-off, after two ECO rounds of hold cells on the routed top (2,222 cells; 1,852 endpoints below 5 ps before them): bank 7's SRAM into `map_controller.read_data[142]` and 17 lane head slot registers, short of setup room | runs/021 | eff24d5 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.4 ps at SS and skew 51.1 ps in its sign-off run (runs/019, 84e8887); top flat with all eight tiles: up to 964.9 ps at SS, 807.7 ps at TT, 728.4 ps at FF, skew 414.2, 372.9 and 356.1 ps; the trunk alone reaches the tile pins at 415 ps at SS (runs/010) | runs/014 | 6863095 |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.4 ps at SS and skew 51.1 ps in its sign-off run (runs/019, 84e8887); top flat with all eight tiles: up to 749.8 ps at SS, 619.6 ps at TT, 551.8 ps at FF, skew 267.2, 242.9 and 234.2 ps, the tiles' registers at 625.6 to 700.2 ps at SS and the top's own at 482.6 to 749.8 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/021 | eff24d5 |
 | Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; after the top's clock tree every port path meets setup, and `meas_tvalid` misses hold by 7.8 ps | runs/009 | 593f6ab |
-| Flat timing across the tile boundaries | within the period at SS | routed top, register paths: setup -344.1 ps and hold -140.0 ps at SS (the sign-off endpoints); control to tile 7 -167.3 ps, wrap link -40.8 ps, the return from tile 0 -45.2 ps of hold | runs/014 | 6863095 |
-| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S) | runs/014; runs/019; runs/020 | 6863095; d87c861; 3ffcb0f |
+| Flat timing across the tile boundaries | within the period at SS | routed top, register paths: setup -31.7 ps and hold -62.9 ps at SS, hold -56.9 ps at FF; control to tile 7 -31.7 ps, wrap link -18.9 ps and back -18.3 ps, the return from tile 0 -4.6 ps of hold at FF; feed to tile 7 and neighbour links pass | runs/021 | eff24d5 |
+| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S), and fills 56.6% routed (runs/021) | runs/019; runs/020; runs/021 | d87c861; 3ffcb0f; eff24d5 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
-| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7 | runs/014 | 6863095 |
-| SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 12.3% routed (4,907 of 39,775 cells) | runs/014 | 6863095 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 2.43% (17.0 mV) at 330.3 mW | runs/014 | 6863095 |
+| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC and LVS pass in sign-off | runs/021 | eff24d5 |
+| SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 9.0% routed (3,597 of 39,803 cells) | runs/021 | eff24d5 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.68% (11.8 mV) at 322.6 mW | runs/021 | eff24d5 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 110,293 of 110,293 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/018) | runs/014; runs/018 | 6863095 |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
@@ -49,7 +50,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), final timing and GDS against the tile's views |
+| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (flavor swaps and hold cells, two rounds on their own extractions), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
 | `make handoff` | hand-off views of both levels from their final databases, with read-back checks (see below) |
@@ -97,12 +98,13 @@ The views of record 014's databases were built in 18 min 49 s (runs/018); the to
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top's route is not legal. Record 014's top overflowed by 12,296 on its first global route and kept about 3,000 violations after a detailed route bounded to six iterations. The main line cut that demand at its causes: banks 3 to 5 share the write registers of the banks across the depth field's shared channel and the measurement bus enters the field at its middle row (runs/019); the nets are repaired before the placer's last pass, so that the repair's 4,000 buffers no longer fill the channel bands and push cells along them; and the SRAM clocks share one spine of repeaters in the south channel (runs/020). The first global route now overflows by 1,587 (runs/020 trial S), none of it on M2, M3 or M5: one track over along clock runs in the feeder strip and the south channel, and M6 over the map field's second SRAM column. A global route of that database with 30 congestion iterations ends with none, but the route stage's last global route did not converge with 60 (trial U). No detailed route has been run on the changed top.
-- Hold misses by 55.1 ps at SS and 59.1 ps at FF at the end of the main line's route stage (runs/020 trial S), against 254.5 ps before: the ingress's shadow into the lane head's slots, the measurement ports into the ingress's beat registers, bank 7's SRAM into the map read data registers and the ring registers. Depth bank 1's write registers, which led before, are out of the worst paths. Hold cells at the pins after the global route gained 10 ps and cost 62 ps of setup; a 30 ps margin at the tree stage took 12,046 cells and overflowed by 25,000 (trials T and V). Cells at the data input with setup room along each hold path took hold to -2.9 ps at SS and -16.1 ps at FF, but cost setup (-159.8 ps at SS), since each hold cell takes 118 to 130 ps at SS on the route stage's wires where the script counts 80 (trial X, not on the main line).
-- Setup at SS misses by 80.8 ps at the end of the main line's route stage, on `meas_tvalid` into the ingress's index and the sequencer's position registers, ten logic levels after its 400 ps input budget, and by 67.8 ps on the distributed core reset into tile 7 (runs/020 trial S).
-- Block-wide insertion and skew: the tile now reaches its registers by 190.4 ps at SS (runs/019), but the trunk's 920 um from the south-west corner take about 410 ps at SS to the tiles' pins, and the top's registers are balanced to about 600 to 680 ps at the tree stage, later once routed (runs/014, runs/018, runs/019).
-- Utilization at freeze: the main line's top places at 49.1% of its placeable rows against 52%, within the project's 3 points (runs/020 trial S); before the early repair it placed at 47.9% (runs/019).
-- `make signoff` ran end to end once (runs/014); its top detailed route is bounded to six iterations, set on the command line, since an unbounded one does not end within a session. The main line's top has not been through it.
+- Setup at SS misses by 25.5 ps in the top's sign-off (28 endpoints): `meas_tvalid` into the ingress's index and the sequencer's position registers, ten logic levels after its 400 ps input budget, and the lane head's select `lane_head.op[0][6]` and `op[0][7]` into its slot registers (runs/021).
+- Hold misses by 62.9 ps at SS (3 endpoints) and 56.9 ps at FF (23): the ECO now puts hold cells on the routed top, sized on its extracted wires, in two rounds (1,852 endpoints below 5 ps before it); what is left is short of setup room, since the capture clocks of the lane head's slot registers and the map read data registers come late, and one hold cell costs 105 to 130 ps at SS for 35 to 48 ps at FF. The capture clocks need moving at the tree stage (runs/020, runs/021).
+- Slew: 336 pins over the 320 ps limit at SS on the routed wires, the worst at the map banks' write data registers behind one buffer driving 65 fF across six banks. A repair on the routed top mended 130 nets but its detailed route ended with 2 violations, so it is not on the main line (runs/021).
+- Port-register clock skew: 22 to 35 of 852 port registers are over 50 ps from their mean, up to 66.9 ps at FF, the ingress's beat registers in the depth field's shared channel (runs/021).
+- Block-wide insertion and skew: 749.8 ps and 267.2 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.6 to 749.8 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/021).
+- Flat timing: control into tile 7 misses setup by 31.7 ps at SS, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 4.6 ps at FF (runs/021).
+- The sign-off run of runs/021 ran on the build folder's stages, each up to date by its stamp, with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. A third ECO round gained 5.2 ps of setup and is not on the main line.
 - CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit a472dcb (11 passed, 0 failed).
 
 ## RTL freeze
