@@ -109,7 +109,7 @@ The sign-off steps of ``make signoff`` ran on the build folder, each up to date 
    SIGNOFF STEP PASS top-final
    SIGNOFF FAIL eme_top (not signed off): 23 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
    SIGNOFF STEP FAIL top-flat, top-skew
-   SIGNOFF STEP PASS top-utilization, top-vt
+   SIGNOFF STEP PASS top-utilization, top-vt, top-scan-shift
 
 Routing, DRC and LVS failed only on their pending rows: each found nothing under its row (``nothing fails under the pending row eme_top:drc: remove the row``); the rows are removed.
 DRC ran on 505 of the die's 2,522 windows (4,753 s, most of the run's 97 minutes); LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS deck), with the SRAMs as their LEF pins and the tiles traced to their pins.
@@ -142,5 +142,20 @@ The project's checks on the same top:
      FF  551.8 ps, skew 234.2 ps
    utilization at placement 49.1% (PASS, within 3 points of 52%); 56.6% of the placeable rows routed
    SLVT 9.0% (3,597 of 39,803 cells, PASS)
+   scan shift (scripts/scan_shift.py): 109,540 of 109,540 flip-flops of the top and its tiles through 16 chains (PASS)
 
 Against record 014's routed top: setup -344.1 to -25.5 ps, hold at FF -116.7 to -56.9 ps on 23 endpoints against 1,194, route violations 3,070 to 0, shorts 229 to 0, slew misses at SS 743 to 336, block-wide insertion at SS 964.9 to 749.8 ps and skew 414.2 to 267.2 ps.
+
+Hand-off views and CI
+---------------------
+
+``make handoff`` built every view from these final databases in 24 min 40 s (22:03 to 22:28 UTC), and its read-back checks passed: LEF, Liberty and netlists of both levels at SS, TT and FF in the functional mode and at SS in shift mode, the top's models against its flat timing at SS, TT and FF, and the GDS (16 SRAM instances, each tile's layout the same as the tile's own GDS).
+``make pin-order`` now reads the top's routed database; the table did not change.
+CI passed from a fresh clone of commit fc037ea with an empty HOME: 11 passed, 0 failed, in 989 s.
+
+Not checked
+-----------
+
+``make signoff`` has not run from an empty build folder on this top; its steps ran on the build folder as described above.
+The third ECO round and the slew repair ran outside make, in a folder of their own.
+The DRC deck of the sign-off run covers 505 of the die's 2,522 windows, as the sign-off command draws them.

@@ -8,7 +8,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 021: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is now detailed-routed with the flow's own settings and no violations, and its sign-off run passes routing, DRC (on its 505 windows) and LVS; it ran at commit eff24d5 and fails with 23 checks passed, on setup (-25.5 ps at SS, 28 endpoints), hold (-62.9 ps at SS on 3 endpoints, -56.9 ps at FF on 23), slew (336 pins over the limit at SS) and port-register clock skew (up to 66.9 ps against 50 at FF); routing, DRC and LVS failed in that run only on their pending rows, which had nothing left under them and are removed (runs/021). The project's checks on the same top: flat timing fails (setup -31.7 ps at SS, control into tile 7), block-wide insertion and skew fail (749.8 ps and 267.2 ps at SS against 600 and 100), utilization and SLVT share pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is now detailed-routed with the flow's own settings and no violations, and its sign-off run passes routing, DRC (on its 505 windows) and LVS; it ran at commit eff24d5 and fails with 23 checks passed, on setup (-25.5 ps at SS, 28 endpoints), hold (-62.9 ps at SS on 3 endpoints, -56.9 ps at FF on 23), slew (336 pins over the limit at SS) and port-register clock skew (up to 66.9 ps against 50 at FF); routing, DRC and LVS failed in that run only on their pending rows, which had nothing left under them and are removed (runs/021). The project's checks on the same top: flat timing fails (setup -31.7 ps at SS, control into tile 7), block-wide insertion and skew fail (749.8 ps and 267.2 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
@@ -27,7 +27,7 @@ The RTL is frozen at commit f404394 (see "RTL freeze" below).
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC and LVS pass in sign-off | runs/021 | eff24d5 |
 | SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 9.0% routed (3,597 of 39,803 cells) | runs/021 | eff24d5 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.68% (11.8 mV) at 322.6 mW | runs/021 | eff24d5 |
-| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 110,293 of 110,293 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/018) | runs/014; runs/018 | 6863095 |
+| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/021) | runs/014; runs/021 | 6863095; eff24d5 |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
 | Layer stream against the model | match on the sustained workload | top bench 12 of 12 runs pass (runs/007); tile bench 8 of 8 and tile gate-level runs 8 of 8 in sign-off | runs/007; runs/008 | 21be675; 8f430de |
@@ -76,7 +76,7 @@ The integrator's manual is `doc/integration.rst`, and the pin order is `doc/pin_
 | `eme_top_{SS,TT,FF}.spef`, `eme_tile_{SS,TT,FF}.spef` | extracted parasitics (ASAP7 has one rule set, so the three are the same) | `flow/top/extract.tcl`, `flow/tile/extract.tcl` |
 | `eme_top_{func,shift}.sdc`, `eme_tile_{func,shift}.sdc` | constraints of each mode | `constraints/` |
 
-The views of record 014's databases were built in 18 min 49 s (runs/018); the top's are those of a design that is not signed off.
+The views of record 021's databases (the top detailed-routed with no violations, after two ECO rounds) were built in 24 min 40 s, and every read-back check passed (runs/021); the top's are those of a design that is not signed off.
 
 ## Layout
 
@@ -105,7 +105,7 @@ The main items:
 - Block-wide insertion and skew: 749.8 ps and 267.2 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.6 to 749.8 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/021).
 - Flat timing: control into tile 7 misses setup by 31.7 ps at SS, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 4.6 ps at FF (runs/021).
 - The sign-off run of runs/021 ran on the build folder's stages, each up to date by its stamp, with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. A third ECO round gained 5.2 ps of setup and is not on the main line.
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit a472dcb (11 passed, 0 failed).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit fc037ea with an empty HOME (11 passed, 0 failed, 989 s).
 
 ## RTL freeze
 
