@@ -7,9 +7,8 @@ It takes the measurement stream from the depth front end, which abuts it, and re
 Ports, registers and the outcome of every conflict are in the interface manual, and the arithmetic is in the specification.
 
 The macro is not signed off.
-The figures below come from the routed databases of ``make signoff`` (runs/014) unless another run is named.
-That top was built before the changes of runs/019, which moved the measurement ports, shared the depth banks' write registers and copied the layer port's select, and the current top has been taken to global routing only, so its routed figures will differ.
-At that run the top's detailed route was bounded to six iterations and left 3,070 violations with 229 shorts, and setup and hold both miss at SS and FF (see "Not checked" at the end).
+The figures below come from the detailed-routed top of runs/021 (no route violations; DRC and LVS pass in its sign-off run, after two ECO rounds of hold cells) unless another run is named; figures marked runs/014 come from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
+Setup and hold still miss at SS and FF (see "Not checked" at the end).
 
 Outline
 -------
@@ -70,7 +69,7 @@ Clocks
 A root buffer at the corner drives the trunk to the tiles, the top's register tree and the SRAM clocks.
 
 The clock tree misses its targets of 600 ps insertion and 100 ps skew block-wide.
-The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires (runs/014):
+The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the detailed-routed top of runs/021:
 
 .. list-table:: ``clk`` from the pin, measured flat
    :header-rows: 1
@@ -80,28 +79,28 @@ The SoC clock should expect the figures measured flat, with all eight tiles and 
      - Skew, ps
      - Mean at the port registers, ps
    * - SS
-     - 964.9
-     - 414.2
-     - 807.1
+     - 749.8
+     - 267.2
+     - 672.2
    * - TT
-     - 807.7
-     - 372.9
-     - 653.3
+     - 619.6
+     - 242.9
+     - 538.5
    * - FF
-     - 728.4
-     - 356.1
-     - 574.1
+     - 551.8
+     - 234.2
+     - 469.0
 
-At SS the top's own registers spread from 550.7 to 964.9 ps, and the trunk alone reaches the tiles' clock pins at about 415 ps (runs/014).
-The port registers are clocked up to 124.6 ps from their mean at SS (12 of 836 over the 50 ps limit), and the clock slew reaches 164.4 ps at TT against 60 ps (runs/014).
-``ring_clk`` reaches its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it (runs/014).
+At SS the tiles' registers lie at 625.6 to 700.2 ps and the top's own spread from 482.6 to 749.8 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/021, runs/010).
+The port registers are clocked up to 56.5 ps from their mean at SS (22 of 852 over the 50 ps limit) and up to 66.9 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (runs/021); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
+``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; it was not read out on the top of runs/021.
 The timing models state each clock's earliest and latest register arrival as its clock tree path, so an SoC timing run sees this insertion without further setting.
 
 Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the block's own port registers, not from the ``clk`` pin.
-The SoC's interface registers must therefore be clocked at that arrival (807.1 ps after the pin at SS, runs/014), or the difference must be taken from the budget.
+The SoC's interface registers must therefore be clocked at that arrival (672.2 ps after the pin at SS, 469.0 ps at FF, runs/021), or the difference must be taken from the budget.
 An input delay is the share of the cycle spent outside the block before the pin, and an output delay is the share needed outside after the pin, setup included.
 
 .. list-table:: Budgets in func mode, from the top's func constraints
@@ -145,7 +144,7 @@ The minimum delays of 0 put the SoC's hold margin at the mean arrival edge: an i
 In shift mode every scan port has 4.5 ns on its chain's clock, and the functional ports are bounded to 1 ns with no hold check.
 
 After the top's clock tree every port path met setup and ``meas_tvalid`` missed hold by 7.8 ps (runs/009).
-On the routed top the outputs miss setup by 36.7 ps at SS on ``layer_tdata[224]`` and three more bits, pass at TT and FF, and keep at least 48.7 ps of hold, and ``rst_n`` keeps 783.1 ps of recovery at SS (runs/014).
+On the routed top the outputs miss setup by 36.7 ps at SS on ``layer_tdata[224]`` and three more bits, pass at TT and FF, and keep at least 48.7 ps of hold, and ``rst_n`` keeps 783.1 ps of recovery at SS (runs/014); on the top of runs/021 the 20 worst setup paths at SS end inside the block, and the outputs' own slacks were not read out.
 
 Supply
 ------
@@ -167,16 +166,16 @@ Both are measured with ideal supplies at the bumps, so the SoC must deliver the 
      - Run
    * - ``eme_top``
      - 2.5%
-     - 2.39% (16.7 mV)
-     - 2.43% (17.0 mV)
-     - runs/014
+     - 1.68% (11.8 mV)
+     - 1.62% (11.3 mV)
+     - runs/021
    * - ``eme_tile``, fed at its M6 pins
      - 0.5%
      - 0.30% (2.09 mV)
      - 0.33% (2.28 mV)
      - runs/014
 
-The block draws 330.3 mW at TT on the workload, 303.7 mW of it in the eight tiles and sixteen SRAMs, where each SRAM counts as 3 mW (runs/014).
+The block draws 322.6 mW on the workload in the sign-off run of runs/021 (330.3 mW in runs/014, 303.7 mW of it in the eight tiles and sixteen SRAMs, where each SRAM counts as 3 mW).
 
 Resets
 ------
@@ -301,10 +300,9 @@ The constraints find the mean clock arrival at the port registers with ``at_mean
 Not checked
 -----------
 
-- The top's route is not legal: 3,070 violations after six detailed-route iterations, 13 of 16 DRC rule items failing and 229 shorts in LVS, nearly all in the depth field's shared SRAM channel (runs/014). The GDS is therefore neither DRC- nor LVS-clean.
-- Setup misses by 344.1 ps at SS and hold by 140.0 ps at SS and 116.7 ps at FF on the top's register paths, flat as in sign-off, and 743 pins exceed the slew limit at SS (runs/014). A route stage that repairs the test nets in a pass of its own reached -70.4 ps of setup at SS and -196.4 ps of hold at FF in a trial, but has not yet gone through a whole run (runs/014).
-- Clock insertion and skew, port-register skew and clock slew miss their limits as above.
-- The hand-off files come from the databases of runs/014, which were built before the route stage took its separate repair pass for the test nets, so they do not show that change.
+- Setup misses by 25.5 ps at SS on 28 endpoints and hold by 62.9 ps at SS (3 endpoints) and 56.9 ps at FF (23) on the top's register paths, and 336 pins exceed the slew limit at SS (runs/021). Flat with the tiles, control into tile 7 misses setup by 31.7 ps, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 4.6 ps at FF.
+- Clock insertion and skew and port-register skew miss their limits as above.
+- DRC ran on 505 of the die's 2,522 windows, as the sign-off command draws them; LVS traced metal and vias to the cells' pins, since the kit has no LVS deck, with the SRAMs as their LEF pins.
 - The timing models cover func mode only and carry no port budgets, and they were read back for their pins and clock arcs but not compared path by path with the netlist.
 - The LEF abstracts were read back but not used in an SoC floorplan.
 - The SRAM figures rest on the typical-only view, and the SRAMs have no layout.
