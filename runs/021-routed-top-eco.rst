@@ -112,6 +112,7 @@ The sign-off steps of ``make signoff`` ran on the build folder, each up to date 
    SIGNOFF STEP PASS top-utilization, top-vt, top-scan-shift
 
 Routing, DRC and LVS failed only on their pending rows: each found nothing under its row (``nothing fails under the pending row eme_top:drc: remove the row``); the rows are removed.
+With the rows removed, ``signoff run signoff/eme_top.toml -j 4 --only routing,lvs,drc --out build/signoff/eme_top.rows`` on the same top (22:02 to 22:50 UTC) gave ``PASS routing 6 of 6``, ``PASS lvs 7 of 7`` and ``PASS drc 3 of 3`` (2,831 s).
 DRC ran on 505 of the die's 2,522 windows (4,753 s, most of the run's 97 minutes); LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS deck), with the SRAMs as their LEF pins and the tiles traced to their pins.
 The rest of the top's checks:
 

@@ -8,7 +8,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 021: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is now detailed-routed with the flow's own settings and no violations, and its sign-off run passes routing, DRC (on its 505 windows) and LVS; it ran at commit eff24d5 and fails with 23 checks passed, on setup (-25.5 ps at SS, 28 endpoints), hold (-62.9 ps at SS on 3 endpoints, -56.9 ps at FF on 23), slew (336 pins over the limit at SS) and port-register clock skew (up to 66.9 ps against 50 at FF); routing, DRC and LVS failed in that run only on their pending rows, which had nothing left under them and are removed (runs/021). The project's checks on the same top: flat timing fails (setup -31.7 ps at SS, control into tile 7), block-wide insertion and skew fail (749.8 ps and 267.2 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is now detailed-routed with the flow's own settings and no violations, and its sign-off run passes routing, DRC (on its 505 windows) and LVS; it ran at commit eff24d5 and fails with 23 checks passed, on setup (-25.5 ps at SS, 28 endpoints), hold (-62.9 ps at SS on 3 endpoints, -56.9 ps at FF on 23), slew (336 pins over the limit at SS) and port-register clock skew (up to 66.9 ps against 50 at FF); routing, DRC and LVS failed in that run only on their pending rows, which had nothing left under them and are removed, and a run of those three checks alone then passed them (runs/021). The project's checks on the same top: flat timing fails (setup -31.7 ps at SS, control into tile 7), block-wide insertion and skew fail (749.8 ps and 267.2 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
