@@ -130,26 +130,182 @@ source flow/top/eco_hold.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
-set hold_cells [eco_hold::run 5.0]
+
+# With ECO_SLEW=1 the round first mends slew and capacitance on the
+# extracted wires: the route stage's repair saw only global-route wires, and
+# the routed top had 336 pins over the 320 ps limit at SS, the worst behind
+# one BUFx16f driving 65 fF across six SRAM columns (runs/021). New and
+# resized cells are legalized alone, and their nets routed again.
+set slew_nets {}
+set slew_cells 0
+if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+    set block [ord::get_db_block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    # (a session that captured reports with utl::teeStringBegin ended with
+    # "can not find channel named file4" after its database was written)
+    proc misses {} {
+        return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    }
+    puts "slew and capacitance misses before: [misses]"
+    repair_design
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set slew_cells [llength $changed]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                lappend slew_nets [$iterm getNet]
+            }
+        }
+    }
+    set slew_nets [lsort -unique $slew_nets]
+    if {$slew_cells > 0} {
+        eco_hold::legalize $changed
+    }
+    puts "slew repair: $slew_cells cells new or resized, [llength $slew_nets] nets, misses left [misses] (new nets without wires)"
+    slacks "after slew repair"
+}
+
+# With ECO_SKEW=1 registers whose clock comes too early or too late for
+# their paths take it from another leaf or through a short chain
+# (flow/top/eco_skew.tcl), on the scan-in holds that
+# flow/top/scan_hold.tcl wrote for this round's input.
+set skew_moves 0
+set skew_nets {}
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+    source flow/top/eco_skew.tcl
+    set skew_moves [eco_skew::run $::env(OUT)/$eco_in.scan_hold]
+    set skew_cells [concat $eco_skew::new_cells [eco_skew::mend_scan_ins]]
+    if {[llength $skew_cells] > 0} {
+        eco_hold::legalize $skew_cells
+    }
+    set skew_nets [eco_skew::touched_nets]
+    slacks "after clock moves"
+}
+
+# OpenSTA crashed (free(): invalid size) in the estimate that hold cells
+# judge setup by, once clock pins of extracted nets had moved in this
+# session (repair_design's edits ahead of it did not, in a trial of record
+# 021), so a round that moves clocks leaves the hold cells to the next
+# round, on its own extraction.
+if {$skew_moves > 0} {
+    set hold_cells 0
+} else {
+    set hold_cells [eco_hold::run 5.0]
+}
 puts "eco hold: [eco_hold::drop_orphans] cells taken out destroyed"
 puts "eco hold: [eco_hold::unroute_touched] routed nets to route again"
+set rerouted 0
+foreach net [concat $slew_nets $skew_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "slew repair and clock moves: $rerouted routed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/$eco_out.congestion.rpt
 foreach item $eco_hold::short {
     puts [format "eco hold: %s at %.1f ps, %s" {*}$item]
 }
+# The nets named in a detailed route's violations, read from its report.
+proc violation_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend nets $name
+    }
+    return [lsort -unique $nets]
+}
+
+proc violation_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+# The detailed route; where it stops with DRT-1231 (a pin without an access
+# point, on a net that the round did not touch: record 022's round 4 at a map
+# write register's D pin beside new cells), that pin's net loses its wires
+# and the route starts again, three times at most.
+# The router's own lines go to a file beside the report as well, since the
+# error that stops it names only the message's number.
+proc route_round {report} {
+    for {set attempt 1} {1} {incr attempt} {
+        set lines [file rootname $report].route_$attempt.log
+        utl::teeFileBegin $lines
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        set handle [open $lines]
+        set text [read $handle]
+        close $handle
+        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+            error $message
+        }
+        set block [ord::get_db_block]
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+        if {$iterm eq "NULL"} {
+            error "$message: $pin_name not found in the database"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "$message (its net has no wires to remove)"
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts "detailed route stopped at $pin_name without an access point: [$net getName] routed again"
+    }
+}
+
 set violations 0
-if {$hold_cells > 0} {
+if {$hold_cells > 0 || $slew_cells > 0 || $skew_moves > 0} {
     eco_hold::report_far
     check_placement -verbose
     puts "eco hold: [llength [eco_hold::touched_nets]] nets routed again"
     set_thread_count 8
-    detailed_route -output_drc $::env(OUT)/$eco_out.drc.rpt -verbose 1
-    set_thread_count 4
-    if {[file exists $::env(OUT)/$eco_out.drc.rpt]} {
-        set handle [open $::env(OUT)/$eco_out.drc.rpt]
-        set violations [regexp -all -line {^violation type} [read $handle]]
-        close $handle
+    route_round $::env(OUT)/$eco_out.drc.rpt
+    set violations [violation_count $::env(OUT)/$eco_out.drc.rpt]
+    # A route that ends with violations routes their nets again from
+    # scratch, twice at most: the slew repair trial's route ended with two
+    # M2 spacing violations beside the map SRAMs' pins (runs/021).
+    for {set again 1} {$again <= 2 && $violations > 0} {incr again} {
+        set block [ord::get_db_block]
+        set names [violation_nets $::env(OUT)/$eco_out.drc.rpt]
+        set cleared 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "detailed route $again: $violations violations, $cleared of [llength $names] nets routed again"
+        if {$cleared == 0} break
+        file rename -force $::env(OUT)/$eco_out.drc.rpt $::env(OUT)/$eco_out.drc_$again.rpt
+        route_round $::env(OUT)/$eco_out.drc.rpt
+        set violations [violation_count $::env(OUT)/$eco_out.drc.rpt]
     }
+    set_thread_count 4
 }
 global_connect
 check_supplies
@@ -159,6 +315,8 @@ puts $summary $before
 puts $summary $after
 puts $summary "cells_to_slvt $swapped_setup"
 puts $summary "cells_to_slower $swapped_hold"
+puts $summary "slew_cells $slew_cells"
+puts $summary "clock_moves $skew_moves"
 puts $summary "hold_cells $hold_cells"
 puts $summary "hold_endpoints_short [llength $eco_hold::short]"
 puts $summary "drc_violations $violations"

@@ -83,6 +83,27 @@ proc eco_hold::first_delay {pin} {
     return [expr {80.0 + 0.65 * $slew}]
 }
 
+# Of the given pins, the one that takes the most cells, up to wanted, within
+# its setup room: {pin cells}, cells 0 where none has room.
+proc eco_hold::best_pin {pins wanted} {
+    variable step_slow
+    variable setup_reserve
+    set best_pin {}
+    set best 0
+    foreach pin $pins {
+        # an unconstrained setup check reads as a huge slack
+        set room [expr {min([get_property $pin slack_max], 1000.0) - $setup_reserve}]
+        set first [first_delay $pin]
+        set allowed [expr {$room < $first ? 0 : 1 + int(floor(($room - $first) / $step_slow))}]
+        set cells [expr {min($wanted, $allowed)}]
+        if {$cells > $best} {
+            set best $cells
+            set best_pin $pin
+        }
+    }
+    return [list $best_pin $best]
+}
+
 # the pins and their cell counts for every endpoint below the margin
 proc eco_hold::plan {margin} {
     variable step_fast
@@ -98,6 +119,7 @@ proc eco_hold::plan {margin} {
     # cells go on a pin that every failing path passes.
     set ends [dict create]
     set paths [dict create]
+    set path_slacks [dict create]
     foreach corner {FF SS} {
         foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 10000000 \
                 -endpoint_path_count 10 -slack_max $margin] {
@@ -107,6 +129,7 @@ proc eco_hold::plan {margin} {
                 dict set ends $name $corner $slack
             }
             dict lappend paths $name [path_pins $path]
+            dict lappend path_slacks $name [list $corner $slack]
         }
     }
     dict for {name lists} $paths {
@@ -136,26 +159,44 @@ proc eco_hold::plan {margin} {
             lappend short [list $name $worst "deeper than $deepest ps"]
             continue
         }
-        set best_pin {}
-        set best 0
-        foreach pin [dict get $item pins] {
-            # an unconstrained setup check reads as a huge slack
-            set room [expr {min([get_property $pin slack_max], 1000.0) - $setup_reserve}]
-            set first [first_delay $pin]
-            set allowed [expr {$room < $first ? 0 : 1 + int(floor(($room - $first) / $step_slow))}]
-            set cells [expr {min($wanted, $allowed)}]
-            if {$cells > $best} {
-                set best $cells
-                set best_pin $pin
+        lassign [best_pin [dict get $item pins] $wanted] best_pin best
+        set picks [list [list $best_pin $best]]
+        # Where no pin that every failing path passes has the setup room,
+        # each failing path takes its cells on its own branch: the map's
+        # read data registers meet their SRAMs' outputs only in the last
+        # gates of the read multiplexer, while the branch from each SRAM
+        # has the SRAM's lead as setup room.
+        if {$best < $wanted} {
+            set branch_picks {}
+            set covered 1
+            foreach pins [dict get $paths $name] item_slack [dict get $path_slacks $name] {
+                lassign $item_slack corner slack
+                set step [expr {$corner eq "FF" ? $step_fast : $step_slow_least}]
+                set need [expr {int(ceil(($margin - $slack) / $step))}]
+                if {$need <= 0} continue
+                lassign [best_pin [candidates $pins] $need] pin cells
+                if {$cells < $need} {
+                    set covered 0
+                }
+                if {$cells > 0} {
+                    lappend branch_picks [list $pin $cells]
+                }
+            }
+            if {$covered && [llength $branch_picks] > 0} {
+                set picks $branch_picks
+                set best $wanted
             }
         }
         if {$best < $wanted} {
             lappend short [list $name $worst "setup room for $best of $wanted cells"]
         }
-        if {$best <= 0} continue
-        set key [get_full_name $best_pin]
-        if {![dict exists $chosen $key] || [lindex [dict get $chosen $key] 1] < $best} {
-            dict set chosen $key [list $best_pin $best]
+        foreach pick $picks {
+            lassign $pick pin cells
+            if {$cells <= 0} continue
+            set key [get_full_name $pin]
+            if {![dict exists $chosen $key] || [lindex [dict get $chosen $key] 1] < $cells} {
+                dict set chosen $key [list $pin $cells]
+            }
         }
     }
     puts [format "eco hold: %d endpoints below %.1f ps, %d pins chosen, %d endpoints short" \
