@@ -119,23 +119,30 @@ $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.stamp
 # extraction, flavor swaps and hold cells on the routed top
 $(TOP_OUT)/7_eco.stamp: $(TOP_OUT)/7_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/common/names.tcl flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_hold.tcl \
-		flow/top/eco_skew.tcl flow/top/scan_hold.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+		flow/top/eco_skew.tcl flow/top/scan_hold.tcl flow/top/eco_route.tcl flow/top/eco_retry.tcl flow/top/eco_retry.sh \
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
 		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib
 # Four rounds, each on its own extraction: a round's hold cells and reroutes
 # move other paths' slacks, which only the next extraction shows. Rounds 1
 # and 2 swap flavors and add hold cells; round 3 mends slew and moves clock
 # pins between leaves (on the shift mode's scan-in holds), and round 4 mends
 # the slew that is left and adds the hold cells that those changes call for.
+# A round whose detailed route stops or ends with violations is routed again
+# in sessions of its own (flow/top/eco_retry.sh).
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/7_eco.stamp
 	$(call run_top_stage,7_extract,STAGE=7_route openroad -exit -no_init flow/top/extract.tcl)
 	$(call run_top_stage,7_eco_1,ECO_IN=7_route ECO_OUT=7_eco_1 openroad -exit -no_init flow/top/eco.tcl)
+	$(call run_top_stage,7_eco_1_retry,ECO_OUT=7_eco_1 flow/top/eco_retry.sh)
 	$(call run_top_stage,7_extract_1,STAGE=7_eco_1 openroad -exit -no_init flow/top/extract.tcl)
 	$(call run_top_stage,7_eco_2,ECO_IN=7_eco_1 ECO_OUT=7_eco_2 openroad -exit -no_init flow/top/eco.tcl)
+	$(call run_top_stage,7_eco_2_retry,ECO_OUT=7_eco_2 flow/top/eco_retry.sh)
 	$(call run_top_stage,7_extract_2,STAGE=7_eco_2 openroad -exit -no_init flow/top/extract.tcl)
 	$(call run_top_stage,7_scan_hold_2,ECO_IN=7_eco_2 SHIFT_SDC=$(TOP_SHIFT_SDC) openroad -exit -no_init flow/top/scan_hold.tcl)
 	$(call run_top_stage,7_eco_3,ECO_IN=7_eco_2 ECO_OUT=7_eco_3 ECO_SLEW=1 ECO_SKEW=1 openroad -exit -no_init flow/top/eco.tcl)
+	$(call run_top_stage,7_eco_3_retry,ECO_OUT=7_eco_3 flow/top/eco_retry.sh)
 	$(call run_top_stage,7_extract_3,STAGE=7_eco_3 openroad -exit -no_init flow/top/extract.tcl)
 	$(call run_top_stage,7_eco,ECO_IN=7_eco_3 ECO_OUT=7_eco ECO_SLEW=1 openroad -exit -no_init flow/top/eco.tcl)
+	$(call run_top_stage,7_eco_retry,ECO_OUT=7_eco flow/top/eco_retry.sh)
 
 $(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/final.tcl flow/top/gds.py flow/top/placeable.tcl \
@@ -194,6 +201,6 @@ top-signoff: $(TOP_OUT)/8_final.gds
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_extract_1 7_eco_2 7_extract_2 7_scan_hold_2 7_eco_3 7_extract_3 7_eco 8_final 8_gds; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true

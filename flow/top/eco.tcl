@@ -215,97 +215,25 @@ global_route -end_incremental -congestion_report_file $::env(OUT)/$eco_out.conge
 foreach item $eco_hold::short {
     puts [format "eco hold: %s at %.1f ps, %s" {*}$item]
 }
-# The nets named in a detailed route's violations, read from its report.
-proc violation_nets {report} {
-    set nets {}
-    if {![file exists $report]} {
-        return $nets
-    }
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-        lappend nets $name
-    }
-    return [lsort -unique $nets]
-}
-
-proc violation_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set handle [open $report]
-    set count [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-    return $count
-}
-
-# The detailed route; where it stops with DRT-1231 (a pin without an access
-# point, on a net that the round did not touch: record 022's round 4 at a map
-# write register's D pin beside new cells), that pin's net loses its wires
-# and the route starts again, three times at most.
-# The router's own lines go to a file beside the report as well, since the
-# error that stops it names only the message's number.
-proc route_round {report} {
-    for {set attempt 1} {1} {incr attempt} {
-        set lines [file rootname $report].route_$attempt.log
-        utl::teeFileBegin $lines
-        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-        utl::teeFileEnd
-        if {!$failed} {
-            return
-        }
-        set handle [open $lines]
-        set text [read $handle]
-        close $handle
-        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-            error $message
-        }
-        set block [ord::get_db_block]
-        set split [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
-        if {$iterm eq "NULL"} {
-            error "$message: $pin_name not found in the database"
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "$message (its net has no wires to remove)"
-        }
-        odb::dbWire_destroy [$net getWire]
-        puts "detailed route stopped at $pin_name without an access point: [$net getName] routed again"
-    }
-}
-
+# The detailed route, in this session first. Where it stops with DRT-1231
+# (a pin without an access point: in record 022 a map write register's D
+# pin, on a net that the round had not touched, which the router ripped up
+# in its third iteration and then found no access for), or ends with
+# violations, the nets concerned lose their wires and the database is
+# written as ECO_OUT_retry.odb, for flow/top/eco_retry.tcl to route again in
+# a session of its own: a second detailed_route in this session, after the
+# first had stopped, ended with 56 violations that no iteration cleared.
+source flow/top/eco_route.tcl
 set violations 0
+set retry 0
 if {$hold_cells > 0 || $slew_cells > 0 || $skew_moves > 0} {
     eco_hold::report_far
     check_placement -verbose
     puts "eco hold: [llength [eco_hold::touched_nets]] nets routed again"
-    set_thread_count 8
-    route_round $::env(OUT)/$eco_out.drc.rpt
-    set violations [violation_count $::env(OUT)/$eco_out.drc.rpt]
-    # A route that ends with violations routes their nets again from
-    # scratch, twice at most: the slew repair trial's route ended with two
-    # M2 spacing violations beside the map SRAMs' pins (runs/021).
-    for {set again 1} {$again <= 2 && $violations > 0} {incr again} {
-        set block [ord::get_db_block]
-        set names [violation_nets $::env(OUT)/$eco_out.drc.rpt]
-        set cleared 0
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        puts "detailed route $again: $violations violations, $cleared of [llength $names] nets routed again"
-        if {$cleared == 0} break
-        file rename -force $::env(OUT)/$eco_out.drc.rpt $::env(OUT)/$eco_out.drc_$again.rpt
-        route_round $::env(OUT)/$eco_out.drc.rpt
-        set violations [violation_count $::env(OUT)/$eco_out.drc.rpt]
+    set retry [eco_route::route $::env(OUT)/$eco_out 1]
+    if {!$retry} {
+        set violations [eco_route::violation_count $::env(OUT)/$eco_out.drc.rpt]
     }
-    set_thread_count 4
 }
 global_connect
 check_supplies
@@ -319,6 +247,12 @@ puts $summary "slew_cells $slew_cells"
 puts $summary "clock_moves $skew_moves"
 puts $summary "hold_cells $hold_cells"
 puts $summary "hold_endpoints_short [llength $eco_hold::short]"
+if {$retry} {
+    puts $summary "drc_violations pending: routed again by flow/top/eco_route.tcl"
+    close $summary
+    write_db $::env(OUT)/${eco_out}_retry.odb
+    exit 0
+}
 puts $summary "drc_violations $violations"
 close $summary
 save_stage $eco_out
