@@ -248,7 +248,7 @@ puts $summary "clock_moves $skew_moves"
 puts $summary "hold_cells $hold_cells"
 puts $summary "hold_endpoints_short [llength $eco_hold::short]"
 if {$retry} {
-    puts $summary "drc_violations pending: routed again by flow/top/eco_route.tcl"
+    puts $summary "drc_violations pending: routed again by flow/top/eco_retry.tcl"
     close $summary
     write_db $::env(OUT)/${eco_out}_retry.odb
     exit 0
