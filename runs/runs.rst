@@ -682,8 +682,26 @@ Each record explains the runs it names.
      - not run
      - 2 violations after 64 iterations
      - not recorded
+   * - 022
+     - top, four ECO rounds: hold cells per failing branch, slew repair, clock moves
+     - final, sign-off
+     - -22.5
+     - -101.4
+     - -22.5 (FF, 1 endpoint); SS +5.6
+     - not run
+     - 0 in the router; sign-off DRC see record 022
+     - 7,679.3
+   * - 022 trial
+     - top, a fifth and sixth round by hand (clock moves judged on D and SI, slew repair with a 20% margin)
+     - see record 022
+     - see record 022
+     - see record 022
+     - see record 022
+     - not run
+     - see record 022
+     - see record 022
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
 ``eme_top_drc.png`` shows the 3,039 violations left by record 011's detailed route bounded to five iterations (``scripts/congestion_boxes.py`` on ``7_route.drc.rpt``, drawn by ``flow/top/image.py``): they lie in the south half of the depth field's shared channel at x = 172 um and at its mouth, and a few in the map field's channel at x = 96 um.
-``eme_top_route.png`` shows the routed top of record 021 (two ECO rounds) without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.
+``eme_top_route.png`` shows the routed top of record 022 (four ECO rounds) without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.
