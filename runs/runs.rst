@@ -692,14 +692,14 @@ Each record explains the runs it names.
      - 0 in the router; sign-off DRC see record 022
      - 7,679.3
    * - 022 trial
-     - top, a fifth and sixth round by hand (clock moves judged on D and SI, slew repair with a 20% margin)
-     - see record 022
-     - see record 022
-     - see record 022
-     - see record 022
+     - top, a fifth and sixth round by hand (clock moves judged on D and SI, slew repair with a 20% margin; not kept)
+     - final
+     - -138.2
+     - -4,317.6
+     - -13.2 (FF), +4.9 (SS)
      - not run
-     - see record 022
-     - see record 022
+     - 0 violations in the router
+     - 7,715.7
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

@@ -19,7 +19,10 @@
 # register and of the next register in its chain included, and a port
 # register stays within the window round the clock's mean. The scan-in holds
 # come from a session of their own in the shift mode (flow/top/scan_hold.tcl),
-# since this one holds scan off by case analysis.
+# since this one holds scan off by case analysis; the functional mode times
+# the scan-in pins as well, so the slacks into a register are read on its D
+# and its scan-in pin (record 022's round 3 read the D pin alone, and two
+# shadow registers' scan-in holds then missed by up to 61.7 ps at SS).
 #
 # Where no leaf of the register's clock gate stands within reach at the
 # arrival it needs, and it needs a later clock, a chain of one to three
@@ -228,12 +231,13 @@ proc eco_skew::worst_of {args} {
 proc eco_skew::slacks {inst_name} {
     variable corners
     set cell [sta::find_instance $inst_name]
-    set data [pin_of $inst_name D]
+    # the functional mode times the scan-in too
+    set inputs [lmap port {D SI} {set pin [pin_of $inst_name $port]; if {$pin eq ""} continue; set pin}]
     set result [dict create]
     foreach corner $corners {
         set values {}
         foreach side {max min} {
-            lappend values [expr {$data eq "" ? 1e6 : [worst_of -to $data -path_delay $side -corner $corner]}]
+            lappend values [expr {$inputs eq {} ? 1e6 : [worst_of -to $inputs -path_delay $side -corner $corner]}]
         }
         foreach side {max min} {
             lappend values [worst_of -from $cell -path_delay $side -corner $corner -group_path_count 1]
