@@ -7,7 +7,7 @@ It takes the measurement stream from the depth front end, which abuts it, and re
 Ports, registers and the outcome of every conflict are in the interface manual, and the arithmetic is in the specification.
 
 The macro is not signed off.
-The figures below come from the detailed-routed top of runs/021 (no route violations; DRC and LVS pass in its sign-off run, after two ECO rounds of hold cells) unless another run is named; figures marked runs/014 come from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
+The figures below come from the detailed-routed top of runs/022 (no route violations; DRC and LVS pass in its sign-off run, after four ECO rounds) unless another run is named; figures marked runs/014 come from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
 Setup and hold still miss at SS and FF (see "Not checked" at the end).
 
 Outline
@@ -69,7 +69,7 @@ Clocks
 A root buffer at the corner drives the trunk to the tiles, the top's register tree and the SRAM clocks.
 
 The clock tree misses its targets of 600 ps insertion and 100 ps skew block-wide.
-The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the detailed-routed top of runs/021:
+The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the detailed-routed top of runs/022:
 
 .. list-table:: ``clk`` from the pin, measured flat
    :header-rows: 1
@@ -79,28 +79,28 @@ The SoC clock should expect the figures measured flat, with all eight tiles and 
      - Skew, ps
      - Mean at the port registers, ps
    * - SS
-     - 749.8
-     - 267.2
-     - 672.2
+     - 752.5
+     - 270.1
+     - 674.2
    * - TT
-     - 619.6
-     - 242.9
-     - 538.5
+     - 621.9
+     - 245.2
+     - 540.3
    * - FF
-     - 551.8
-     - 234.2
-     - 469.0
+     - 554.0
+     - 236.4
+     - 470.7
 
-At SS the tiles' registers lie at 625.6 to 700.2 ps and the top's own spread from 482.6 to 749.8 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/021, runs/010).
-The port registers are clocked up to 56.5 ps from their mean at SS (22 of 852 over the 50 ps limit) and up to 66.9 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (runs/021); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
-``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; it was not read out on the top of runs/021.
+At SS the tiles' registers lie at 625.2 to 699.9 ps and the top's own spread from 482.3 to 752.5 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/022, runs/010).
+The port registers are clocked up to 55.7 ps from their mean at SS (12 of 852 over the 50 ps limit), 58.1 ps at TT (33 over) and 62.2 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (57.6 ps at most, runs/022); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
+``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/022 the mean arrival of its registers was 648.2 ps at SS, 519.6 ps at TT and 450.0 ps at FF.
 The timing models state each clock's earliest and latest register arrival as its clock tree path, so an SoC timing run sees this insertion without further setting.
 
 Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the block's own port registers, not from the ``clk`` pin.
-The SoC's interface registers must therefore be clocked at that arrival (672.2 ps after the pin at SS, 469.0 ps at FF, runs/021), or the difference must be taken from the budget.
+The SoC's interface registers must therefore be clocked at that arrival (674.2 ps after the pin at SS, 470.7 ps at FF, runs/022), or the difference must be taken from the budget.
 An input delay is the share of the cycle spent outside the block before the pin, and an output delay is the share needed outside after the pin, setup included.
 
 .. list-table:: Budgets in func mode, from the top's func constraints
@@ -144,7 +144,7 @@ The minimum delays of 0 put the SoC's hold margin at the mean arrival edge: an i
 In shift mode every scan port has 4.5 ns on its chain's clock, and the functional ports are bounded to 1 ns with no hold check.
 
 After the top's clock tree every port path met setup and ``meas_tvalid`` missed hold by 7.8 ps (runs/009).
-On the routed top the outputs miss setup by 36.7 ps at SS on ``layer_tdata[224]`` and three more bits, pass at TT and FF, and keep at least 48.7 ps of hold, and ``rst_n`` keeps 783.1 ps of recovery at SS (runs/014); on the top of runs/021 the 20 worst setup paths at SS end inside the block, and the outputs' own slacks were not read out.
+On the routed top the outputs miss setup by 36.7 ps at SS on ``layer_tdata[224]`` and three more bits, pass at TT and FF, and keep at least 48.7 ps of hold, and ``rst_n`` keeps 783.1 ps of recovery at SS (runs/014); on the top of runs/022 the setup misses at SS are ``meas_tvalid`` into the ingress's index and the sequencer's position registers (-22.5 ps at worst) and three paths inside the block, and the outputs' own slacks were not read out.
 
 Supply
 ------
@@ -168,14 +168,14 @@ Both are measured with ideal supplies at the bumps, so the SoC must deliver the 
      - 2.5%
      - 1.68% (11.8 mV)
      - 1.62% (11.3 mV)
-     - runs/021
+     - runs/022
    * - ``eme_tile``, fed at its M6 pins
      - 0.5%
      - 0.30% (2.09 mV)
      - 0.33% (2.28 mV)
      - runs/014
 
-The block draws 322.6 mW on the workload in the sign-off run of runs/021 (330.3 mW in runs/014, 303.7 mW of it in the eight tiles and sixteen SRAMs, where each SRAM counts as 3 mW).
+The block draws 322.6 mW on the workload in the sign-off run of runs/022 (330.3 mW in runs/014, 303.7 mW of it in the eight tiles and sixteen SRAMs, where each SRAM counts as 3 mW).
 
 Resets
 ------
@@ -300,7 +300,7 @@ The constraints find the mean clock arrival at the port registers with ``at_mean
 Not checked
 -----------
 
-- Setup misses by 25.5 ps at SS on 28 endpoints and hold by 62.9 ps at SS (3 endpoints) and 56.9 ps at FF (23) on the top's register paths, and 336 pins exceed the slew limit at SS (runs/021). Flat with the tiles, control into tile 7 misses setup by 31.7 ps, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 4.6 ps at FF.
+- Setup misses by 22.5 ps at SS on 9 endpoints and hold by 22.5 ps at FF on one endpoint (hold passes at SS and TT), and 75 pins exceed the slew limit at SS (runs/022). Flat with the tiles, control into tile 7 misses setup by 28.0 ps, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 7.0 ps at SS and 8.4 ps at FF.
 - Clock insertion and skew and port-register skew miss their limits as above.
 - DRC ran on 505 of the die's 2,522 windows, as the sign-off command draws them; LVS traced metal and vias to the cells' pins, since the kit has no LVS deck, with the SRAMs as their LEF pins.
 - The timing models cover func mode only and carry no port budgets, and they were read back for their pins and clock arcs but not compared path by path with the netlist.
