@@ -136,7 +136,7 @@ The worst paths became the map's read multiplexer selects (``map_controller.sele
 Open, and where the causes lie
 ------------------------------
 
-- Setup at SS: behind ``meas_tvalid``'s input buffer and a rebuffered wire (113 ps at SS) the path into ``ingress.index[10]`` runs through a chain of eight OR and NAND gates, the index's increment carry, and two more gates, 497 ps after the pin against the 600 ps that the port's 400 ps budget leaves; the index registers are port registers, so their clock cannot move later than the port window, and the path needs fewer levels after the port.
+- Setup at SS: behind ``meas_tvalid``'s input buffer and a rebuffered wire (113 ps at SS) the path into ``ingress.index[10]`` runs through a chain of eight OR and NAND gates, the index's increment carry, and two more gates, 497 ps from the pin to the register's D (slack -22.5 ps); the index registers are port registers, so their clock cannot move later than the port window, and the path needs fewer levels after the port.
 - Hold at FF: one slot register, clocked about 124 ps after its ingress shadow register, with no setup room on its path; a later clock for ``ingress.shadow[191]`` (the trial moved it by 11.5 ps) or an earlier leaf for the slot register.
 - Slew: 75 pins at SS, the far ends of the map's write data nets across the SRAM field, the layer egress entries, and two output ports whose BUFx2 output buffers drive 45 fF of wire.
 - Port-register skew: the ingress's beat registers in the depth field's shared channel; the clock moves found nearer leaves for two of them only. This is a tree-stage change.
