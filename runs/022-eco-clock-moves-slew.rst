@@ -124,6 +124,7 @@ The project's checks:
 Against record 021: setup at SS -25.5 to -22.5 ps (28 to 9 endpoints), hold at SS -62.9 to +5.6 ps, at TT -54.0 to +8.0 ps, at FF -56.9 ps on 23 endpoints to -22.5 ps on one; slew misses at SS 336 to 75; port registers over 50 ps at SS 22 to 12, the worst 56.5 to 55.7 ps at SS and 66.9 to 62.2 ps at FF.
 The block-wide insertion grew by 2.7 ps at SS (749.8 to 752.5 ps), within the latest register that the clock moves allow, as measured flat with the tiles' own wires.
 ``make handoff`` then built every view from this top in about 24 minutes (03:17 to 03:41 UTC), and its 12 read-back checks passed.
+CI passed from a fresh clone of commit fe796ef with an empty HOME: 11 passed, 0 failed, in 974 s.
 
 A fifth and sixth round (trial, not kept)
 -----------------------------------------

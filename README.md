@@ -105,7 +105,7 @@ The main items:
 - Block-wide insertion and skew: 752.5 ps and 270.1 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 752.5 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/022).
 - Flat timing: control into tile 7 misses setup by 28.0 ps at SS, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 7.0 ps at SS and 8.4 ps at FF (runs/022).
 - The sign-off run of runs/022 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); the ECO's rounds 3 and 4 ran by the recipe's own commands after `make` stopped at round 3's `DRT-1231`, which the stage now routes in a session of its own. `make signoff` from an empty build folder has not been run on this top. The clock moves' judgement on the scan-in pin was changed after this run and has run only in a trial (runs/022).
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit fc037ea with an empty HOME (11 passed, 0 failed, 989 s).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit fe796ef with an empty HOME (11 passed, 0 failed, 974 s; runs/022).
 
 ## RTL freeze
 
