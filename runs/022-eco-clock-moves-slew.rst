@@ -134,6 +134,15 @@ The margin's repair took 275 cells on 518 nets (75 slew misses before it), its r
 On the next extraction setup read -168.9 ps at SS; after the sixth round's 1,003 swaps to SLVT, 69 slew cells and 112 hold cells the final stage read SS setup -138.2 ps (TNS -4,317.6 ps), SS hold +4.9 ps, FF hold -13.2 ps, and 104 pins over the slew limit at SS.
 The worst paths became the map's read multiplexer selects (``map_controller.select_second[2]`` into ``read_data[58]``, -138.2 ps), which were not among the misses before the margin's repair; the margin is not kept, and the slew that is left needs its nets split nearer their drivers instead.
 
+Two more rounds with the committed scripts (trial, not kept)
+------------------------------------------------------------
+
+By hand, with the recipe's commands and commit 9c414c8 (the clock moves judged on the D and scan-in pins, ``repair_design`` without a margin), in a folder of its own, from this top's database, 03:43 to 04:17 UTC:
+round 5's slew repair found 2 cells to change (75 misses before it), and its clock moves put ``ingress.shadow[191]`` behind one BUFx2 (+11.5 ps at FF) and moved ``ingress.beat_data[163]`` to a leaf 48 ps earlier at FF; its route needed a session of its own.
+Round 6 added 2 hold cells (6 endpoints below 5 ps, 2 short of room).
+The final stage read SS setup -22.7 ps (TNS -85.8 ps), SS hold +5.6 ps, FF hold -11.6 ps on the same slot register, and 74 pins over the slew limit at SS.
+So further rounds of the same kind gain little: the last hold endpoint and the slew that is left need the changes below.
+
 Open, and where the causes lie
 ------------------------------
 

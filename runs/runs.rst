@@ -700,6 +700,15 @@ Each record explains the runs it names.
      - not run
      - 0 violations in the router
      - 7,715.7
+   * - 022 trial 2
+     - top, a fifth and sixth round by hand with commit 9c414c8 (not kept)
+     - final
+     - -22.7
+     - -85.8
+     - -11.6 (FF, 1 endpoint); SS +5.6
+     - not run
+     - 0 violations in the router
+     - 7,679.8
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
