@@ -12,22 +12,26 @@
 # misses) but judges repeaters on its own wire estimate, by which they were
 # needed only every 151 um; with that estimate it mended nothing.
 #
-# So only the nets with a pin over the limit (less a margin) are open to
-# repair_design here, every other net held by dont_touch, with repeaters of
-# BUFx6f and up at most 40 um apart. A net whose setup slack at SS is short
-# of the room that repeaters take has a buffer driver that is weaker than
-# BUFx12f changed to that size, of its own flavor, and takes repeaters only
-# once its driver is that strong.
+# So only the nets with a pin over the limit are open to repair_design
+# here, every other net held by dont_touch, with repeaters of BUFx6f and up
+# at most 40 um apart. A net whose setup slack at SS is short of the room
+# that repeaters take, or whose pins come within the margin below the
+# limit, has a buffer driver that is weaker than BUFx12f changed to that
+# size, or a gate of the least size changed to its x2 twin, of its own
+# flavor; a net over the limit whose driver is that strong already takes
+# repeaters all the same.
 
 namespace eval fix_slew {
     # the SDC's max transition, in ps
     variable limit 320.0
-    # A net is taken on where a pin reads above the limit less this margin:
-    # sign-off's extraction read 43 ps more than the flow's on ring_out_valid
-    # (record 022), and in a trial of this round on record 022's top, pins
-    # that had stood just under the limit rose over it once the next round
-    # gave hold paths slower flavors (five map write data registers, up to
-    # 347.6 ps).
+    # A net with a pin above the limit less this margin gets a stronger
+    # driver: sign-off's extraction read 43 ps more than the flow's on
+    # ring_out_valid (record 022), and in a trial of this round on record
+    # 022's top, pins that had stood just under the limit rose over it once
+    # the next round gave hold paths slower flavors (five map write data
+    # registers, up to 347.6 ps). Repeaters go only on nets over the limit
+    # itself: with the margin, 86 nets took 324 repeaters, and map read data
+    # paths lost up to 80 ps of setup (a first run of this stage).
     variable margin 20.0
     variable max_wire_length 40
     # setup room a net needs for repeaters, ps at SS
@@ -44,12 +48,13 @@ namespace eval fix_slew {
     variable clock_pins {}
 }
 
-# the signal nets with a pin over the limit less the margin, as database
-# nets; clock network pins over it are kept for fix_slew::clock_repeaters
+# the signal nets with a pin over the limit less the margin, as a dict of
+# database net and its worst pin's slew; clock network pins over the limit
+# are kept for fix_slew::clock_repeaters
 proc fix_slew::nets_over {} {
     variable limit
     variable margin
-    set nets {}
+    set nets [dict create]
     set bound [expr {$limit - $margin}]
     foreach pin [get_pins */*] {
         if {[get_property $pin slew_max] <= $bound} continue
@@ -63,18 +68,25 @@ proc fix_slew::nets_over {} {
         if {$net ne ""} {
             set dbnet [sta::sta_to_db_net $net]
             require {$dbnet ne "NULL" && $dbnet ne ""} "fix slew: no database net for [get_full_name $net]"
-            lappend nets $dbnet
+            set slew [get_property $pin slew_max]
+            if {![dict exists $nets $dbnet] || [dict get $nets $dbnet] < $slew} {
+                dict set nets $dbnet $slew
+            }
         }
     }
     set block [ord::get_db_block]
     foreach port [get_ports *] {
-        if {[get_property $port slew_max] > $bound} {
+        set slew [get_property $port slew_max]
+        if {$slew > $bound} {
             set bterm [$block findBTerm [get_full_name $port]]
             require {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} "fix slew: no database net for port [get_full_name $port]"
-            lappend nets [$bterm getNet]
+            set dbnet [$bterm getNet]
+            if {![dict exists $nets $dbnet] || [dict get $nets $dbnet] < $slew} {
+                dict set nets $dbnet $slew
+            }
         }
     }
-    return [lsort -unique $nets]
+    return $nets
 }
 
 # the net's driving instance terminal, or NULL
@@ -131,6 +143,7 @@ proc fix_slew::clock_repeaters {} {
         lassign [eco_hold::pin_location $source] x0 y0
         lassign [eco_hold::pin_location $iterm] x1 y1
         set master [[$source getInst] getMaster]
+        set was [get_property $pin slew_max]
         set name fix_clock_[llength $added]
         while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
             append name _
@@ -152,7 +165,7 @@ proc fix_slew::clock_repeaters {} {
         lappend added $repeater
         lappend touched $net $out
         puts [format "fix slew: clock pin %s, %.1f ps, %.1f um from its driver %s: repeater %s %s" \
-            [get_full_name $pin] [get_property $pin slew_max] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] \
+            [get_full_name $pin] $was [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] \
             [[$source getInst] getName] $name [$master getName]]
     }
     return $added
@@ -169,13 +182,14 @@ proc fix_slew::run {} {
     variable limit
     set block [ord::get_db_block]
     set nets [nets_over]
-    puts "fix slew: [sta::max_slew_violation_count] pins over the limit, [llength $nets] nets over [expr {$limit - $margin}] ps"
+    puts "fix slew: [sta::max_slew_violation_count] pins over the limit, [dict size $nets] nets over [expr {$limit - $margin}] ps"
     set open {}
     set resized {}
-    foreach net $nets {
+    dict for {net slew} $nets {
         set name [$net getName]
         set slack [setup_room $net]
-        if {$slack >= $room} {
+        set over [expr {$slew > $limit}]
+        if {$over && $slack >= $room} {
             lappend open $net
             continue
         }
@@ -184,7 +198,7 @@ proc fix_slew::run {} {
         # A strong buffer driver already: the wire makes the slew, and a
         # repeater on it costs less delay than the wire's own (net122 of the
         # trial above: BUFx12f at the port, 92 um of wire, 362 ps).
-        if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> size flavor] && $size >= 12} {
+        if {$over && [regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> size flavor] && $size >= 12} {
             puts [format "fix slew: %s, %.1f ps of setup room, driver %s: repeaters" $name $slack $master]
             lappend open $net
             continue
@@ -225,7 +239,7 @@ proc fix_slew::run {} {
             $net setDoNotTouch 0
         }
         set_dont_use $weak
-        repair_design -max_wire_length $max_wire_length -slew_margin [expr {round(100.0 * $margin / $limit)}]
+        repair_design -max_wire_length $max_wire_length
         unset_dont_use $weak
         set_dont_use $::dont_use
         foreach net $held {
