@@ -90,6 +90,10 @@ if {![info exists ::env(FIX_SKEW)] || $::env(FIX_SKEW)} {
 }
 set after [slacks "after clock moves"]
 
+# clock pins over the slew limit last (flow/top/fix_slew.tcl): their nets
+# lose their extracted wires here, so nothing is judged after them
+set clock_cells [fix_slew::clocks]
+
 set rerouted 0
 foreach net [lsort -unique [concat $fix_logic::nets $fix_slew::touched [eco_skew::touched_nets] [eco_hold::touched_nets]]] {
     if {[$net getWire] ne "NULL"} {
@@ -101,7 +105,7 @@ puts "fix: $rerouted routed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/$eco_out.congestion.rpt
 set violations 0
 set retry 0
-if {[llength $logic_cells] > 0 || $slew_cells > 0 || $skew_moves > 0} {
+if {[llength $logic_cells] > 0 || $slew_cells > 0 || $skew_moves > 0 || $clock_cells > 0} {
     check_placement -verbose
     set retry [eco_route::route $::env(OUT)/$eco_out 1]
     if {!$retry} {
@@ -119,6 +123,7 @@ puts $summary $after
 puts $summary "logic_cells [llength $logic_cells]"
 puts $summary "slew_cells $slew_cells"
 puts $summary "clock_moves $skew_moves"
+puts $summary "clock_repeaters $clock_cells"
 if {$retry} {
     puts $summary "drc_violations pending: routed again by flow/top/eco_retry.tcl"
     close $summary

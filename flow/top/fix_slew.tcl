@@ -15,24 +15,23 @@
 # So only the nets with a pin over the limit are open to repair_design
 # here, every other net held by dont_touch, with repeaters of BUFx6f and up
 # at most 40 um apart. A net whose setup slack at SS is short of the room
-# that repeaters take, or whose pins come within the margin below the
-# limit, has a buffer driver that is weaker than BUFx12f changed to that
-# size, or a gate of the least size changed to its x2 twin, of its own
-# flavor; a net over the limit whose driver is that strong already takes
-# repeaters all the same.
+# that repeaters take has a buffer driver that is weaker than BUFx12f
+# changed to that size, or a gate of the least size changed to its x2
+# twin, of its own flavor; where its driver is that strong already, it
+# takes repeaters all the same.
 
 namespace eval fix_slew {
     # the SDC's max transition, in ps
     variable limit 320.0
-    # A net with a pin above the limit less this margin gets a stronger
-    # driver: sign-off's extraction read 43 ps more than the flow's on
-    # ring_out_valid (record 022), and in a trial of this round on record
-    # 022's top, pins that had stood just under the limit rose over it once
-    # the next round gave hold paths slower flavors (five map write data
-    # registers, up to 347.6 ps). Repeaters go only on nets over the limit
-    # itself: with the margin, 86 nets took 324 repeaters, and map read data
-    # paths lost up to 80 ps of setup (a first run of this stage).
-    variable margin 20.0
+    # Nets are taken on only where a pin reads above the limit itself. Two
+    # runs of this stage with a margin of 20 ps went wrong on the round's
+    # estimate: with every net over 300 ps open to repair_design, 86 nets
+    # took 324 repeaters; with only stronger drivers for the nets between
+    # 300 and 320 ps (36 drivers resized, buffers to BUFx12f and register
+    # outputs to SDFHx2 among them), the map's read data paths read -83.8 ps
+    # (select_second[0] into read_data[131]) against -20.0 ps before. The
+    # slew that routing leaves goes to a second pass.
+    variable margin 0.0
     variable max_wire_length 40
     # setup room a net needs for repeaters, ps at SS
     variable room 40.0
@@ -121,8 +120,9 @@ proc fix_slew::setup_room {net} {
 # repair_design leaves clock nets alone. On record 022's final top one such
 # pin missed: a leaf buffer 117 um from the BUFx16f that drives it and
 # seven leaf buffers beside itself (323.6 ps at SS); a repeater moves that
-# leaf's registers by the repeater's delay less the wire's, which the next
-# round's extraction shows. Returns the new cells.
+# leaf's registers by the repeater's delay less the wire's, and the other
+# leaves of the net by the load it takes off them, which the next round's
+# extraction shows. Returns the new cells.
 proc fix_slew::clock_repeaters {} {
     variable clock_pins
     variable touched
@@ -169,6 +169,21 @@ proc fix_slew::clock_repeaters {} {
             [[$source getInst] getName] $name [$master getName]]
     }
     return $added
+}
+
+# The clock repeaters, legalized; returns their number. Called after the
+# clock moves: a clock net that a repeater splits loses its extracted wires
+# in the session, and the leaves it feeds then read up to 97 ps early (a
+# first run of this stage, where the moves that followed took that for
+# real).
+proc fix_slew::clocks {} {
+    variable touched
+    set added [clock_repeaters]
+    if {[llength $added] > 0} {
+        eco_hold::legalize $added
+    }
+    set touched [lsort -unique $touched]
+    return [llength $added]
 }
 
 # Returns the number of cells new or resized.
@@ -227,6 +242,7 @@ proc fix_slew::run {} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     if {[llength $open] > 0} {
+        puts "fix slew: repeaters on [join [lmap net $open {$net getName}] {, }]"
         # dont_touch on the database's nets, which the resizer reads
         set held {}
         foreach net [$block getNets] {
@@ -246,7 +262,7 @@ proc fix_slew::run {} {
             $net setDoNotTouch 0
         }
     }
-    set changed [concat $resized [clock_repeaters]]
+    set changed $resized
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
