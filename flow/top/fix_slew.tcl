@@ -23,14 +23,12 @@
 namespace eval fix_slew {
     # the SDC's max transition, in ps
     variable limit 320.0
-    # Nets are taken on only where a pin reads above the limit itself. Two
-    # runs of this stage with a margin of 20 ps went wrong on the round's
-    # estimate: with every net over 300 ps open to repair_design, 86 nets
-    # took 324 repeaters; with only stronger drivers for the nets between
-    # 300 and 320 ps (36 drivers resized, buffers to BUFx12f and register
-    # outputs to SDFHx2 among them), the map's read data paths read -83.8 ps
-    # (select_second[0] into read_data[131]) against -20.0 ps before. The
-    # slew that routing leaves goes to a second pass.
+    # Nets are taken on only where a pin reads above the limit itself. In
+    # the stage's trial a second pass with a margin of 20 ps (every net over
+    # 300 ps open to repair_design: 173 repeaters on 49 nets) took the pins
+    # over the limit from 11 to 3, but setup at SS from +3.4 to -12.3 ps and
+    # hold at FF from +1.6 to -17.4 ps once routed (runs/023). The slew
+    # that routing leaves goes to a second pass on the limit itself.
     variable margin 0.0
     variable max_wire_length 40
     # setup room a net needs for repeaters, ps at SS
