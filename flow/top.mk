@@ -43,7 +43,7 @@ define run_top_stage
 endef
 
 .PHONY: top-vt top-synth top-views top-floorplan top-pdn top-global top-place top-image top-final-image \
-	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-final \
+	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-hold top-final \
 	top-skew top-scan-shift top-signoff
 
 top-synth: $(TOP_OUT)/1_synth.v
@@ -59,6 +59,7 @@ top-groute: $(TOP_OUT)/7_groute.odb
 top-route: $(TOP_OUT)/7_route.odb
 top-eco: $(TOP_OUT)/7_eco.odb
 top-fix: $(TOP_OUT)/7_fix.odb
+top-hold: $(TOP_OUT)/7_hold.odb
 top-final: $(TOP_OUT)/8_final.gds
 
 $(TOP_OUT)/1_synth.stamp: FORCE
@@ -168,7 +169,20 @@ $(TOP_OUT)/7_fix.odb: $(TOP_OUT)/7_fix.stamp
 	$(call run_top_stage,7_fix,ECO_IN=7_fix_2 ECO_OUT=7_fix ECO_SLEW=1 openroad -exit -no_init flow/top/eco.tcl)
 	$(call run_top_stage,7_fix_retry,ECO_OUT=7_fix flow/top/eco_retry.sh)
 
-$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_fix.odb FORCE
+# A last hold round on the closing rounds' result (flow/top/fix_hold.tcl):
+# hold cells of earlier rounds taken off paths that miss setup, each
+# endpoint's cells on the pin of its failing path with the most setup room,
+# and a repeater on each net still over the slew limit.
+$(TOP_OUT)/7_hold.stamp: $(TOP_OUT)/7_fix.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/common/names.tcl flow/top/extract.tcl flow/top/fix_hold.tcl \
+		flow/top/fix_slew.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl flow/top/eco_retry.tcl flow/top/eco_retry.sh \
+		$(TOP_FUNC_SDC) $(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib
+$(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_hold.stamp
+	$(call run_top_stage,7_extract_7,STAGE=7_fix openroad -exit -no_init flow/top/extract.tcl)
+	$(call run_top_stage,7_hold,ECO_IN=7_fix ECO_OUT=7_hold openroad -exit -no_init flow/top/fix_hold.tcl)
+	$(call run_top_stage,7_hold_retry,ECO_OUT=7_hold flow/top/eco_retry.sh)
+
+$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_hold.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/final.tcl flow/top/gds.py flow/top/placeable.tcl \
 		$(TOP_FUNC_SDC) $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/eme_tile.lef
 $(TOP_OUT)/8_final.gds: $(TOP_OUT)/8_final.stamp
@@ -225,6 +239,6 @@ top-signoff: $(TOP_OUT)/8_final.gds
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 7_extract_4 7_scan_hold_4 7_fix_1 7_fix_1_retry 7_extract_5 7_fix_2 7_fix_2_retry 7_extract_6 7_fix 7_fix_retry 8_final 8_gds; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 7_extract_4 7_scan_hold_4 7_fix_1 7_fix_1_retry 7_extract_5 7_fix_2 7_fix_2_retry 7_extract_6 7_fix 7_fix_retry 7_extract_7 7_hold 7_hold_retry 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true

@@ -50,7 +50,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), final timing and GDS against the tile's views |
+| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a last round of hold cells), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
 | `make handoff` | hand-off views of both levels from their final databases, with read-back checks (see below) |
@@ -112,6 +112,7 @@ The main items:
 The RTL of both levels is frozen at commit f404394, with 99.8% of lines and 98.9% of branches covered by the top's bench (runs/007).
 An RTL change after it needs a reason from a report, a review finding or a failing test, written in its commit.
 Two have been made, both for the top (runs/019): depth banks 3 to 5 take the write data register of the bank across the shared channel (f6d17d0, from the channel count of runs/015), and the layer port's multiplexers take their select from 16 copies of one register (8da8aba, from the port's setup miss in runs/019).
+The top's netlist has one logic change after routing, with the RTL unchanged: two OR chains of the ingress's index increment and the sequencer's position count, which `meas_tvalid` ran the length of, are split so that the late input passes one OR2 (`flow/top/fix_logic.tcl`, from the setup miss of runs/022); sign-off's `equiv` and `rtl` checks prove the final netlist equal to the synthesised one and to the RTL (runs/023).
 
 | Level | Die, um | Core, um | Utilization | Target |
 |---|---|---|---|---|
