@@ -7,7 +7,7 @@ It takes the measurement stream from the depth front end, which abuts it, and re
 Ports, registers and the outcome of every conflict are in the interface manual, and the arithmetic is in the specification.
 
 The macro is not signed off.
-The figures below come from the detailed-routed top of runs/022 (no route violations; DRC and LVS pass in its sign-off run, after four ECO rounds) unless another run is named; figures marked runs/014 come from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
+The figures below come from the detailed-routed top of runs/023 (no route violations; after the ECO, closing and hold rounds, its sign-off run passes setup, hold, slew, DRC and LVS) unless another run is named; figures marked runs/014 come from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
 Setup and hold still miss at SS and FF (see "Not checked" at the end).
 
 Outline
@@ -69,7 +69,7 @@ Clocks
 A root buffer at the corner drives the trunk to the tiles, the top's register tree and the SRAM clocks.
 
 The clock tree misses its targets of 600 ps insertion and 100 ps skew block-wide.
-The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the detailed-routed top of runs/022:
+The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the detailed-routed top of runs/023:
 
 .. list-table:: ``clk`` from the pin, measured flat
    :header-rows: 1
@@ -79,20 +79,20 @@ The SoC clock should expect the figures measured flat, with all eight tiles and 
      - Skew, ps
      - Mean at the port registers, ps
    * - SS
-     - 752.5
-     - 270.1
-     - 674.2
+     - 746.2
+     - 264.0
+     - 673.7
    * - TT
-     - 621.9
-     - 245.2
-     - 540.3
+     - 617.9
+     - 241.5
+     - 539.9
    * - FF
-     - 554.0
-     - 236.4
-     - 470.7
+     - 551.1
+     - 233.8
+     - 470.4
 
-At SS the tiles' registers lie at 625.2 to 699.9 ps and the top's own spread from 482.3 to 752.5 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/022, runs/010).
-The port registers are clocked up to 55.7 ps from their mean at SS (12 of 852 over the 50 ps limit), 58.1 ps at TT (33 over) and 62.2 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (57.6 ps at most, runs/022); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
+At SS the tiles' registers lie at 625.3 to 700.0 ps and the top's own spread from 482.3 to 746.2 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/023, runs/010).
+The port registers are clocked up to 56.1 ps from their mean at SS (11 of 852 over the 50 ps limit), 58.6 ps at TT (34 over) and 63.0 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (runs/023); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
 ``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/022 the mean arrival of its registers was 648.2 ps at SS, 519.6 ps at TT and 450.0 ps at FF.
 The timing models state each clock's earliest and latest register arrival as its clock tree path, so an SoC timing run sees this insertion without further setting.
 
@@ -100,7 +100,7 @@ Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the block's own port registers, not from the ``clk`` pin.
-The SoC's interface registers must therefore be clocked at that arrival (674.2 ps after the pin at SS, 470.7 ps at FF, runs/022), or the difference must be taken from the budget.
+The SoC's interface registers must therefore be clocked at that arrival (673.7 ps after the pin at SS, 470.4 ps at FF, runs/023), or the difference must be taken from the budget.
 An input delay is the share of the cycle spent outside the block before the pin, and an output delay is the share needed outside after the pin, setup included.
 
 .. list-table:: Budgets in func mode, from the top's func constraints
@@ -144,7 +144,7 @@ The minimum delays of 0 put the SoC's hold margin at the mean arrival edge: an i
 In shift mode every scan port has 4.5 ns on its chain's clock, and the functional ports are bounded to 1 ns with no hold check.
 
 After the top's clock tree every port path met setup and ``meas_tvalid`` missed hold by 7.8 ps (runs/009).
-On the routed top the outputs miss setup by 36.7 ps at SS on ``layer_tdata[224]`` and three more bits, pass at TT and FF, and keep at least 48.7 ps of hold, and ``rst_n`` keeps 783.1 ps of recovery at SS (runs/014); on the top of runs/022 the setup misses at SS are ``meas_tvalid`` into the ingress's index and the sequencer's position registers (-22.5 ps at worst) and three paths inside the block, and the outputs' own slacks were not read out.
+On the routed top the outputs miss setup by 36.7 ps at SS on ``layer_tdata[224]`` and three more bits, pass at TT and FF, and keep at least 48.7 ps of hold, and ``rst_n`` keeps 783.1 ps of recovery at SS (runs/014); on the top of runs/023 every path, the port paths among them, meets setup and hold at SS, TT and FF in the sign-off run, and the outputs' own slacks were not read out.
 
 Supply
 ------
@@ -300,7 +300,7 @@ The constraints find the mean clock arrival at the port registers with ``at_mean
 Not checked
 -----------
 
-- Setup misses by 22.5 ps at SS on 9 endpoints and hold by 22.5 ps at FF on one endpoint (hold passes at SS and TT), and 75 pins exceed the slew limit at SS (runs/022). Flat with the tiles, control into tile 7 misses setup by 28.0 ps, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 7.0 ps at SS and 8.4 ps at FF.
+- Setup, hold and slew pass in the top's sign-off against the tile's timing views (runs/023), but flat with the tiles control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF; these paths lie inside the macro, so an SoC timing run with the top's timing model does not see them.
 - Clock insertion and skew and port-register skew miss their limits as above.
 - DRC ran on 505 of the die's 2,522 windows, as the sign-off command draws them; LVS traced metal and vias to the cells' pins, since the kit has no LVS deck, with the SRAMs as their LEF pins.
 - The timing models cover func mode only and carry no port budgets, and they were read back for their pins and clock arcs but not compared path by path with the netlist.

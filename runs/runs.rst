@@ -709,8 +709,35 @@ Each record explains the runs it names.
      - not run
      - 0 violations in the router
      - 7,679.8
+   * - 023 trial
+     - top, closing rounds by hand on a copy of record 022's ECO database: OR chains split, slew repair on the nets over the limit, clock moves with scan-in holds mended, then a round of hold cells
+     - final
+     - +3.4
+     - 0
+     - +1.6 (FF), +5.3 (SS)
+     - not run
+     - 0 violations in the router
+     - 7,691.8
+   * - 023 trial 2
+     - top, a second slew pass on trial 1 with every net over 300 ps open to repair (not kept)
+     - final
+     - -12.3
+     - -98.9
+     - -17.4 (FF), +4.7 (SS)
+     - not run
+     - 0 violations in the router
+     - 7,717.7
+   * - 023
+     - top, the four ECO rounds again and stage 7_fix (commit 3455de3)
+     - final; sign-off stopped after its timing groups
+     - -16.2
+     - -16.2
+     - -18.3 (FF, 1 endpoint); SS +5.3
+     - not run
+     - 0 violations in the router
+     - 7,703.8
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
 ``eme_top_drc.png`` shows the 3,039 violations left by record 011's detailed route bounded to five iterations (``scripts/congestion_boxes.py`` on ``7_route.drc.rpt``, drawn by ``flow/top/image.py``): they lie in the south half of the depth field's shared channel at x = 172 um and at its mouth, and a few in the map field's channel at x = 96 um.
-``eme_top_route.png`` shows the routed top of record 022 (four ECO rounds) without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.
+``eme_top_route.png`` shows the routed top of record 023 (four ECO rounds, the closing rounds and the last hold round) without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.

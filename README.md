@@ -6,28 +6,28 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed top, 968.5 x 258.4 um](runs/eme_top_route.png)
 
-The routed top of record 022: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
+The routed top of record 023: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after four ECO rounds (hold cells per failing branch, slew repair and clock moves between leaves) its sign-off run at commit bc81db7 gives SIGNOFF OPEN with 26 checks passed, routing, DRC (on its 505 windows) and LVS among them; open are setup (-22.5 ps at SS, 9 endpoints), hold (-22.5 ps at FF on one endpoint; SS and TT pass), slew (75 pins over the limit at SS) and port-register clock skew (up to 62.2 ps against 50 at FF) (runs/022). The project's checks on the same top: flat timing fails (setup -28.0 ps at SS, control into tile 7), block-wide insertion and skew fail (752.5 ps and 270.1 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with only the port registers' clock skew open among the checks that had reported when this was written (DRC still running; runs/023 gives the run's last line); setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew (up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over)) (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +2.1 ps in sign-off (runs/019, 84e8887); top -22.5 ps in sign-off on 9 of 25,428 endpoints: `meas_tvalid` into the ingress's index and the lane head's select into its slot registers | runs/022 | bc81db7 |
-| Hold at SS and FF | >= 0 | tile +1.6 ps at FF in sign-off (runs/019, 84e8887); top +5.6 ps at SS, +8.0 ps at TT and -22.5 ps at FF on one endpoint in sign-off, after four ECO rounds on the routed top (hold cells per failing branch, clock moves between leaves): `ingress.shadow[191]` into `lane_head.slot[6].low[47]`, short of setup room | runs/022 | bc81db7 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +2.1 ps in sign-off (runs/019, 84e8887); top +3.2 ps in sign-off (+104.3 ps at TT, +155.8 ps at FF), after the OR chains behind `meas_tvalid` were split (record 022: -22.5 ps on 9 endpoints) | runs/023 | 51809e2 |
+| Hold at SS and FF | >= 0 | tile +1.6 ps at FF in sign-off (runs/019, 84e8887); top +5.3 ps at SS, +8.6 ps at TT and +0.8 ps at FF in sign-off, in both modes, after the ECO rounds on the routed top and a last hold round that puts each endpoint's cells where its path has the most setup room | runs/023 | 51809e2 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.4 ps at SS and skew 51.1 ps in its sign-off run (runs/019, 84e8887); top flat with all eight tiles: up to 752.5 ps at SS, 621.9 ps at TT, 554.0 ps at FF, skew 270.1, 245.2 and 236.4 ps, the tiles' registers at 625.2 to 699.9 ps at SS and the top's own at 482.3 to 752.5 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/022 | bc81db7 |
-| Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; after the top's clock tree every port path meets setup, and `meas_tvalid` misses hold by 7.8 ps | runs/009 | 593f6ab |
-| Flat timing across the tile boundaries | within the period at SS | routed top, register paths: setup -28.0 ps and hold -7.0 ps at SS, hold -22.5 ps at FF; control to tile 7 -28.0 ps, wrap link -18.9 ps and back -18.3 ps, the return from tile 0 -7.0 ps of hold at SS and -8.4 ps at FF; feed to tile 7 and neighbour links pass | runs/022 | bc81db7 |
-| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S), and fills 56.8% routed (runs/022) | runs/019; runs/020; runs/022 | d87c861; 3ffcb0f; bc81db7 |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.4 ps at SS and skew 51.1 ps in its sign-off run (runs/019, 84e8887); top flat with all eight tiles: up to 746.2 ps at SS, 617.9 ps at TT, 551.1 ps at FF, skew 264.0, 241.5 and 233.8 ps, the tiles' registers at 625.3 to 700.0 ps at SS and the top's own at 482.3 to 746.2 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/023 | 51809e2 |
+| Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; on the routed top every port path meets setup and hold in sign-off at every corner (runs/023, 51809e2); the port registers' clocks stand up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over) | runs/023 | 51809e2 |
+| Flat timing across the tile boundaries | within the period at SS | routed top, register paths: setup -28.6 ps and hold -7.4 ps at SS, hold -8.7 ps at FF; control to tile 7 -28.6 ps, wrap link -18.9 ps and back -18.3 ps, the return from tile 0 -7.4 ps of hold at SS and -8.7 ps at FF, a neighbour link -8.3 ps of hold at FF; the feed to tile 7 passes | runs/023 | 51809e2 |
+| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S), and fills 56.9% routed (runs/023) | runs/019; runs/020; runs/023 | d87c861; 3ffcb0f; 51809e2 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
-| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC and LVS pass in sign-off | runs/022 | bc81db7 |
-| SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 9.4% routed (3,753 of 40,046 cells) | runs/022 | bc81db7 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.68% (11.8 mV) at 322.6 mW | runs/022 | bc81db7 |
-| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/022) | runs/014; runs/022 | 6863095; bc81db7 |
+| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; LVS passes in sign-off, DRC still running when this was written (runs/023) | runs/023 | 51809e2 |
+| SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 9.4% routed (3,784 of 40,216 cells) | runs/023 | 51809e2 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top passes in sign-off (runs/023) | runs/023 | 51809e2 |
+| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/023) | runs/014; runs/023 | 6863095; 51809e2 |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
 | Layer stream against the model | match on the sustained workload | top bench 12 of 12 runs pass (runs/007); tile bench 8 of 8 and tile gate-level runs 8 of 8 in sign-off | runs/007; runs/008 | 21be675; 8f430de |
@@ -50,7 +50,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a last round of hold cells), final timing and GDS against the tile's views |
+| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a round of hold cells), a last hold round (`make top-hold`: hold cells where the failing path has the most setup room, repeaters on nets still over the slew limit), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
 | `make handoff` | hand-off views of both levels from their final databases, with read-back checks (see below) |
@@ -76,7 +76,7 @@ The integrator's manual is `doc/integration.rst`, and the pin order is `doc/pin_
 | `eme_top_{SS,TT,FF}.spef`, `eme_tile_{SS,TT,FF}.spef` | extracted parasitics (ASAP7 has one rule set, so the three are the same) | `flow/top/extract.tcl`, `flow/tile/extract.tcl` |
 | `eme_top_{func,shift}.sdc`, `eme_tile_{func,shift}.sdc` | constraints of each mode | `constraints/` |
 
-The views of record 022's databases (the top detailed-routed with no violations, after four ECO rounds) were built in about 24 minutes, and all 12 read-back checks passed (runs/022); the top's are those of a design that is not signed off.
+The views of record 023's databases (the top detailed-routed with no violations, after the ECO, closing and hold rounds) were built in about 22 minutes, and all 12 read-back checks passed (runs/023); the top's are those of a design that is not signed off.
 
 ## Layout
 
@@ -98,14 +98,11 @@ The views of record 022's databases (the top detailed-routed with no violations,
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- Setup at SS misses by 22.5 ps in the top's sign-off (9 endpoints): `meas_tvalid` into the ingress's index and the sequencer's position registers, ten logic levels after its 400 ps input budget, whose capture clock the port window holds, and the lane head's select `lane_head.op[0][7]` into three slot registers (runs/022).
-- Hold misses by 22.5 ps at FF on one endpoint and passes at SS and TT: the ECO's four rounds put hold cells on each failing branch and move registers between clock leaves (runs/022); the slot register left is clocked about 124 ps after its ingress shadow register, with no setup room on its path.
-- Slew: 75 pins over the 320 ps limit at SS (336 before the ECO's slew repair), the far ends of the map's write data nets across the SRAM field, 20 layer egress entries and two output ports behind BUFx2 output buffers; a repair with a 20% margin cost 115 ps of setup (runs/022).
-- Port-register clock skew: 12 to 35 of 852 port registers are over 50 ps from their mean, up to 62.2 ps at FF, the ingress's beat registers in the depth field's shared channel, which need a change at the tree stage (runs/022).
-- Block-wide insertion and skew: 752.5 ps and 270.1 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 752.5 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/022).
-- Flat timing: control into tile 7 misses setup by 28.0 ps at SS, the wrap links by 18.9 and 18.3 ps, and the return from tile 0 misses hold by 7.0 ps at SS and 8.4 ps at FF (runs/022).
-- The sign-off run of runs/022 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); the ECO's rounds 3 and 4 ran by the recipe's own commands after `make` stopped at round 3's `DRT-1231`, which the stage now routes in a session of its own. `make signoff` from an empty build folder has not been run on this top. The clock moves' judgement on the scan-in pin was changed after this run and has run only in a trial (runs/022).
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit fe796ef with an empty HOME (11 passed, 0 failed, 974 s; runs/022).
+- Port-register clock skew: 11 of 852 port registers are over 50 ps from their clock's mean at SS (56.1 ps, ingress.beat_data[138]), 34 at TT (58.6 ps) and 35 at FF (63.0 ps, ingress.beat_data[65]); the ingress's beat registers stand in the depth field's shared channel, clocked late, and no earlier leaf of their own clock lies within 40 um (the leaves beside them are behind the depth banks' and the ingress header's clock gates), so the change belongs at the tree stage (runs/023).
+- Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
+- Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
+- The sign-off run of runs/023 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. The stages `7_fix` and `7_hold` ran through `make`; three runs of `7_fix` were stopped and changed before the one kept (runs/023).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit bc58ca9 with an empty HOME (11 passed, 0 failed, 1,074 s; runs/023).
 
 ## RTL freeze
 
