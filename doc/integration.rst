@@ -93,7 +93,7 @@ The SoC clock should expect the figures measured flat, with all eight tiles and 
 
 At SS the tiles' registers lie at 625.3 to 700.0 ps and the top's own spread from 482.3 to 746.2 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/023, runs/010).
 The port registers are clocked up to 56.1 ps from their mean at SS (11 of 852 over the 50 ps limit), 58.6 ps at TT (34 over) and 63.0 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (runs/023); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
-``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/022 the mean arrival of its registers was 648.2 ps at SS, 519.6 ps at TT and 450.0 ps at FF.
+``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/023 the mean arrival of its registers was 647.8 ps at SS, 519.3 ps at TT and 449.6 ps at FF.
 The timing models state each clock's earliest and latest register arrival as its clock tree path, so an SoC timing run sees this insertion without further setting.
 
 Port budgets
@@ -166,16 +166,16 @@ Both are measured with ideal supplies at the bumps, so the SoC must deliver the 
      - Run
    * - ``eme_top``
      - 2.5%
-     - 1.68% (11.8 mV)
-     - 1.62% (11.3 mV)
-     - runs/022
+     - 1.57% (11.0 mV)
+     - 1.62% (11.4 mV)
+     - runs/023
    * - ``eme_tile``, fed at its M6 pins
      - 0.5%
      - 0.30% (2.09 mV)
      - 0.33% (2.28 mV)
      - runs/014
 
-The block draws 322.6 mW on the workload in the sign-off run of runs/022 (330.3 mW in runs/014, 303.7 mW of it in the eight tiles and sixteen SRAMs, where each SRAM counts as 3 mW).
+The block draws 322.6 mW on the workload in the sign-off run of runs/023 (330.3 mW in runs/014, 303.7 mW of it in the eight tiles and sixteen SRAMs, where each SRAM counts as 3 mW).
 
 Resets
 ------

@@ -107,7 +107,7 @@ Stage ``7_hold`` on the main line (commit bc58ca9, 08:11 to 08:31 UTC):
    eco_hold_2319 taken out: SS setup +3.2 on the session's timing
    2 hold cells (4 endpoints below 5 ps, 2 of them layer_egress.held[0] and [1] at 0.0 ps with no setup room)
    repeater fix_repeater_0 (BUFx16f) halfway along wire34848's 161 um
-   detailed route: 28 violations after the first iterations, 1 at the end; a session of its own cleared it (1,015 s in all)
+   detailed route: 28 violations after its first pass, 0 at its end, in the round's own session (1,015 s)
 
    final (flow's extraction): SS setup +3.2, SS hold +5.3, FF setup +156.6, FF hold +0.8, TNS 0
                               40,216 cells, 7,704.2 um2, 56.9% of the placeable rows
@@ -115,12 +115,16 @@ Stage ``7_hold`` on the main line (commit bc58ca9, 08:11 to 08:31 UTC):
 Sign-off
 --------
 
-``make top-signoff`` (with ``--record``, which wrote ``runs/signoff.csv``) ran on this top at commit 51809e2 from 08:54 to (still running at 10:20 UTC, in its DRC windows; the end is added below once read) UTC, and beside it the project's checks (``make -k top-vt top-utilization top-flat top-skew top-scan-shift``, 08:33 to 09:13 UTC), all with ``TOP_TILE_VIEWS=build/views_br``.
+``make top-signoff`` (with ``--record``, which wrote ``runs/signoff.csv``) ran on this top at commit 51809e2 from 08:54 to 10:21 UTC, and beside it the project's checks (``make -k top-vt top-utilization top-flat top-skew top-scan-shift``, 08:33 to 09:13 UTC), all with ``TOP_TILE_VIEWS=build/views_br``.
 A first sign-off run at commit bc58ca9 (08:33 UTC) found nothing failing under the pending rows of slack and electrical, which then fail as stale; the rows were taken out (commit 51809e2) and the run started again.
 
 .. code-block:: text
 
+   SIGNOFF OPEN eme_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 26 s
    PASS  placement    4 of 4 items passed, 28 s
    PASS  structure    6 of 6 items passed, 36 s
@@ -146,6 +150,13 @@ A first sign-off run at commit bc58ca9 (08:33 UTC) found nothing failing under t
    PASS  rtl          6 of 6 items passed, 2116 s
    PASS  gatesim      24 of 24 items passed, 2657 s
    PASS  mutants      2 of 2 items passed, 3512 s
+   PASS  drc          3 of 3 items passed, 5228 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   clocks: port_skew at SS 56.1 ps (11 of 852 over 50 ps, ingress.beat_data[138]), TT 58.6 ps (34), FF 63.0 ps (35, ingress.beat_data[65])
+   ir: 1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on VSS; power 322.6 mW on the workload at TT
 
    worst slacks in sign-off, ps:    SS          TT          FF
      setup, func                    +3.2        +104.3      +155.8

@@ -736,6 +736,15 @@ Each record explains the runs it names.
      - not run
      - 0 violations in the router
      - 7,703.8
+   * - 023
+     - top, stage 7_hold on 7_fix (commit bc58ca9), sign-off at commit 51809e2
+     - final, sign-off (SIGNOFF OPEN, open: clocks)
+     - +3.2
+     - 0
+     - +0.8 (FF), +5.3 (SS)
+     - not run
+     - 0 in the router; sign-off DRC 3 of 3 pass
+     - 7,704.2
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

@@ -8,7 +8,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 023: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with only the port registers' clock skew open among the checks that had reported when this was written (DRC still running; runs/023 gives the run's last line); setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew (up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over)) (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew (up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over)) (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
@@ -24,9 +24,9 @@ The RTL is frozen at commit f404394 (see "RTL freeze" below).
 | Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S), and fills 56.9% routed (runs/023) | runs/019; runs/020; runs/023 | d87c861; 3ffcb0f; 51809e2 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
-| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; LVS passes in sign-off, DRC still running when this was written (runs/023) | runs/023 | 51809e2 |
+| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC and LVS pass in sign-off | runs/023 | 51809e2 |
 | SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 9.4% routed (3,784 of 40,216 cells) | runs/023 | 51809e2 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top passes in sign-off (runs/023) | runs/023 | 51809e2 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.57% (11.0 mV) on VDD and 1.62% (11.4 mV) on VSS at 322.6 mW | runs/023 | 51809e2 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/023) | runs/014; runs/023 | 6863095; 51809e2 |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
