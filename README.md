@@ -8,7 +8,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 023: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew (up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over)) (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew, up to 63.0 ps from their mean at FF against 50, with 11 to 35 of 852 port registers over (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
