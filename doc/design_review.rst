@@ -31,7 +31,7 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
        A full layer FIFO that gates its own read side would also hang.
      - serious
      - Gate enable is ``step`` or reset; the FIFO read side, ``frame_done`` and the ``layer_tlast`` count are not gated.
-     - ``test=reset_pass_two`` (reset during a layer stall); four-state reset simulation and gate-level runs from random starts, neither run yet
+     - ``test=reset_pass_two`` (reset during a layer stall); four-state reset simulation, 37 of 37 control outputs known (runs/008); gate-level runs from random starts, 24 of 24 in the routed top's sign-off (runs/023)
    * - R4
      - Framing by beat count never recovers: a core reset after measurement beat 1,000 while the source keeps sending leaves every later frame 1,048 beats out of step, and a misplaced ``meas_tlast`` does the same.
      - serious
@@ -46,7 +46,7 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
      - West feed slot 7 of tiles 1 to 7 had no driver (567 floating inputs), and the die had no room east of tile 7 for ties, loop-backs and the wrap link's turn.
      - moderate
      - East feed slot 7 is tied low inside the tile; an east strip of about 5 um holds tile 7's ties and loop-backs.
-     - pin-twin script (passes); structure check and four-state simulation, not run yet
+     - pin-twin script, 1,117 pairs with 0 mismatches, and four-state simulation, 37 of 37 control outputs known (runs/008); structure check, 6 of 6 in the routed top's sign-off (runs/023)
    * - R7
      - A core reset alone returned the core copies of ring registers to their defaults while the ring kept the programmed values, and a ring write during a busy handshake had nowhere to go.
      - moderate
@@ -61,17 +61,17 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
      - With single-point bump sources the top reads 2.5 to 3.2% drop against a 2% share, while a tile needs only about 0.2%.
      - moderate
      - Bumps are modelled as the M9 strap points under a 16 um pad; the 3% limit is split 0.5% tile and 2.5% top.
-     - ``signoff run`` ir at both levels, not run yet (no routed grid)
+     - ``signoff run`` ir passes at both levels, the tile within its 0.5% in its sign-off (runs/019) and the routed top within its 2.5% at 1.57% on VDD and 1.62% on VSS, estimates on the typical-only SRAM view (runs/023)
    * - R10
      - The one-cycle lane to tile 7 misses by about 150 ps with an RVT buffer pair in each feed-through.
      - moderate
      - Feed-through bound of about 80 ps at SS, one low-Vt stage a tile.
-     - tile SDC feed-through bounds (73 to 76 ps placed, runs/002); flat timing at SS (runs/003); FF not run yet
+     - tile SDC feed-through bounds (73 to 76 ps placed, runs/002); flat timing of the routed top at SS and FF, where the feed to tile 7 passes but the control broadcast into tile 7 misses setup by 28.6 ps at SS, so flat timing fails and stands in ``signoff/pending`` (runs/023)
    * - R11
      - Insertion delay only just fits: about 300 ps of trunk to tile 7 plus a 250 to 300 ps tile tree, and hold buffers on 4,256 SRAM inputs could push the top past its cell ceiling.
      - moderate
      - Tile tree at most 250 ps; SRAM inputs registered beside their pins and SRAM clocks on the register tree.
-     - not met: the trunk reaches the tile pins at 415 ps at SS over 918 um, not about 300 ps, and the tile's tree reads 248.3 ps in its sign-off run (241 to 298 ps to its registers in the flow's report), so the top's registers are balanced to 657 to 758 ps at SS; hold repair after the tree added 7,682 cells, 6,735 of them on scan hops between clock leaves, and about 4,000 once the chains walk leaf by leaf; the flat script is not run, since the top does not route yet (runs/008); with its tree rooted at the clock pin the tile reads 190.4 ps in its sign-off run (runs/019)
+     - not met: the trunk reaches the tile pins at 415 ps at SS over 918 um, not about 300 ps, and the tile's tree reads 248.3 ps in its sign-off run (241 to 298 ps to its registers in the flow's report), so the top's registers are balanced to 657 to 758 ps at SS; hold repair after the tree added 7,682 cells, 6,735 of them on scan hops between clock leaves, and about 4,000 once the chains walk leaf by leaf (runs/008); flat on the routed top with all eight tiles, ``clk`` reaches its registers at up to 746.2 ps at SS with 264.0 ps of skew against 600 and 100 ps, and the flat timing script fails with setup -28.6 ps at SS and hold -8.7 ps at FF (runs/023); with its tree rooted at the clock pin the tile reads 190.4 ps in its sign-off run (runs/019)
 
 The review also worked these cases through the plan and found that they hold: the map read-modify-write never meets in a bank for gap-free input with L from 16 to 112; predictive ``meas_tready`` cannot deadlock, since a withheld beat waits at most 15 cycles; the depth lookup is exactly five register edges; lane slot shifting; seam masking by physical column at origins 0, 16 and 37; the pass-two window with WINDOW + 1 rows; a sustained frame at about 4,200 cycles; tile edge track use of about 19%; the wrap link at about 440 ps.
 

@@ -68,7 +68,7 @@ It comes from one of two port registers through a 2:1 select whose control is a 
      - out
      - 1
      - ``clk``
-     - one-cycle pulse after the last layer beat of a frame
+     - one-cycle pulse in the cycle after the ``clk`` edge at which the beat with ``layer_tlast`` transfers
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 8
@@ -134,6 +134,7 @@ Streams
 Both streams follow AXI4-Stream.
 A beat transfers in a cycle in which ``tvalid`` and ``tready`` are both high.
 The layer stream holds ``layer_tdata`` and ``layer_tlast`` stable while ``layer_tvalid`` is high and ``layer_tready`` is low.
+``layer_tlast`` is high on the last beat of each frame, beat 2,047, and low on every other.
 Beat formats, frame phases and framing states are in the specification.
 
 The measurement stream may pause between any two beats, and the layer stream may be stalled for any length of time.
@@ -163,7 +164,7 @@ Count the rising edges of a domain's clock after its reset input changes as edge
      - A ``frame_start`` sampled at this edge opens a frame; one sampled at edges 1 to 4 is ignored. ``meas_tready`` is first loaded high, because the ingress starts in Discard, so the first beat can transfer at edge 6.
    * - ``ring_rst_n`` falls
      - 3
-     - Ring registers, committed copies and the node and return stages take their reset values. After this edge ``ring_out_valid`` is low, so a packet that is leaving ``ring_out`` is cut.
+     - Ring registers, committed copies, the node and return stages, ``settled`` and the settle count take their reset values. A rise of ``settled`` due at edge 1 or 2 still takes place and ends at this edge. A ``COMMIT`` that the top node took at edge 1 or 2 has started the count, which this edge stops without a rise of ``settled``. After this edge ``ring_out_valid`` is low, so a packet that is leaving ``ring_out`` is cut.
    * - ``ring_rst_n`` rises
      - 5
      - The first ring byte is taken; bytes sampled at edges 1 to 4 are dropped.
@@ -252,7 +253,7 @@ Ring reads return the ring registers, never the committed copy or the core's set
    * - 0x00
      - ``ERROR``
      - 0
-     - sticky error bits, cleared by writing ones: bit 0 ignored ``frame_start``, bit 1 early ``meas_tlast``, bit 2 missing ``meas_tlast``, bit 3 beat discarded, bit 4 frame number out of sequence
+     - sticky error bits, cleared by writing ones: bit 0 ignored ``frame_start``, bit 1 early ``meas_tlast``, bit 2 missing ``meas_tlast``, bit 3 beat discarded, bit 4 frame number out of sequence, and bits 15 to 5 read 0
    * - 0x01
      - ``ID``
      - read-only
@@ -269,7 +270,7 @@ Ring resets and handshakes
    * - Core reset alone
      - The tiles' staged and active sets hold their defaults, and ``ERROR`` reads 0 as given under reset timing. Ring registers and committed copies keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so its committed copy is sent again once the core leaves reset; a handshake that was open completes first. The top node holds ``settled`` low and counts ``SETTLE`` from the edge at which it sees the core leave reset, and the first frame's transform load waits for the rise, so the first frame applies the committed copies.
    * - A clear of ``ERROR`` and a core reset
-     - The top node sees the core in reset from the third or fourth ``ring_clk`` edge after ``rst_n`` falls until the third or fourth edge after ``rst_n`` rises. A write to ``ERROR`` whose byte 3 it takes in that time is dropped, and a clear still in flight when it first sees the reset is withdrawn. No clear taken before the top node sees the core running again takes effect after the reset, so an error set in the first cycles after the reset stays set.
+     - The top node sees the core in reset from the second or third ``ring_clk`` edge after ``rst_n`` falls until the second or third edge after ``rst_n`` rises. A write to ``ERROR`` whose byte 3 it takes in that time is dropped, and a clear still in flight when it first sees the reset is withdrawn. No clear taken before the top node sees the core running again takes effect after the reset, so an error set in the first cycles after the reset stays set.
    * - Core reset alone during the settle count
      - The count starts again when the top node sees the core leave reset.
    * - Ring reset alone, node pending and request not yet raised
@@ -282,7 +283,7 @@ Ring resets and handshakes
      - The clear is applied with its whole mask or not at all, depending on whether the core's synchronizer has already seen the request. A clear whose handshake had not yet opened is lost.
    * - Ring reset alone, after it
      - Ring registers read their defaults and the committed copies hold them. Every tile node raises its request with the defaults at the sixth ``ring_clk`` edge after ``ring_rst_n`` rises, so the staged sets end alike. The core keeps its active set in use. The next ``COMMIT`` sends every register, defaults included. ``ERROR`` keeps its bits and reads them again once its synchronizers refill.
-   * - Ring reset alone, during the settle count of a ``COMMIT`` or while parameters ready is set, once the first frame after a core reset has started
+   * - Ring reset alone, during the settle count of a ``COMMIT`` or while parameters ready is set, once the transform load of the first frame after a core reset has started
      - The count stops without a rise of ``settled``, and parameters ready is cleared, so an apply that the sequencer has not yet taken is cancelled. No set is applied before the next ``COMMIT`` has settled.
    * - Ring reset alone, while the first frame after a core reset waits, during the settle count or after it
      - The count stops and starts again at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, so ``settled`` rises at the 29th edge. The first frame applies the defaults in every tile without a ``COMMIT``.
@@ -346,11 +347,11 @@ Requests that meet
    * - A ``COMMIT`` to a single tile
      - Ignored. It returns on ``ring_out`` unchanged.
    * - A read of ``ERROR`` and an error in the core
-     - The read returns the bits that the top node's synchronizers hold at the edge at which byte 3 passes it. A bit that the core sets at a ``clk`` edge is returned by every read whose byte 3 passes at the fourth ``ring_clk`` edge after it or later until a clear removes it, and by none whose byte 3 passes at the second edge or earlier.
+     - The read returns the bits that the top node's synchronizers hold at the edge at which byte 3 passes it. The core sets bits 0 to 3 at the ``clk`` edge after the one that samples the event at the port, and bit 4 at the second edge after the header beat transfers. A bit that the core sets at a ``clk`` edge is returned by every read whose byte 3 passes at the fourth ``ring_clk`` edge after it or later until a clear removes it, and by none whose byte 3 passes at the second edge or earlier.
    * - A clear of ``ERROR`` and an error of a bit in its mask
      - The request of a clear rises at the ``ring_clk`` edge after the one at which the top node takes byte 3, unless an earlier clear is still open, and the core applies the clear at the third or fourth ``clk`` edge after that. A bit that the core sets before that ``clk`` edge is cleared, even when it was set after the write was sent. A clear that should erase only what was read must write back the value read.
    * - A clear of ``ERROR`` while an earlier clear is open
-     - Its mask is merged with those of any other clears that arrive meanwhile, and they are applied together by one handshake once the earlier one has closed.
+     - Its mask is merged with those of any other clears that arrive meanwhile, and they are applied together by one handshake once the earlier one has closed. The waiting request rises at the sixth ``ring_clk`` edge after the earlier one.
    * - A ring packet during ``ring_rst_n`` or in the four ``ring_clk`` cycles after it rises
      - Its bytes are dropped. The remaining bytes of a packet cut in this way form a partial packet, which is ignored.
    * - A ring packet during ``rst_n``

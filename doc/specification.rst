@@ -50,7 +50,7 @@ Memories
      - tile k's copy of the pooled image, pixel i at word i div 16, words 0 to 191
 
 The pooled depth image is 64 x 48 pixels.
-Pixel (u, v) has index i = 64 v + u and holds the depth along the camera axis in mm, where 0 means no return.
+Pixel (u, v) has index i = 64 v + u and holds the unsigned depth along the camera axis in mm, where 0 means no return.
 All eight depth banks hold the same image.
 Every depth bank registers its own address, enables and pixel select, and banks 0 to 2 and 6 and 7 register the write data beside their pins.
 Banks 3 to 5 face banks 0 to 2 across the depth field's shared channel, row by row, and take their write data from the register of the bank opposite, which is loaded on the same write.
@@ -107,6 +107,7 @@ A measurement height of ``0x8000`` means that the cell was not measured.
      - 2,048 steps and the flush
      - plane fit and layer output
 
+A transform load starts at the ``clk`` edge after the one at which the frame's last depth beat transfers, or later while the previous frame's pass two has not ended or, on the first frame after a core reset, parameters ready is not set.
 Here ``HALF = (WINDOW - 1) / 2``.
 The header takes effect when the frame's pass one starts, so the header of the next frame can be taken while pass two of the current frame runs.
 Depth beats of the next frame are taken once the current frame's pass one has drained, because its last depth lookups read the banks until then.
@@ -146,6 +147,7 @@ The cells that its pass one had already written keep their values, and the next 
 
 The sticky error bits in the top's ``ERROR`` register record an ignored ``frame_start``, an early ``meas_tlast``, a missing ``meas_tlast``, each beat discarded, and a frame number that is not the previous frame's number plus 1 (modulo 256).
 The frame number is not checked on the first frame after a core reset or after an abandoned frame.
+It is checked when the header beat is accepted, also on a frame that is abandoned later or whose header carries ``meas_tlast``.
 The sticky bits live in the core domain, so a core reset clears them.
 
 Pass one
@@ -308,6 +310,7 @@ A cell is 40 mm wide, so a slope of 64 is a gradient of 40 mm per cell.
 
 ``WINDOW`` is the RTL parameter that sizes the tile.
 It is odd, from 3 to 7.
+The macro is built with WINDOW = 3.
 
 Step and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -433,6 +436,7 @@ Every node and every return stage is a register, so packets leave ``ring_out`` i
 
 A packet is four bytes on consecutive valid cycles, and at least one cycle without valid separates two packets.
 A cycle without valid ends a partial packet, which is then ignored.
+A node takes no write from it, but a read still replaces the bytes 2 and 3 that pass the node.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -689,7 +693,7 @@ From west to east:
      - 10 um
      - lane registers, depth server capture and launch, control broadcaster
    * - Tile row
-     - 8 tiles and 3.5 um channels
+     - 8 tiles of 84.24 um on an 87.552 um pitch, with 3.3 um channels
      - tiles abutting in one row; the channels hold only straight-across wires
    * - East strip
      - about 5 um
