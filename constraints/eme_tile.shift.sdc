@@ -74,12 +74,15 @@ set neighbor_receive 110
 set_input_delay {*}$core -max [expr {1000 - 30 - $neighbor_receive}] [get_ports {west_neighbor_in* east_neighbor_in*}]
 set_output_delay {*}$core -max [expr {1000 - 30 - $neighbor_send}] [get_ports {west_neighbor_out* east_neighbor_out*}]
 
-# The receiving tile holds a neighbor word against a port that changes at its
-# own mean clock arrival (0 ps), and the sending tile keeps at least 40 ps
-# between its clock and the port at FF. Those 40 ps are the link's allowance
-# for the difference between the two tiles' clock arrivals.
-set neighbor_send_least 40
-set_input_delay {*}$core -min 0 [get_ports {west_neighbor_in* east_neighbor_in*}]
+# The sending tile keeps at least 50 ps between its clock and the port at FF,
+# and the receiving tile holds against 40 ps, so each link allows 10 ps of
+# skew between the two tiles' clocks at FF (the tree stage puts all eight
+# tile pins within 2.1 ps). The receiving window cannot start at 0: the
+# neighbor capture paths then miss hold at FF by more than their setup slack
+# at SS can give (runs/024).
+set neighbor_send_least 50
+set neighbor_receive_least 40
+set_input_delay {*}$core -min $neighbor_receive_least [get_ports {west_neighbor_in* east_neighbor_in*}]
 set_output_delay {*}$core -min [expr {-$neighbor_send_least}] [get_ports {west_neighbor_out* east_neighbor_out*}]
 
 # reset and position, clk

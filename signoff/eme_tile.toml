@@ -22,8 +22,9 @@ name = "shift"
 sdc = ["constraints/eme_tile.shift.sdc"]
 
 # port budgets, from the lane, neighbor and ring budgets in the SDC; only
-# the scan ports differ between modes; a neighbor input may change at the
-# tile's own clock arrival, so its least delay is 0
+# the scan ports differ between modes, and a neighbor input arrives no sooner
+# than the sending tile's 50 ps from its clock to the port, less 10 ps for
+# the skew between adjacent tiles
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -47,11 +48,11 @@ output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "west_neighbor_in*"
-input_ns = [0.0, 0.860]
+input_ns = [0.040, 0.860]
 
 [[timing.port]]
 name = "east_neighbor_in*"
-input_ns = [0.0, 0.860]
+input_ns = [0.040, 0.860]
 
 [[timing.port]]
 name = "west_neighbor_out*"
