@@ -167,7 +167,7 @@ tile-times:
 # tile's and the top's steps run side by side once both levels are built,
 # and the last line counts them.
 SIGNOFF_TILE_STEPS := tile-signoff tile-pins tile-settings tile-vt tile-scan-shift four-state
-SIGNOFF_TOP_STEPS := top-signoff top-flat top-skew top-utilization top-vt top-scan-shift
+SIGNOFF_TOP_STEPS := top-signoff top-flat top-skew top-utilization top-vt top-scan-shift top-settings top-channels
 define signoff_steps
 	@for step in $(1); do \
 		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
@@ -200,8 +200,8 @@ signoff-top:
 # continuous integration: two groups side by side, every step runs, and the
 # last line counts them
 CI_OUT := build/ci
-CI_TILE_STEPS := tile-global tile-early tile-pins tile-settings tile-vt tile-scan-shift
-CI_OTHER_STEPS := top-bench tile-bench model-tests top-early-synth four-state
+CI_TILE_STEPS := tile-global tile-early tile-pins tile-settings tile-vt tile-scan-shift top-settings
+CI_OTHER_STEPS := top-early-synth top-bench tile-bench model-tests four-state
 
 define ci_steps
 	@for step in $(1); do \
@@ -220,6 +220,10 @@ ci:
 	@passed=$$(ls $(CI_OUT) | grep -c '\.pass$$'); failed=$$(ls $(CI_OUT) | grep -c '\.fail$$'); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The top's floorplan takes the tile's views from its globally placed
+# database. Its synthesis comes first in the other group, long before the
+# tile's steps reach it.
+ci-tile: export TOP_TILE_ODB = $(TILE_OUT)/4_global.odb
 ci-tile:
 	$(call ci_steps,$(CI_TILE_STEPS))
 

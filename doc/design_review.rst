@@ -41,7 +41,7 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
      - Top utilization of 52% over the core less tiles and SRAMs needs about 9,000 um² of cells, against about 2,300 um² for 17,000 cells.
      - serious
      - Utilization counts placeable rows only; routing-only regions carry placement blockages; the top's open rows are sized from its cell area.
-     - floorplan check in CI; utilization script at freeze (47.9% of placeable rows now, runs/003)
+     - ``make top-utilization`` in ``make signoff``, which holds the placed top to 52% of its placeable rows within 3 points (49.1%, runs/023); ``make top-settings`` in CI, which holds the floorplan's rows to at most 52% before repair (39.6%, runs/024)
    * - R6
      - West feed slot 7 of tiles 1 to 7 had no driver (567 floating inputs), and the die had no room east of tile 7 for ties, loop-backs and the wrap link's turn.
      - moderate

@@ -44,7 +44,7 @@ endef
 
 .PHONY: top-vt top-synth top-views top-floorplan top-pdn top-global top-place top-image top-final-image \
 	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-hold top-final \
-	top-skew top-scan-shift top-signoff
+	top-skew top-scan-shift top-signoff top-settings top-channels
 
 top-synth: $(TOP_OUT)/1_synth.v
 top-views: $(TOP_OUT)/tile_views/eme_tile.lef
@@ -198,6 +198,17 @@ $(TOP_OUT)/%.png: $(TOP_OUT)/%.odb flow/top/image.tcl flow/top/image.py
 TOP_UTILIZATION_STAGE ?= 5_place
 top-utilization: $(TOP_OUT)/$(TOP_UTILIZATION_STAGE).odb
 	ODB=$< openroad -exit -no_init scripts/eme_top_utilization.tcl
+
+# macros, channels, keep-outs, pins, supply and routing layers, and scan on the
+# power grid's database
+top-settings: $(TOP_OUT)/3_pdn.odb
+	@status=0; \
+	DB=$< openroad -exit -no_init scripts/top_settings.tcl || status=1; \
+	DB=$< openroad -exit -no_init scripts/sram_channels.tcl || status=1; \
+	exit $$status
+
+top-channels: $(TOP_OUT)/8_final.gds
+	DB=$(TOP_OUT)/8_final.odb openroad -exit -no_init scripts/sram_channels.tcl
 
 top-vt: $(TOP_OUT)/8_final.gds
 	DB=$(TOP_OUT)/8_final.odb openroad -exit -no_init scripts/vt_share.tcl

@@ -52,6 +52,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
 | `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a round of hold cells), a last hold round (`make top-hold`: hold cells where the failing path has the most setup room, repeaters on nets still over the slew limit), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
+| `make top-settings top-channels` | top: macros, channels, keep-outs, pins, supply and routing layers and scan chains on the power grid's database (CI and `make signoff`); SRAM channels of the final top (`make signoff`) |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
 | `make handoff` | hand-off views of both levels from their final databases, with read-back checks (see below) |
 | `make pin-order` | regenerates `doc/pin_order.rst` from the final databases |
