@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=gaps +seed=1",
       "+test=gaps +seed=2",
-      "+test=jumps",
+      "+test=jumps +then=scroll",
       "+test=framing",
       "+test=reset_pass_one",
       "+test=reset_pass_two",

@@ -327,6 +327,47 @@ def reset():
     return sequence, beats, split, []
 
 
+SCROLL_PARAMETERS = dict(WORKLOAD_PARAMETERS, near=0xFFFF)
+
+
+def scroll_frame(origin, number, measured, rng):
+    # NEAR 65535 puts every cell behind the camera, so only fusion and the scroll clear act
+    rotation = camera_rotation(0.0, 0.49, 0.0)
+    camera = np.array([40.0 * 64 + CAMERA_AHEAD, 40.0 * 64, CAMERA_HEIGHT])
+    terms = np.clip(np.rint(rotation * 16384.0), -32768, 32767).astype(np.int64)
+    translation = tuple(int(value) for value in np.rint(rotation @ -camera))
+    header = model.Header(tuple(int(value) for value in terms.reshape(-1)), translation,
+                          origin[0] & 0xFFFF, origin[1] & 0xFFFF, number & 0xFF)
+    size = model.MAP_SIZE
+    if measured:
+        heights = rng.integers(-100, 101, (size, size)).tolist()
+        variances = [[100] * size for _ in range(size)]
+    else:
+        heights = [[model.NO_DATA] * size for _ in range(size)]
+        variances = [[0] * size for _ in range(size)]
+    beats = [header.encode()] + model.encode_depth([2000] * model.PIXELS) + model.encode_measurements(heights, variances)
+    flags = [0] * len(beats)
+    flags[0] = model.FLAG_START_BEFORE
+    flags[-1] = model.FLAG_LAST
+    return list(zip(flags, beats))
+
+
+def scroll():
+    sequence = Sequence("scroll", None, SCROLL_PARAMETERS, [], 61)
+    rng = sequence.rng
+    beats = []
+
+    # a full map, then dx = -128 through origin 0 with dy = 2, and nothing measured
+    beats += scroll_frame((60, 200), 0x30, True, rng)
+    beats += scroll_frame((60 - 128, 202), 0x31, False, rng)
+
+    # full again, then dy = -128 with dx = -3
+    beats += scroll_frame((60 - 128, 202), 0x32, True, rng)
+    beats += scroll_frame((60 - 131, 202 - 128), 0x33, False, rng)
+    empty = [(1, 0, model.LAYER_BEATS), (3, 0, model.LAYER_BEATS)]
+    return sequence, beats, None, empty
+
+
 def summarize(engine, sequence):
     print(f"{sequence.name}: errors 0x{engine.errors:02x}, discarded beats {engine.discarded}")
     columns = (("clear", "scroll cleared"), ("adopt", "adopted"), ("fuse", "fused"), ("K=0", "zero gain"),
@@ -432,6 +473,17 @@ def ring_lanes(sequence, beats, engine, window):
 def write_sequence(sequence, beats, split, empty, window):
     engine = replay(sequence, beats, split, window, sequence.timed)
 
+    # empty ranges hold no layer
+    for frame, first, end in empty:
+        assert not any(engine.frames[frame].layers[first:end]), f"{sequence.name} frame {frame} has layers where it must be empty"
+
+    # a stale map would show in every lane of every beat
+    if sequence.name == "scroll":
+        for frame, _, _ in empty:
+            before = engine.frames[frame - 1]
+            assert all(word >> (32 * tile) & 0xFFFFFFFF for word in before.layers for tile in range(model.TILES))
+            assert engine.frames[frame].counts["whole map cleared"]
+
     lines = [f"{flags:x}{word:064x}" for flags, word in beats]
     (CASES / f"{sequence.name}.in.hex").write_text("\n".join(lines) + "\n")
     lines = []
@@ -477,7 +529,7 @@ def main():
     window = read_window()
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"WINDOW {window}")
-    for build in (workload, jumps, framing, reset):
+    for build in (workload, jumps, framing, reset, scroll):
         write_sequence(*build(), window)
     print(f"done in {time.time() - start:.1f} s")
 

@@ -53,6 +53,8 @@ module eme_sequencer
   logic [15:0] active_y;
   logic [15:0] difference_x;
   logic [15:0] difference_y;
+  logic far_x;
+  logic far_y;
   logic jump;
   logic whole;
   logic [6:0] column_low;
@@ -199,7 +201,10 @@ module eme_sequencer
     difference_y <= origin_y - active_y;
   end
 
-  assign jump = (difference_x[15:7] != 9'h000 && difference_x[15:7] != 9'h1FF) || (difference_y[15:7] != 9'h000 && difference_y[15:7] != 9'h1FF);
+  // a move of -128 has bits 15 to 7 all ones, yet lies outside the map
+  assign far_x = !(difference_x[15:7] == 9'h000 || (difference_x[15:7] == 9'h1FF && difference_x[6:0] != 7'd0));
+  assign far_y = !(difference_y[15:7] == 9'h000 || (difference_y[15:7] == 9'h1FF && difference_y[6:0] != 7'd0));
+  assign jump = far_x | far_y;
   assign whole = clear_all_pending | jump;
 
   always_comb begin

@@ -93,6 +93,7 @@ module eme_tb;
 
   // settings
   string test_name = "workload";
+  string then_name = "";
   string case_directory = "tests/cases";
   int seed = 1;
   int reset_frame = 1;
@@ -1261,15 +1262,47 @@ module eme_tb;
     ring_commit(15);
   endfunction
 
+  function automatic int empty_total();
+    int total;
+    total = 0;
+    for (int line = 0; line < empty_lines; line++)
+      total = total + int'(empty_mem[line][31:0]) - int'(empty_mem[line][63:32]);
+    return total;
+  endfunction
+
   // tests
   task automatic run_stream(string name);
     start_up(name, 1'b1);
+    play_case();
+  endtask
+
+  task automatic play_case();
+    longint empty_before;
+    empty_before = empty_beats_checked;
     timed_enabled = 1'b1;
     play(0, in_lines);
     wait_output();
     if (timed_next != timed_lines)
       fail($sformatf("%0d of %0d ring packets of the stream sent", timed_next, timed_lines));
+    if (empty_beats_checked - empty_before != empty_total())
+      fail($sformatf("%0d beats checked as empty, the case lists %0d", empty_beats_checked - empty_before, empty_total()));
     final_checks();
+  endtask
+
+  // both resets from idle, then a second case in the same run
+  task automatic run_then(string name);
+    int resets_before;
+    resets_before = ring_resets;
+    ring_reset_length = 8;
+    ring_reset_at = ring_negedges + 1;
+    core_reset_pulse(60);
+    while (ring_resets == resets_before)
+      @(negedge clk);
+    wait_ring_ready();
+    $display("both resets, then case %s", name);
+    load_case(name);
+    program_ring();
+    play_case();
   endtask
 
   task automatic run_workload();
@@ -1726,6 +1759,7 @@ module eme_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_directory));
     void'($value$plusargs("max_fails=%d", max_fails));
@@ -1742,6 +1776,7 @@ module eme_tb;
       "workload": run_workload();
       "gaps": run_gaps();
       "jumps": run_stream("jumps");
+      "scroll": run_stream("scroll");
       "framing": run_framing();
       "reset_pass_one": run_reset_pass_one();
       "reset_pass_two": run_reset_pass_two();
@@ -1751,6 +1786,8 @@ module eme_tb;
       "restart": run_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (then_name != "")
+      run_then(then_name);
     $display("%0d cycles, %0d frames compared, %0d frames cut by resets, %0d layer beats, %0d of them empty, %0d ring packets, %0d frame_done pulses", cycle, frames_completed, frames_cut, beats_compared, empty_beats_checked, ring_packets_checked, done_pulses);
     if (done_pulses != frames_completed)
       fail($sformatf("%0d frame_done pulses for %0d completed frames", done_pulses, frames_completed));
