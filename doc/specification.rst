@@ -637,6 +637,8 @@ The control broadcast is captured and fed through, so ``east_control_out`` leave
 The wrap link between tile 7 and tile 0 runs about 700 um along the south channel, and repeaters on such a wire took 0.7 ps/um at placement, about 490 ps.
 The budget allows 700 ps for it, which leaves about 200 ps for clock skew and OCV between the two ends of the die.
 Of the remaining 270 ps of a neighbor transfer, the sending tile gets 160 ps from its clock to the port and the receiving tile 110 ps from the port to its register, so ``*_neighbor_out`` has an output delay of 810 ps and ``*_neighbor_in`` an input delay of 860 ps.
+For hold, the sending tile keeps at least 50 ps between its clock and a neighbor port at FF and the receiving tile holds against 40 ps, which leaves each link 10 ps for the clock skew between adjacent tiles.
+Every other tile input holds against data that changes at the tile's mean clock arrival.
 
 .. list-table:: Tile port budgets at SS, in ps from the mean clock arrival
    :header-rows: 1

@@ -745,6 +745,24 @@ Each record explains the runs it names.
      - not run
      - 0 in the router; sign-off DRC 3 of 3 pass
      - 7,704.2
+   * - 024 trial
+     - tile, neighbor inputs held against a minimum of 0 (commit d6b5c0b; stopped in its route stage)
+     - tree
+     - -5.7
+     - not read
+     - -35.5 (FF), -24.7 (SS)
+     - not run
+     - not run
+     - not read
+   * - 024
+     - tile, the sending tile keeps 50 ps and the receiving tile holds against 40 ps (commit 2293811)
+     - final, sign-off (SIGNOFF PASS)
+     - +1.6
+     - 0
+     - +1.9 (FF)
+     - none
+     - 0 in the router; sign-off DRC 3 of 3 pass
+     - 11,853.5
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

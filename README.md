@@ -8,24 +8,24 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 023: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +2.1 ps, hold +1.6 ps at FF, clock latency 190.4 ps at SS; runs/019 at commit 84e8887, and again in runs/021). The top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew, up to 63.0 ps from their mean at FF against 50, with 11 to 35 of 852 port registers over (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is not yet built to the end (runs/024). The figures below for the top are those of the top of record 023, built at commit 51809e2 before both changes. That top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew, up to 63.0 ps from their mean at FF against 50, with 11 to 35 of 852 port registers over (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +2.1 ps in sign-off (runs/019, 84e8887); top +3.2 ps in sign-off (+104.3 ps at TT, +155.8 ps at FF), estimated on the typical-only SRAM view, after the OR chains behind `meas_tvalid` were split (record 022: -22.5 ps on 9 endpoints) | runs/023 | 51809e2 |
-| Hold at SS and FF | >= 0 | tile +1.6 ps at FF in sign-off (runs/019, 84e8887); top +5.3 ps at SS, +8.6 ps at TT and +0.8 ps at FF in sign-off, in both modes, estimated on the typical-only SRAM view, after the ECO rounds on the routed top and a last hold round that puts each endpoint's cells where its path has the most setup room | runs/023 | 51809e2 |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | tile +1.6 ps in sign-off (runs/024, 2293811); top +3.2 ps in sign-off (+104.3 ps at TT, +155.8 ps at FF), estimated on the typical-only SRAM view, after the OR chains behind `meas_tvalid` were split (record 022: -22.5 ps on 9 endpoints) | runs/023 | 51809e2 |
+| Hold at SS and FF | >= 0 | tile +1.9 ps at FF in sign-off (runs/024, 2293811); top +5.3 ps at SS, +8.6 ps at TT and +0.8 ps at FF in sign-off, in both modes, estimated on the typical-only SRAM view, after the ECO rounds on the routed top and a last hold round that puts each endpoint's cells where its path has the most setup room | runs/023 | 51809e2 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.4 ps at SS and skew 51.1 ps in its sign-off run (runs/019, 84e8887); top flat with all eight tiles: up to 746.2 ps at SS, 617.9 ps at TT, 551.1 ps at FF, skew 264.0, 241.5 and 233.8 ps, the tiles' registers at 625.3 to 700.0 ps at SS and the top's own at 482.3 to 746.2 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/023 | 51809e2 |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.5 ps at SS and skew 51.6 ps in its sign-off run (runs/024, 2293811); top flat with all eight tiles: up to 746.2 ps at SS, 617.9 ps at TT, 551.1 ps at FF, skew 264.0, 241.5 and 233.8 ps, the tiles' registers at 625.3 to 700.0 ps at SS and the top's own at 482.3 to 746.2 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/023 | 51809e2 |
 | Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; on the routed top every port path meets setup and hold in sign-off at every corner (runs/023, 51809e2); the port registers' clocks stand up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over) | runs/023 | 51809e2 |
 | Flat timing across the tile boundaries | within the period at SS | routed top, register paths, estimated on the typical-only SRAM view: setup -28.6 ps and hold -7.4 ps at SS, hold -8.7 ps at FF; control to tile 7 -28.6 ps, wrap link -18.9 ps and back -18.3 ps, the return from tile 0 -7.4 ps of hold at SS and -8.7 ps at FF, a neighbour link -8.3 ps of hold at FF; the feed to tile 7 passes | runs/023 | 51809e2 |
 | Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S), and fills 56.9% routed (runs/023) | runs/019; runs/020; runs/023 | d87c861; 3ffcb0f; 51809e2 |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC and LVS pass in sign-off | runs/023 | 51809e2 |
-| SLVT share | at most 28% | tile 4.3% routed (3,354 of 77,157 cells, runs/019); top 9.4% routed (3,784 of 40,216 cells) | runs/023 | 51809e2 |
+| SLVT share | at most 28% | tile 4.4% routed (3,372 of 77,146 cells, runs/024); top 9.4% routed (3,784 of 40,216 cells) | runs/023 | 51809e2 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.57% (11.0 mV) on VDD and 1.62% (11.4 mV) on VSS at 322.6 mW, estimates on the typical-only SRAM view | runs/023 | 51809e2 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/023) | runs/014; runs/023 | 6863095; 51809e2 |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
@@ -99,9 +99,11 @@ The views of record 023's databases (the top detailed-routed with no violations,
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
+- The top of the current sources (the scroll mend and the tile of commit 2293811) has not been built to its final stage, signed off or timed flat; record 024 gives the stage it reached. Every top figure in this README and in `signoff/pending` is that of record 023's top.
+- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles, against 2.2 ps over all eight tile pins at FF at the top's tree stage (runs/024); flat hold on a top built with this tile has not run.
 - Port-register clock skew: 11 of 852 port registers are over 50 ps from their clock's mean at SS (56.1 ps, ingress.beat_data[138]), 34 at TT (58.6 ps) and 35 at FF (63.0 ps, ingress.beat_data[65]); the ingress's beat registers stand in the depth field's shared channel, clocked late, and no earlier leaf of their own clock lies within 40 um (the leaves beside them are behind the depth banks' and the ingress header's clock gates), so the change belongs at the tree stage (runs/023).
 - Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
-- Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
+- Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF, on a tile whose links had no allowance for the skew between adjacent tiles; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
 - The sign-off run of runs/023 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. The stages `7_fix` and `7_hold` ran through `make`; three runs of `7_fix` were stopped and changed before the one kept (runs/023).
 - CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit bc58ca9 with an empty HOME (11 passed, 0 failed, 1,074 s; runs/023).
 
@@ -109,7 +111,7 @@ The main items:
 
 The RTL of both levels is frozen at commit f404394, with 99.8% of lines and 98.9% of branches covered by the top's bench (runs/007).
 An RTL change after it needs a reason from a report, a review finding or a failing test, written in its commit.
-Two have been made, both for the top (runs/019): depth banks 3 to 5 take the write data register of the bank across the shared channel (f6d17d0, from the channel count of runs/015), and the layer port's multiplexers take their select from 16 copies of one register (8da8aba, from the port's setup miss in runs/019).
+Three have been made, all for the top. A scroll of exactly -128 cells on either axis now clears the whole map (263e771, from the failing bench case `test=jumps,then=scroll`, runs/024). Depth banks 3 to 5 take the write data register of the bank across the shared channel (f6d17d0, from the channel count of runs/015), and the layer port's multiplexers take their select from 16 copies of one register (8da8aba, from the port's setup miss in runs/019).
 The top's netlist has one logic change after routing, with the RTL unchanged: two OR chains of the ingress's index increment and the sequencer's position count, which `meas_tvalid` ran the length of, are split so that the late input passes one OR2 (`flow/top/fix_logic.tcl`, from the setup miss of runs/022); sign-off's `equiv` and `rtl` checks prove the final netlist equal to the synthesised one and to the RTL (runs/023).
 
 | Level | Die, um | Core, um | Utilization | Target |
