@@ -161,4 +161,39 @@ The top on these sources
 
 Record 020's trial S, the main line's route stage before these changes, ended at SS setup -80.8 and hold -55.1 ps and FF hold -59.1 ps.
 
-The detailed route and the stages after it had not ended when this part of the record was written.
+The detailed route ended with 0 violations in 1,717 s; the extracted top read SS setup -84.2 ps and hold -38.1 ps, FF setup +98.6 ps and hold -61.6 ps before the first ECO round.
+
+The neighbor links flat
+-----------------------
+
+The routed top before its ECO rounds (its ``7_route`` database written as a netlist, with its extraction), flat with the eight tiles' netlists and extraction and propagated clocks, the worst path through each tile's neighbor inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Hold at FF, ps
+     - Setup at SS, ps
+   * - tile k-1 into tile k's ``west_neighbor_in``, k = 1 to 7
+     - +18.9 to +36.9
+     - +684.8 to +733.7
+   * - tile k+1 into tile k's ``east_neighbor_in``, k = 0 to 6, but tile 4 into tile 3
+     - +21.0 to +29.0
+     - +721.2 to +728.6
+   * - tile 4 into tile 3
+     - -11.1
+     - +741.6
+   * - wrap link, tile 7 into tile 0
+     - +310.2
+     - -12.7
+   * - wrap link back, tile 0 into tile 7
+     - +374.0
+     - -98.4
+
+The miss from tile 4 into tile 3 (``west_neighbor_out[11]`` into ``window_former.east_hold[0][11]``) has two causes, read against the same path from tile 3 into tile 2.
+Tile 4's launch register is clocked 24.5 ps earlier than tile 3's at FF (478.9 against 503.4 ps, early), so the routed trunk puts tile 4's pin well ahead of tile 3's, where the tree stage's estimate had them 0.3 ps apart.
+And the two tiles meet across the trunk's root split, so the common clock path credits 31.8 ps against 45.8 ps between tiles 3 and 2.
+The link's 10 ps allowance covers neither.
+
+The top's own timing, against the tile's views, reads the same link at +14.9 ps, 26.0 ps better than flat: the FF view gives 193.1 ps from tile 4's clock pin to ``west_neighbor_out[11]`` where flat timing gives 175.5 ps, and 127.0 ps of hold at tile 3's ``east_neighbor_in[11]`` where flat timing needs 135.5 ps.
+The ECO rounds, which judge the top against those views, therefore see no miss on this link.

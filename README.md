@@ -100,7 +100,7 @@ The list of checks that are not yet met stands in `signoff/pending`, each with i
 The main items:
 
 - The top of the current sources (the scroll mend and the tile of commit 2293811) has not been built to its final stage, signed off or timed flat; record 024 gives the stage it reached. Every top figure in this README and in `signoff/pending` is that of record 023's top.
-- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles, against 2.2 ps over all eight tile pins at FF at the top's tree stage (runs/024); flat hold on a top built with this tile has not run.
+- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles. Flat on the routed top of the current sources before its ECO rounds, 13 of the 14 adjacent links hold at FF, and tile 4 into tile 3 misses by 11.1 ps: the routed trunk clocks tile 4 24.5 ps before tile 3 (0.3 ps apart at the tree stage), the two share only the trunk's root, and the tile's FF view reads the link 26.0 ps better than flat timing, so the top's own rounds see it pass (runs/024).
 - Port-register clock skew: 11 of 852 port registers are over 50 ps from their clock's mean at SS (56.1 ps, ingress.beat_data[138]), 34 at TT (58.6 ps) and 35 at FF (63.0 ps, ingress.beat_data[65]); the ingress's beat registers stand in the depth field's shared channel, clocked late, and no earlier leaf of their own clock lies within 40 um (the leaves beside them are behind the depth banks' and the ingress header's clock gates), so the change belongs at the tree stage (runs/023).
 - Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
 - Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF, on a tile whose links had no allowance for the skew between adjacent tiles; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
