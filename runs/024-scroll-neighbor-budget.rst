@@ -133,7 +133,7 @@ The top's floorplan checks
 Each check failed on copies of the database made bad for it: a bank turned or moved 2 um, a tile unfixed and moved, ``frame_done`` moved to the north edge, a halo blockage or the M9 straps deleted, a chain cut between two tiles, a plain flip-flop added, every other row removed, and a copy of the flow scripts routing to M8.
 ``top-channels`` has not yet run on a final top.
 
-CI from a fresh clone of commit 263e771 with an empty HOME: 12 passed, 0 failed, in 1,911 s, beside the tile's route stage.
+CI from a fresh clone with an empty HOME: 12 passed, 0 failed, at commit 263e771 in 1,911 s beside the tile's route stage, and at commit e10ef09 in 1,583 s beside the top's route stage.
 
 The top on these sources
 ------------------------
@@ -162,6 +162,18 @@ The top on these sources
 Record 020's trial S, the main line's route stage before these changes, ended at SS setup -80.8 and hold -55.1 ps and FF hold -59.1 ps.
 
 The detailed route ended with 0 violations in 1,717 s; the extracted top read SS setup -84.2 ps and hold -38.1 ps, FF setup +98.6 ps and hold -61.6 ps before the first ECO round.
+
+The ECO rounds (``flow/top/eco.tcl``, each on its own extraction):
+
+.. code-block:: text
+
+   round 1: 304 cells to SLVT, 816 to slower flavors, 1,211 hold cells at 1,178 pins; 0 route violations, 1,611 s
+   its extraction: SS setup -553.9, hold -1.4; FF setup +70.2, hold -10.3
+   round 2: swaps to SS setup -179.7; 24 hold cells
+   round 3: after its slew repair SS setup -28.8, hold -21.8; FF hold -57.1
+
+The setup miss after round 1 is a feed slot from tile 0 into tile 1 (``lane_head.slot[1].low[60]`` to tile 1's ``west_feed_in[60]``, -553.9 ps): its hold cell ``eco_hold_852`` (HB4xp67) stands on the lane head's rows at x = 263.2 um, just west of tile 0, since the 3.3 um channel between tiles 0 and 1 has no rows, so its nets cross tile 0 there and back and the cell drives 59.2 fF with 1,437 ps of slew.
+Round 3's slew repair took SS setup from -179.7 to -28.8 ps.
 
 The neighbor links flat
 -----------------------
@@ -196,4 +208,12 @@ And the two tiles meet across the trunk's root split, so the common clock path c
 The link's 10 ps allowance covers neither.
 
 The top's own timing, against the tile's views, reads the same link at +14.9 ps, 26.0 ps better than flat: the FF view gives 193.1 ps from tile 4's clock pin to ``west_neighbor_out[11]`` where flat timing gives 175.5 ps, and 127.0 ps of hold at tile 3's ``east_neighbor_in[11]`` where flat timing needs 135.5 ps.
+Timed alone at FF from an ideal clock edge with the 5 fF port load, as its views are written, the tile reads 179.4 ps from its clock pin to that port (121.9 ps of it to the register's clock).
+At the top's clock slew and load the view gives 13.7 ps more than that, while flat timing gives 3.9 ps less (122.5 ps of it to the register's clock), so the view's arc, not the tile, is where the 17.6 ps arise.
 The ECO rounds, which judge the top against those views, therefore see no miss on this link.
+
+Not run
+-------
+
+The top of the current sources did not reach its closing rounds, final stage or sign-off in these runs, so its sign-off, the flat timing and skew scripts on its final database, ``make top-channels``, ``make handoff`` and ``make signoff`` from an empty build folder are not run on it.
+The neighbor links' flat figures above are those of its route stage, before the ECO rounds.

@@ -763,6 +763,24 @@ Each record explains the runs it names.
      - none
      - 0 in the router; sign-off DRC 3 of 3 pass
      - 11,853.5
+   * - 024 trial
+     - top, the scroll mend, on the views of the first tile run's tree stage (a copy of the scripts; measured the tile pins' clock)
+     - tree
+     - 0.0
+     - 0
+     - -26.8
+     - not run
+     - not run
+     - not read
+   * - 024
+     - top, the scroll mend and the tile of commit 2293811 (commit 263e771), from an empty build folder
+     - ECO round 3 of 4 (still running)
+     - -28.8 (round 3, after its slew repair)
+     - not read
+     - -57.1 (FF), -21.8 (SS)
+     - 759 at the route stage's end
+     - 0 in the router after round 1
+     - not read
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
