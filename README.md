@@ -105,7 +105,7 @@ The main items:
 - Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
 - Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF, on a tile whose links had no allowance for the skew between adjacent tiles; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
 - The sign-off run of runs/023 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. The stages `7_fix` and `7_hold` ran through `make`; three runs of `7_fix` were stopped and changed before the one kept (runs/023).
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI passed from a fresh clone of commit bc58ca9 with an empty HOME (11 passed, 0 failed, 1,074 s; runs/023).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from a fresh clone of commit e10ef09 with an empty HOME (12 passed, 0 failed, 1,583 s beside a layout run; runs/024).
 
 ## RTL freeze
 
