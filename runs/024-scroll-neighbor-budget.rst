@@ -210,6 +210,7 @@ The link's 10 ps allowance covers neither.
 The top's own timing, against the tile's views, reads the same link at +14.9 ps, 26.0 ps better than flat: the FF view gives 193.1 ps from tile 4's clock pin to ``west_neighbor_out[11]`` where flat timing gives 175.5 ps, and 127.0 ps of hold at tile 3's ``east_neighbor_in[11]`` where flat timing needs 135.5 ps.
 Timed alone at FF from an ideal clock edge with the 5 fF port load, as its views are written, the tile reads 179.4 ps from its clock pin to that port (121.9 ps of it to the register's clock).
 At the top's clock slew and load the view gives 13.7 ps more than that, while flat timing gives 3.9 ps less (122.5 ps of it to the register's clock), so the view's arc, not the tile, is where the 17.6 ps arise.
+The FF view holds one table for each clock-to-output arc, indexed by load alone (``west_neighbor_out[11]`` falls 203.3 ps after the clock at 1.44 fF), and that is the late figure: the top's early cell derate of 0.95 turns it into 193.1 ps for hold, where the tile's early figure is 175.5 ps.
 The ECO rounds, which judge the top against those views, therefore see no miss on this link.
 
 Not run
