@@ -170,7 +170,8 @@ The ECO rounds (``flow/top/eco.tcl``, each on its own extraction):
    round 1: 304 cells to SLVT, 816 to slower flavors, 1,211 hold cells at 1,178 pins; 0 route violations, 1,611 s
    its extraction: SS setup -553.9, hold -1.4; FF setup +70.2, hold -10.3
    round 2: swaps to SS setup -179.7; 24 hold cells
-   round 3: after its slew repair SS setup -28.8, hold -21.8; FF hold -57.1
+   round 3: after its slew repair SS setup -28.8, hold -21.8; FF hold -57.1; 219 slew cells, 2 clock moves;
+     its detailed route left violations, and its retry stage (flow/top/eco_retry.tcl) was running at 23:54 UTC
 
 The setup miss after round 1 is a feed slot from tile 0 into tile 1 (``lane_head.slot[1].low[60]`` to tile 1's ``west_feed_in[60]``, -553.9 ps): its hold cell ``eco_hold_852`` (HB4xp67) stands on the lane head's rows at x = 263.2 um, just west of tile 0, since the 3.3 um channel between tiles 0 and 1 has no rows, so its nets cross tile 0 there and back and the cell drives 59.2 fF with 1,437 ps of slew.
 Round 3's slew repair took SS setup from -179.7 to -28.8 ps.

@@ -774,7 +774,7 @@ Each record explains the runs it names.
      - not read
    * - 024
      - top, the scroll mend and the tile of commit 2293811 (commit 263e771), from an empty build folder
-     - ECO round 3 of 4 (still running)
+     - ECO round 3 of 4, its route retry running at 23:54 UTC
      - -28.8 (round 3, after its slew repair)
      - not read
      - -57.1 (FF), -21.8 (SS)
