@@ -270,7 +270,7 @@ Ring resets and handshakes
    * - Core reset alone
      - The tiles' staged and active sets hold their defaults, and ``ERROR`` reads 0 as given under reset timing. Ring registers and committed copies keep their values and ring traffic continues. Each tile node stays pending while it sees the core in reset, so its committed copy is sent again once the core leaves reset; a handshake that was open completes first. The top node holds ``settled`` low and counts ``SETTLE`` from the edge at which it sees the core leave reset, and the first frame's transform load waits for the rise, so the first frame applies the committed copies.
    * - A clear of ``ERROR`` and a core reset
-     - The top node sees the core in reset from the second or third ``ring_clk`` edge after ``rst_n`` falls until the second or third edge after ``rst_n`` rises. A write to ``ERROR`` whose byte 3 it takes in that time is dropped, and a clear still in flight when it first sees the reset is withdrawn. No clear taken before the top node sees the core running again takes effect after the reset, so an error set in the first cycles after the reset stays set.
+     - The top node sees the core in reset from the second or third ``ring_clk`` edge after ``rst_n`` falls until the second or third edge after ``rst_n`` rises. A write to ``ERROR`` whose byte 3 it takes after the edge at which it sees the reset, up to and including the edge at which it sees the core leave reset, is dropped, and a clear still in flight when it first sees the reset is withdrawn. No clear taken before the top node sees the core running again takes effect after the reset, so an error set in the first cycles after the reset stays set.
    * - Core reset alone during the settle count
      - The count starts again when the top node sees the core leave reset.
    * - Ring reset alone, node pending and request not yet raised
