@@ -1,0 +1,297 @@
+source flow/common/openroad.tcl
+source flow/top/views.tcl
+# Hold cells for the paths across the tile edges that hold by less than
+# MARGIN when timed flat (stage 7_links of flow/top.mk), on the database
+# named by ECO_IN; ECO_OUT out.
+#
+# The top's own rounds time these paths against the tile's views, which
+# read hold on them up to 26.0 ps kinder than flat timing (runs/024), so
+# they leave such paths as they are. flow/top/flat_hold.tcl lists them, one
+# file a corner (HOLD_LISTS), with the pins of the top where a cell may go
+# and each pin's setup room. Each endpoint takes its cells on the pin that
+# all its listed paths pass and that has the most room; the capturing
+# tile's input port is one such pin, and on a link between two tiles the
+# only one. The cells, their counting, their placement and the setup room
+# they need are those of flow/top/eco_hold.tcl.
+
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set margin $::env(MARGIN)
+read_db $::env(OUT)/$eco_in.odb
+source flow/common/names.tcl
+rename_clashing_nets
+set corners {SS FF}
+read_top_corners $corners
+set ::clock_tree_built 1
+set_dont_use $dont_use
+foreach corner $corners {
+    read_spef -corner $corner $::env(OUT)/$eco_in.spef
+}
+read_constraints $::env(SDC)
+set_wire_parasitics
+source flow/top/eco_hold.tcl
+source flow/top/eco_route.tcl
+
+proc slacks {label} {
+    set line $label
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        append line [format " %s setup %.1f hold %.1f" $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    }
+    puts $line
+    return $line
+}
+set before [slacks "before, against the views:"]
+
+# the lists: each endpoint's worst slack at each corner and the candidate
+# pins of each of its paths
+set ends [dict create]
+set places [dict create]
+set lines 0
+foreach file $::env(HOLD_LISTS) {
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        require {[llength $line] == 4} "$file: unreadable line: $line"
+        lassign $line corner end slack candidates
+        incr lines
+        set keys {}
+        foreach candidate $candidates {
+            switch [lindex $candidate 0] {
+                tile {
+                    lassign $candidate kind inst port room
+                    set key "tile $inst $port"
+                }
+                pin {
+                    lassign $candidate kind name room
+                    set key "pin $name"
+                }
+                default {
+                    require 0 "$file: unknown candidate $candidate"
+                }
+            }
+            lappend keys $key
+        }
+        if {![dict exists $ends $end $corner] || $slack < [dict get $ends $end $corner]} {
+            dict set ends $end $corner $slack
+        }
+        dict lappend places $end [list $corner $slack $keys]
+    }
+    close $handle
+}
+puts "links: $lines paths below $margin ps read, [dict size $ends] endpoints"
+
+# database and netlist names differ in their escapes
+set block [ord::get_db_block]
+set instances [dict create]
+foreach inst [$block getInsts] {
+    dict set instances [string map {\\ ""} [$inst getName]] $inst
+}
+set cells_by_name [dict create]
+foreach cell [get_cells *] {
+    dict set cells_by_name [string map {\\ ""} [get_full_name $cell]] $cell
+}
+proc split_key {key} {
+    if {[lindex $key 0] eq "tile"} {
+        lassign $key kind inst_name port
+    } else {
+        set name [lindex $key 1]
+        set split [string last / $name]
+        set inst_name [string range $name 0 [expr {$split - 1}]]
+        set port [string range $name [expr {$split + 1}] end]
+    }
+    return [list [string map {\\ ""} $inst_name] $port]
+}
+proc find_iterm {key} {
+    lassign [split_key $key] inst_name port
+    require {[dict exists $::instances $inst_name]} "links: no instance $inst_name"
+    set iterm [[dict get $::instances $inst_name] findITerm $port]
+    require {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} "links: no connected pin $port on $inst_name"
+    return $iterm
+}
+proc find_pin {key} {
+    lassign [split_key $key] inst_name port
+    require {[dict exists $::cells_by_name $inst_name]} "links: no cell $inst_name in the timing graph"
+    foreach pin [get_pins -of_objects [dict get $::cells_by_name $inst_name]] {
+        if {[get_property $pin lib_pin_name] eq $port} {
+            return $pin
+        }
+    }
+    require 0 "links: no pin $port on $inst_name in the timing graph"
+}
+
+# Each candidate's setup room is its worst setup slack at either corner
+# against the views, on the extracted wires, as the top's own rounds and
+# sign-off judge it, less the reserve and the first cell's delay at the
+# slew that reaches it (flow/top/eco_hold.tcl).
+set rooms [dict create]
+set firsts [dict create]
+dict for {end paths} $places {
+    foreach path $paths {
+        foreach key [lindex $path 2] {
+            if {[dict exists $rooms $key]} continue
+            set pin [find_pin $key]
+            dict set rooms $key [expr {min([get_property $pin slack_max], 1000.0)}]
+            dict set firsts $key [eco_hold::first_delay $pin]
+        }
+    }
+}
+
+# cells an endpoint wants for a slack at a corner, as flow/top/eco_hold.tcl counts them
+proc wanted {corner slack} {
+    set step [expr {$corner eq "FF" ? $eco_hold::step_fast : $eco_hold::step_slow_least}]
+    return [expr {max(0, int(ceil(($::margin - $slack) / $step)))}]
+}
+
+# cells a pin takes within its setup room, each counted at its slow delay
+proc allowed {key} {
+    set room [expr {[dict get $::rooms $key] - $eco_hold::setup_reserve}]
+    set first [dict get $::firsts $key]
+    return [expr {$room < $first ? 0 : 1 + int(floor(($room - $first) / $eco_hold::step_slow))}]
+}
+
+# of the given pins, the one that takes the most cells up to wanted, then
+# the one with the most room
+proc best {keys wanted} {
+    set best_key {}
+    set best -1
+    foreach key $keys {
+        set cells [expr {min($wanted, [allowed $key])}]
+        if {$cells > $best || ($cells == $best && [dict get $::rooms $key] > [dict get $::rooms $best_key])} {
+            set best $cells
+            set best_key $key
+        }
+    }
+    return [list $best_key $best]
+}
+
+set chosen [dict create]
+set short {}
+dict for {end item} $ends {
+    set want 0
+    foreach corner {FF SS} {
+        if {[dict exists $item $corner]} {
+            set want [expr {max($want, [wanted $corner [dict get $item $corner]])}]
+        }
+    }
+    set paths [dict get $places $end]
+    set common [lindex $paths 0 2]
+    foreach path [lrange $paths 1 end] {
+        set common [lmap key $common {if {$key ni [lindex $path 2]} continue; set key}]
+    }
+    set picks {}
+    lassign [best $common $want] key cells
+    if {$key ne {} && $cells == $want} {
+        set picks [list [list $key $cells]]
+    } else {
+        # each path on its own branch
+        foreach path $paths {
+            lassign $path corner slack keys
+            set need [wanted $corner $slack]
+            lassign [best $keys $need] key cells
+            if {$cells < $need} {
+                lappend short [list $end $slack "setup room for $cells of $need cells"]
+            }
+            if {$cells > 0} {
+                lappend picks [list $key $cells]
+            }
+        }
+    }
+    foreach pick $picks {
+        lassign $pick key cells
+        if {![dict exists $chosen $key] || [dict get $chosen $key] < $cells} {
+            dict set chosen $key $cells
+        }
+    }
+}
+puts "links: [dict size $chosen] pins chosen, [llength $short] paths short"
+
+# a chain of cells between a pin and its net, each cell at the pin
+set master [[ord::get_db] findMaster $eco_hold::cell]
+require {$master ne "NULL"} "no master $eco_hold::cell"
+set added {}
+set touched {}
+set count 0
+proc insert {iterm cells} {
+    global block master added touched count
+    lappend touched [$iterm getNet]
+    lassign [eco_hold::pin_location $iterm] x y
+    for {set k 0} {$k < $cells} {incr k} {
+        set name link_hold_[incr count]
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_y] ne "NULL"} {
+            set name link_hold_[incr count]
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_y]
+        $net setSigType SIGNAL
+        [$inst findITerm A] connect [$iterm getNet]
+        [$inst findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lappend added $inst
+        lappend touched $net
+    }
+}
+
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+set cells 0
+dict for {key number} $chosen {
+    set iterm [find_iterm $key]
+    insert $iterm $number
+    incr cells $number
+    puts [format "links: %d cell(s) at %s, %.1f ps of setup room" $number $key [dict get $rooms $key]]
+}
+if {$cells > 0} {
+    eco_hold::legalize $added
+    set far 0
+    foreach inst $added {
+        set iterm [lindex [lmap term [[[$inst findITerm Y] getNet] getITerms] {if {[$term getInst] eq $inst} continue; set term}] 0]
+        lassign [eco_hold::pin_location $iterm] x y
+        lassign [$inst getLocation] ix iy
+        if {abs($ix - $x) + abs($iy - $y) > [ord::microns_to_dbu 10.0]} {
+            incr far
+        }
+    }
+    puts "links: $far cells placed over 10 um from the pin they feed"
+}
+set unrouted 0
+foreach net [lsort -unique $touched] {
+    incr unrouted [eco_route::unroute $net]
+}
+puts "links: $unrouted routed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/$eco_out.congestion.rpt
+foreach item $short {
+    puts [format "links: %s at %.1f ps, %s" {*}$item]
+}
+
+set violations 0
+set retry 0
+if {$cells > 0} {
+    check_placement -verbose
+    set retry [eco_route::route $::env(OUT)/$eco_out 1]
+    if {!$retry} {
+        set violations [eco_route::violation_count $::env(OUT)/$eco_out.drc.rpt]
+    }
+}
+global_connect
+check_supplies
+set summary [open $::env(OUT)/$eco_out.summary w]
+puts $summary $before
+puts $summary "flat_paths_below_margin $lines"
+puts $summary "endpoints [dict size $ends]"
+puts $summary "pins [dict size $chosen]"
+puts $summary "hold_cells $cells"
+puts $summary "paths_short [llength $short]"
+if {$retry} {
+    puts $summary "drc_violations pending: routed again by flow/top/eco_retry.tcl"
+    close $summary
+    write_db $::env(OUT)/${eco_out}_retry.odb
+    exit 0
+}
+puts $summary "drc_violations $violations"
+close $summary
+save_stage $eco_out
