@@ -41,8 +41,8 @@ proc eco_route::unroute {net} {
 
 # One detailed route on 8 threads, reported as PREFIX.drc.rpt. Returns 0
 # when it ended without violations; otherwise the nets concerned lose their
-# wires and it returns 1, for a retry in a new session. Another stop is an
-# error.
+# wires (every signal net, where a violation involves a macro) and it
+# returns 1, for a retry in a new session. Another stop is an error.
 proc eco_route::route {prefix attempt} {
     set report $prefix.drc.rpt
     set lines $prefix.route_$attempt.log
@@ -75,11 +75,41 @@ proc eco_route::route {prefix attempt} {
     }
     set names [violation_nets $report]
     set cleared 0
-    foreach name $names {
-        incr cleared [unroute [$block findNet $name]]
+    if {[macro_violation $report]} {
+        # A violation against a macro's shapes came back on the same net at
+        # the same SRAM edge in three sessions that routed only that net
+        # again (runs/025): the next session routes every signal net again
+        # on its global-route guides, so that the router takes new tracks
+        # around the macro.
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "SIGNAL"} {
+                incr cleared [unroute $net]
+            }
+        }
+        set names "every signal net"
+    } else {
+        foreach name $names {
+            incr cleared [unroute [$block findNet $name]]
+        }
+        set names "[llength $names] nets"
     }
     require {$cleared > 0} "detailed route $attempt left $violations violations on nets without wires to route again"
     file rename -force $report $prefix.drc_$attempt.rpt
-    puts "detailed route $attempt: $violations violations, $cleared of [llength $names] nets routed again"
+    puts "detailed route $attempt: $violations violations, $cleared nets of $names routed again"
     return 1
+}
+
+# whether a violation in the report has a macro's shapes among its sources
+proc eco_route::macro_violation {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set block [ord::get_db_block]
+    foreach {all name} [regexp -all -inline {inst:(\S+)} $text] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
 }
