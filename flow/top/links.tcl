@@ -206,16 +206,17 @@ dict for {end item} $ends {
 }
 puts "links: [dict size $chosen] pins chosen, [llength $short] paths short"
 
-# a chain of cells between a pin and its net, each cell at the pin
+# a chain of cells between a pin and its net, each cell at the pin; chains
+# holds each pin's key, the pin, its own net and the cells and nets added
 set master [[ord::get_db] findMaster $eco_hold::cell]
 require {$master ne "NULL"} "no master $eco_hold::cell"
-set added {}
-set touched {}
+set chains [dict create]
 set count 0
-proc insert {iterm cells} {
-    global block master added touched count
-    lappend touched [$iterm getNet]
+proc insert {key iterm cells} {
+    global block master chains count
+    set original [$iterm getNet]
     lassign [eco_hold::pin_location $iterm] x y
+    set parts {}
     for {set k 0} {$k < $cells} {incr k} {
         set name link_hold_[incr count]
         while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_y] ne "NULL"} {
@@ -230,34 +231,84 @@ proc insert {iterm cells} {
         [$inst findITerm Y] connect $net
         $iterm disconnect
         $iterm connect $net
-        lappend added $inst
-        lappend touched $net
+        lappend parts $inst $net
     }
+    dict set chains $key [list $iterm $original $parts]
+}
+
+# A chain whose cells cannot stand near its pin is taken out again: a
+# tile's edge pins above the rows below the tiles face a 3.3 um channel
+# without room for cells, and a cell on the nearest rows then drives a
+# wire up the channel and back. On the route stage's database a trial put
+# the cells for the feed inputs of tiles 1 and 2 26 to 91 um from their
+# pins, and a feed slot into tile 1 then missed setup at SS by 980.4 ps
+# flat, while those for tile 3's neighbor inputs stood 10.7 to 12.9 um
+# from theirs and the links then held at FF with setup to spare (runs/025).
+set reach [ord::microns_to_dbu 20.0]
+proc take_out {key} {
+    global chains
+    lassign [dict get $chains $key] iterm original parts
+    $iterm disconnect
+    foreach {inst net} $parts {
+        [$inst findITerm A] disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    $iterm connect $original
+    dict unset chains $key
 }
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
-set cells 0
 dict for {key number} $chosen {
-    set iterm [find_iterm $key]
-    insert $iterm $number
-    incr cells $number
+    insert $key [find_iterm $key] $number
     puts [format "links: %d cell(s) at %s, %.1f ps of setup room" $number $key [dict get $rooms $key]]
 }
-if {$cells > 0} {
-    eco_hold::legalize $added
-    set far 0
-    foreach inst $added {
-        set iterm [lindex [lmap term [[[$inst findITerm Y] getNet] getITerms] {if {[$term getInst] eq $inst} continue; set term}] 0]
-        lassign [eco_hold::pin_location $iterm] x y
-        lassign [$inst getLocation] ix iy
-        if {abs($ix - $x) + abs($iy - $y) > [ord::microns_to_dbu 10.0]} {
-            incr far
+set far {}
+if {[dict size $chains] > 0} {
+    set added {}
+    dict for {key chain} $chains {
+        foreach {inst net} [lindex $chain 2] {
+            lappend added $inst
         }
     }
-    puts "links: $far cells placed over 10 um from the pin they feed"
+    eco_hold::legalize $added
+    dict for {key chain} $chains {
+        lassign $chain iterm original parts
+        lassign [eco_hold::pin_location $iterm] x y
+        foreach {inst net} $parts {
+            lassign [$inst getLocation] ix iy
+            if {abs($ix - $x) + abs($iy - $y) > $reach} {
+                lappend far $key
+                break
+            }
+        }
+    }
+    foreach key $far {
+        take_out $key
+        foreach end [dict keys $places] {
+            foreach path [dict get $places $end] {
+                if {$key in [lindex $path 2]} {
+                    lappend short [list $end [lindex $path 1] "no room for a cell within 20 um of $key"]
+                    break
+                }
+            }
+        }
+    }
 }
+set cells 0
+set touched {}
+dict for {key chain} $chains {
+    lassign $chain iterm original parts
+    lappend touched $original
+    foreach {inst net} $parts {
+        lappend touched $net
+        incr cells
+    }
+}
+puts "links: [llength $far] pins' cells taken out again, over 20 um away; $cells cells at [dict size $chains] pins stay"
 set unrouted 0
 foreach net [lsort -unique $touched] {
     incr unrouted [eco_route::unroute $net]
@@ -283,7 +334,8 @@ set summary [open $::env(OUT)/$eco_out.summary w]
 puts $summary $before
 puts $summary "flat_paths_below_margin $lines"
 puts $summary "endpoints [dict size $ends]"
-puts $summary "pins [dict size $chosen]"
+puts $summary "pins [dict size $chains]"
+puts $summary "pins_without_room [llength $far]"
 puts $summary "hold_cells $cells"
 puts $summary "paths_short [llength $short]"
 if {$retry} {
