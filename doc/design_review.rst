@@ -133,7 +133,8 @@ After trial synthesis the tile came out at about 71,000 cells, 2.7 times its est
      - Every tile input but the neighbor inputs has a minimum input delay of 0, so each tile repairs hold against data at the clock edge.
        The neighbor inputs cannot: held against 0, their capture paths missed hold at FF by 28.5 to 39.3 ps with only -4.4 to +14.7 ps of setup slack at SS, which a delay or a later clock only trades between the two checks.
        The sending tile therefore keeps at least 50 ps from its clock to the port at FF and the receiving tile holds against 40 ps, which leaves each link 10 ps for the skew between adjacent tiles, and flat hold at FF judges the rest.
-     - tile sign-off against the 40 ps minimum, hold +1.9 ps at FF, and the top's tree stage, eight tile pins within 2.2 ps at FF (runs/024); flat hold at FF on the routed top before its ECO rounds, 13 of 14 adjacent links pass and tile 4 into tile 3 misses by 11.1 ps across the trunk's root split, not met (runs/024)
+       The top's flow times every path across a tile edge flat after its hold round and puts hold cells on those that hold by less than 10 ps (stage ``7_links``), since the top's own rounds time those paths against the tile's views, which read them kinder than flat timing.
+     - tile sign-off against the 40 ps minimum, hold +1.9 ps at FF, and the top's tree stage, eight tile pins within 2.2 ps at FF (runs/024); flat hold at FF on the routed top before its ECO rounds, 13 of 14 adjacent links pass and tile 4 into tile 3 misses by 11.1 ps across the trunk's root split (runs/024); a trial of stage ``7_links`` on that database takes it to +37.2 ps or more, and no link between neighbors stays below +10 ps (runs/025); the top of the current sources has not reached that stage, not met
    * - R20
      - The egress rule read literally (a register empty for the whole cycle before the one that loads it) gives two beats in three cycles and a frame of more than 5,250 cycles.
      - moderate

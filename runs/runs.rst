@@ -781,6 +781,15 @@ Each record explains the runs it names.
      - 759 at the route stage's end
      - 0 in the router after round 1
      - not read
+   * - 025 trial 2
+     - top, stage ``7_links`` (commit f9f1fef) on record 024's route-stage database
+     - 219 hold cells routed
+     - -84.2 (flat; inside the top, before its ECO rounds)
+     - not read
+     - -61.6 (FF, flat, inside the top); every link between neighbors +10 or more
+     - not run
+     - 0 in the router
+     - not read
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.

@@ -50,7 +50,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a round of hold cells), a last hold round (`make top-hold`: hold cells where the failing path has the most setup room, repeaters on nets still over the slew limit), final timing and GDS against the tile's views |
+| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a round of hold cells), a last hold round (`make top-hold`: hold cells where the failing path has the most setup room, repeaters on nets still over the slew limit), hold cells on the paths across tile edges that hold by less than 10 ps when timed flat with all eight tiles (`make top-links`), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
 | `make top-settings top-channels` | top: macros, channels, keep-outs, pins, supply and routing layers and scan chains on the power grid's database (CI and `make signoff`); SRAM channels of the final top (`make signoff`) |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
@@ -100,12 +100,12 @@ The list of checks that are not yet met stands in `signoff/pending`, each with i
 The main items:
 
 - The top of the current sources (the scroll mend and the tile of commit 2293811) has not been built to its final stage, signed off or timed flat; record 024 gives the stage it reached. Every top figure in this README and in `signoff/pending` is that of record 023's top.
-- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles. Flat on the routed top of the current sources before its ECO rounds, 13 of the 14 adjacent links hold at FF, and tile 4 into tile 3 misses by 11.1 ps: the routed trunk clocks tile 4 24.5 ps before tile 3 (0.3 ps apart at the tree stage), the two share only the trunk's root, and the tile's FF view reads the link 26.0 ps better than flat timing, so the top's own rounds see it pass (runs/024).
+- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles. Flat on the routed top of the current sources before its ECO rounds, 13 of the 14 adjacent links hold at FF, and tile 4 into tile 3 misses by 11.1 ps: the routed trunk clocks tile 4 24.5 ps before tile 3 (0.3 ps apart at the tree stage), the two share only the trunk's root, and the tile's FF view reads the link 26.0 ps better than flat timing, so the top's own rounds see it pass (runs/024). The top's flow now times every path across a tile edge flat after its hold round and puts hold cells on those that hold by less than 10 ps (stage `7_links`); a trial of that stage on the same route-stage database took tile 4 into tile 3 to +37.2 ps or more at FF and left no link between neighbors below +10 ps, with no setup lost, while 18 feed inputs of tiles 1 and 2 got no cells, since the channel beside them has no room within 20 um (runs/025). The top of the current sources has not reached that stage.
 - Port-register clock skew: 11 of 852 port registers are over 50 ps from their clock's mean at SS (56.1 ps, ingress.beat_data[138]), 34 at TT (58.6 ps) and 35 at FF (63.0 ps, ingress.beat_data[65]); the ingress's beat registers stand in the depth field's shared channel, clocked late, and no earlier leaf of their own clock lies within 40 um (the leaves beside them are behind the depth banks' and the ingress header's clock gates), so the change belongs at the tree stage (runs/023).
 - Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
 - Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF, on a tile whose links had no allowance for the skew between adjacent tiles; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
 - The sign-off run of runs/023 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. The stages `7_fix` and `7_hold` ran through `make`; three runs of `7_fix` were stopped and changed before the one kept (runs/023).
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from a fresh clone of commit e10ef09 with an empty HOME (12 passed, 0 failed, 1,583 s beside a layout run; runs/024).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from a fresh clone of commit bb41017 with an empty HOME (12 passed, 0 failed, 2,061 s beside a layout run; runs/025).
 
 ## RTL freeze
 
