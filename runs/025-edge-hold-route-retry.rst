@@ -21,6 +21,27 @@ The round's own detailed route and each retry session, which routes again only t
 Each retry session took 35 minutes, and the fourth was stopped.
 Where a violation names a macro, the next session now routes every signal net again on the global-route guides that the database keeps (51,357 nets, all with guides; commit 67ac5a9), and ``make top-final`` started again from the ECO stage's first extraction at 02:26 UTC.
 
+The ECO stage again, with that change
+------------------------------------
+
+``make top-final`` from the ECO stage's first extraction (02:26 UTC), on record 024's route stage, unchanged:
+
+.. code-block:: text
+
+   extraction of 7_route: SS setup -84.2, hold -38.1; FF setup +98.6, hold -61.6
+   round 1: 304 cells to SLVT, 816 to slower flavors, 1,211 hold cells; 0 route violations, 1,940 s   (as in record 024)
+   round 2: 82 cells to SLVT, 24 hold cells; 0 route violations, 1,672 s; SS setup -179.7            (as in record 024)
+   round 3: 219 slew cells, 2 clock moves; its route left the same violation as in record 024
+            (bank 1's edge, net36678), 2,595 s; retry session 2 routed all 48,809 signal nets
+            again on their guides: 0 violations, 32 minutes in the router, 2,225 s
+   extraction after round 3: SS setup -20.7, hold +7.1; FF setup +106.5, hold -17.5
+   round 4: 7 cells to SLVT, 26 to slower flavors, 55 slew cells, 52 hold cells; 0 route violations, 1,746 s
+   extraction after round 4: FF hold -9.1 before the closing rounds, 131 pins over the slew limit;
+            shift mode's scan-in pins worst +4.9 ps
+
+Round 3 read SS setup -28.8 ps and FF hold -57.1 ps inside its session, after its slew repair and before its route, as in record 024, whose figures those are; the extraction of the routed round reads -20.7 ps and -17.5 ps.
+The closing rounds (``7_fix``) started at 05:32 UTC and were running when this record was written; the hold round, stage ``7_links``, the final stage, the sign-off and the flat checks have not run on this top.
+
 Hold across the tile edges, timed flat
 --------------------------------------
 

@@ -781,6 +781,15 @@ Each record explains the runs it names.
      - 759 at the route stage's end
      - 0 in the router after round 1
      - not read
+   * - 025
+     - top, the current sources (commit 67ac5a9), ECO stage again on record 024's route stage
+     - ECO rounds 1 to 4 routed with no violations; closing rounds running at 06:00 UTC
+     - -20.7 (extracted after round 4)
+     - not read
+     - -9.1 (FF, extracted after round 4), +7.1 (SS)
+     - 759 at the route stage's end (record 024)
+     - 0 in the router after each round
+     - not read
    * - 025 trial 2
      - top, stage ``7_links`` (commit f9f1fef) on record 024's route-stage database
      - 219 hold cells routed

@@ -8,7 +8,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The routed top of record 023: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is not yet built to the end (runs/024). The figures below for the top are those of the top of record 023, built at commit 51809e2 before both changes. That top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew, up to 63.0 ps from their mean at FF against 50, with 11 to 35 of 852 port registers over (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is not yet built to the end: its ECO stage, run again with the route retry of commit 67ac5a9, ends with no route violations (extracted SS setup -20.7 ps and FF hold -9.1 ps before the closing rounds), and its closing rounds were running when this README was written (runs/025). The figures below for the top are those of the top of record 023, built at commit 51809e2 before both changes. That top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew, up to 63.0 ps from their mean at FF against 50, with 11 to 35 of 852 port registers over (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
@@ -99,7 +99,7 @@ The views of record 023's databases (the top detailed-routed with no violations,
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top of the current sources (the scroll mend and the tile of commit 2293811) has not been built to its final stage, signed off or timed flat; record 024 gives the stage it reached. Every top figure in this README and in `signoff/pending` is that of record 023's top.
+- The top of the current sources (the scroll mend and the tile of commit 2293811) has not been built to its final stage, signed off or timed flat; record 025 gives the stage it reached. Every top figure in this README and in `signoff/pending` is that of record 023's top.
 - Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles. Flat on the routed top of the current sources before its ECO rounds, 13 of the 14 adjacent links hold at FF, and tile 4 into tile 3 misses by 11.1 ps: the routed trunk clocks tile 4 24.5 ps before tile 3 (0.3 ps apart at the tree stage), the two share only the trunk's root, and the tile's FF view reads the link 26.0 ps better than flat timing, so the top's own rounds see it pass (runs/024). The top's flow now times every path across a tile edge flat after its hold round and puts hold cells on those that hold by less than 10 ps (stage `7_links`); a trial of that stage on the same route-stage database took tile 4 into tile 3 to +37.2 ps or more at FF and left no link between neighbors below +10 ps, with no setup lost, while 18 feed inputs of tiles 1 and 2 got no cells, since the channel beside them has no room within 20 um (runs/025). The top of the current sources has not reached that stage.
 - Port-register clock skew: 11 of 852 port registers are over 50 ps from their clock's mean at SS (56.1 ps, ingress.beat_data[138]), 34 at TT (58.6 ps) and 35 at FF (63.0 ps, ingress.beat_data[65]); the ingress's beat registers stand in the depth field's shared channel, clocked late, and no earlier leaf of their own clock lies within 40 um (the leaves beside them are behind the depth banks' and the ingress header's clock gates), so the change belongs at the tree stage (runs/023).
 - Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
