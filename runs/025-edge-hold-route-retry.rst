@@ -40,7 +40,12 @@ The ECO stage again, with that change
             shift mode's scan-in pins worst +4.9 ps
 
 Round 3 read SS setup -28.8 ps and FF hold -57.1 ps inside its session, after its slew repair and before its route, as in record 024, whose figures those are; the extraction of the routed round reads -20.7 ps and -17.5 ps.
-The closing rounds (``7_fix``) started at 05:32 UTC and were running when this record was written; the hold round, stage ``7_links``, the final stage, the sign-off and the flat checks have not run on this top.
+The closing rounds (``7_fix``) started at 05:32 UTC.
+Their first round split no OR chain, added 185 slew cells and made 4 clock moves, and read SS setup +3.8 ps, SS hold +7.1 ps, FF setup +117.3 ps and FF hold +0.7 ps on its own estimate before routing, with 14 pins still over the slew limit.
+Its route ended with one violation of the same kind, ``net36898`` against map bank 0's edge at (48.330, 67.491) um on M2, so its retry session routes every signal net again; that session was running when this record was written.
+The hold round, stage ``7_links``, the final stage, the sign-off and the flat checks have not run on this top.
+
+Five detailed-route sessions of ECO rounds on this top have now ended on M2 within 13 nm of the map SRAMs' east edge at x = 48.33 um, on two nets that ECO rounds added in the channel beside it (``net36678`` of round 3, four sessions, and ``net36898`` of the first closing round); a routing blockage on M2 along that edge, set at the route stage, would keep the router off that track from the start, at the cost of a new route stage.
 
 Hold across the tile edges, timed flat
 --------------------------------------
@@ -124,3 +129,9 @@ The before column is flat timing of the route stage's database in the same sessi
 The wrap link back, whose cells were not touched, read 45.6 ps better at SS after the trial, whose detailed route moved wires around it; the stage judges no setup by flat timing, so that gain is the router's, not the stage's aim.
 The feed inputs of tiles 1 and 2 that kept their misses are those whose cells had no room within 20 um; on the main line the top's own ECO rounds reach them first, against the views.
 The trials' databases stay outside the build folder and are not used further.
+
+CI
+--
+
+``.ci/run`` from fresh clones with an empty HOME, beside the layout runs: commit bb41017, 12 passed, 0 failed, 2,061 s; commit ba0278f, 12 passed, 0 failed, 1,904 s.
+The flow's new files (``flow/top/flat_hold.tcl``, ``flat_hold.sh``, ``links.tcl``, ``netlist.tcl``) and the changed ``flow/top/eco_route.tcl`` run only in the top's layout stages, which CI does not run.

@@ -783,7 +783,7 @@ Each record explains the runs it names.
      - not read
    * - 025
      - top, the current sources (commit 67ac5a9), ECO stage again on record 024's route stage
-     - ECO rounds 1 to 4 routed with no violations; closing rounds running at 06:00 UTC
+     - ECO rounds 1 to 4 routed with no violations; closing round 1's route retry running at 06:10 UTC
      - -20.7 (extracted after round 4)
      - not read
      - -9.1 (FF, extracted after round 4), +7.1 (SS)
