@@ -165,21 +165,24 @@ proc best {keys wanted} {
     return [list $best_key $best]
 }
 
-set chosen [dict create]
-set short {}
-dict for {end item} $ends {
+# An endpoint's pins and cell counts, {{key cells} ...}, with the paths
+# that get fewer cells than they want, {{end slack reason} ...}; pins in
+# excluded are not taken.
+proc pick {end excluded} {
+    set item [dict get $::ends $end]
     set want 0
     foreach corner {FF SS} {
         if {[dict exists $item $corner]} {
             set want [expr {max($want, [wanted $corner [dict get $item $corner]])}]
         }
     }
-    set paths [dict get $places $end]
-    set common [lindex $paths 0 2]
+    set paths [dict get $::places $end]
+    set common [lmap key [lindex $paths 0 2] {if {$key in $excluded} continue; set key}]
     foreach path [lrange $paths 1 end] {
         set common [lmap key $common {if {$key ni [lindex $path 2]} continue; set key}]
     }
     set picks {}
+    set short {}
     lassign [best $common $want] key cells
     if {$key ne {} && $cells == $want} {
         set picks [list [list $key $cells]]
@@ -187,8 +190,10 @@ dict for {end item} $ends {
         # each path on its own branch
         foreach path $paths {
             lassign $path corner slack keys
+            set keys [lmap key $keys {if {$key in $excluded} continue; set key}]
             set need [wanted $corner $slack]
             lassign [best $keys $need] key cells
+            set cells [expr {max($cells, 0)}]
             if {$cells < $need} {
                 lappend short [list $end $slack "setup room for $cells of $need cells"]
             }
@@ -197,6 +202,21 @@ dict for {end item} $ends {
             }
         }
     }
+    return [list $picks $short]
+}
+
+# an endpoint's worst slack at either corner
+proc worst {end} {
+    return [tcl::mathfunc::min {*}[dict values [dict get $::ends $end]]]
+}
+
+set chosen [dict create]
+set short {}
+set end_keys [dict create]
+dict for {end item} $ends {
+    lassign [pick $end {}] picks end_short
+    lappend short {*}$end_short
+    dict set end_keys $end [lmap pick $picks {lindex $pick 0}]
     foreach pick $picks {
         lassign $pick key cells
         if {![dict exists $chosen $key] || [dict get $chosen $key] < $cells} {
@@ -244,6 +264,7 @@ proc insert {key iterm cells} {
 # pins, and a feed slot into tile 1 then missed setup at SS by 980.4 ps
 # flat, while those for tile 3's neighbor inputs stood 10.7 to 12.9 um
 # from theirs and the links then held at FF with setup to spare (runs/025).
+# Its endpoints then take their cells at their best other pins, if any.
 set reach [ord::microns_to_dbu 20.0]
 proc take_out {key} {
     global chains
@@ -262,21 +283,29 @@ proc take_out {key} {
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
-dict for {key number} $chosen {
-    insert $key [find_iterm $key] $number
-    puts [format "links: %d cell(s) at %s, %.1f ps of setup room" $number $key [dict get $rooms $key]]
-}
-set far {}
-if {[dict size $chains] > 0} {
+# Two rounds: the chosen pins, then, for each endpoint that lost a pin for
+# want of room, its best other pins (a feed input's cells then stand at a
+# top cell along the path, beside the lane head, where rows have room).
+set far_all {}
+set moved 0
+set round_keys $chosen
+for {set round 1} {$round <= 2 && [dict size $round_keys] > 0} {incr round} {
     set added {}
-    dict for {key chain} $chains {
-        foreach {inst net} [lindex $chain 2] {
+    dict for {key number} $round_keys {
+        if {[dict exists $chains $key]} {
+            # a pin that another endpoint now wants more cells at
+            take_out $key
+        }
+        insert $key [find_iterm $key] $number
+        puts [format "links: round %d, %d cell(s) at %s, %.1f ps of setup room" $round $number $key [dict get $rooms $key]]
+        foreach {inst net} [lindex [dict get $chains $key] 2] {
             lappend added $inst
         }
     }
     eco_hold::legalize $added
-    dict for {key chain} $chains {
-        lassign $chain iterm original parts
+    set far {}
+    dict for {key number} $round_keys {
+        lassign [dict get $chains $key] iterm original parts
         lassign [eco_hold::pin_location $iterm] x y
         foreach {inst net} $parts {
             lassign [$inst getLocation] ix iy
@@ -288,16 +317,35 @@ if {[dict size $chains] > 0} {
     }
     foreach key $far {
         take_out $key
-        foreach end [dict keys $places] {
-            foreach path [dict get $places $end] {
-                if {$key in [lindex $path 2]} {
-                    lappend short [list $end [lindex $path 1] "no room for a cell within 20 um of $key"]
-                    break
-                }
-            }
+    }
+    lappend far_all {*}$far
+    puts "links: round $round, [llength $far] pins' cells over 20 um away, taken out again"
+    set round_keys [dict create]
+    dict for {end keys} $end_keys {
+        set lost [lmap key $keys {if {$key ni $far} continue; set key}]
+        if {[llength $lost] == 0} continue
+        if {$round == 2} {
+            lappend short [list $end [worst $end] "no room for a cell within 20 um of [join $lost], nor of its other pins"]
+            continue
+        }
+        lassign [pick $end $far_all] picks end_short
+        if {[llength $picks] == 0} {
+            lappend short [list $end [worst $end] "no room for a cell within 20 um of [join $lost], and no other pin with setup room"]
+            continue
+        }
+        incr moved
+        set short [lmap item $short {if {[lindex $item 0] eq $end} continue; set item}]
+        lappend short {*}$end_short
+        dict set end_keys $end [lmap pick $picks {lindex $pick 0}]
+        foreach pick $picks {
+            lassign $pick key cells
+            if {[dict exists $chains $key] && [llength [lindex [dict get $chains $key] 2]] >= 2 * $cells} continue
+            if {[dict exists $round_keys $key] && [dict get $round_keys $key] >= $cells} continue
+            dict set round_keys $key $cells
         }
     }
 }
+set far $far_all
 set cells 0
 set touched {}
 dict for {key chain} $chains {
@@ -336,6 +384,7 @@ puts $summary "flat_paths_below_margin $lines"
 puts $summary "endpoints [dict size $ends]"
 puts $summary "pins [dict size $chains]"
 puts $summary "pins_without_room [llength $far]"
+puts $summary "endpoints_on_other_pins $moved"
 puts $summary "hold_cells $cells"
 puts $summary "paths_short [llength $short]"
 if {$retry} {
