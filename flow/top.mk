@@ -43,7 +43,7 @@ define run_top_stage
 endef
 
 .PHONY: top-vt top-synth top-views top-floorplan top-pdn top-global top-place top-image top-final-image \
-	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-hold top-links top-final \
+	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-hold top-bridges top-links top-final \
 	top-skew top-scan-shift top-signoff top-settings top-channels
 
 top-synth: $(TOP_OUT)/1_synth.v
@@ -60,6 +60,7 @@ top-route: $(TOP_OUT)/7_route.odb
 top-eco: $(TOP_OUT)/7_eco.odb
 top-fix: $(TOP_OUT)/7_fix.odb
 top-hold: $(TOP_OUT)/7_hold.odb
+top-bridges: $(TOP_OUT)/7_bridges.odb
 top-links: $(TOP_OUT)/7_links.odb
 top-final: $(TOP_OUT)/8_final.gds
 
@@ -183,26 +184,42 @@ $(TOP_OUT)/7_hold.odb: $(TOP_OUT)/7_hold.stamp
 	$(call run_top_stage,7_hold,ECO_IN=7_fix ECO_OUT=7_hold openroad -exit -no_init flow/top/fix_hold.tcl)
 	$(call run_top_stage,7_hold_retry,ECO_OUT=7_hold flow/top/eco_retry.sh)
 
-# Hold across the tile edges, timed flat: the hold round's database as a
+# Direct wires across the channels between adjacent tiles
+# (flow/top/bridges.tcl): each chain of buffers and hold cells that earlier
+# rounds put between a tile's output and its eastern neighbor's input, on
+# the rows below the tiles, is taken out, and hold cells go upstream on the
+# top's rows where a path through a joined input then holds by less than
+# TOP_BRIDGE_MARGIN ps against the tile's views.
+TOP_BRIDGE_MARGIN ?= 40
+$(TOP_OUT)/7_bridges.stamp: $(TOP_OUT)/7_hold.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/common/names.tcl flow/top/views.tcl flow/top/bridges.tcl \
+		flow/top/eco_hold.tcl flow/top/eco_route.tcl flow/top/eco_retry.tcl flow/top/eco_retry.sh $(TOP_FUNC_SDC) \
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib -- MARGIN=$(TOP_BRIDGE_MARGIN)
+$(TOP_OUT)/7_bridges.odb: $(TOP_OUT)/7_bridges.stamp
+	$(call run_top_stage,7_bridges,ECO_IN=7_hold ECO_OUT=7_bridges MARGIN=$(TOP_BRIDGE_MARGIN) \
+		openroad -exit -no_init flow/top/bridges.tcl)
+	$(call run_top_stage,7_bridges_retry,ECO_OUT=7_bridges flow/top/eco_retry.sh)
+
+# Hold across the tile edges, timed flat: the bridges stage's database as a
 # netlist with its extraction, flat with the eight tiles at SS and FF
 # (flow/top/flat_hold.tcl, through flow/top/flat_hold.sh), and hold cells on
 # every path across a tile edge that holds by less than TOP_LINK_MARGIN ps
 # (flow/top/links.tcl). The top's own rounds time those paths against the
 # tile's views, which read them kinder than flat timing (runs/024).
 TOP_LINK_MARGIN ?= 10
-$(TOP_OUT)/7_links.stamp: $(TOP_OUT)/7_hold.odb FORCE
+$(TOP_OUT)/7_links.stamp: $(TOP_OUT)/7_bridges.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/common/names.tcl flow/top/extract.tcl flow/top/netlist.tcl \
 		flow/top/flat_hold.sh flow/top/flat_hold.tcl flow/top/links.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl \
 		flow/top/eco_retry.tcl flow/top/eco_retry.sh $(TOP_FUNC_SDC) \
 		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib $(TOP_TILE_VIEWS)/eme_tile.v \
 		$(TOP_TILE_VIEWS)/eme_tile.spef -- MARGIN=$(TOP_LINK_MARGIN)
 $(TOP_OUT)/7_links.odb: $(TOP_OUT)/7_links.stamp
-	$(call run_top_stage,7_extract_8,STAGE=7_hold openroad -exit -no_init flow/top/extract.tcl)
-	$(call run_top_stage,7_netlist_8,STAGE=7_hold openroad -exit -no_init flow/top/netlist.tcl)
-	$(call run_top_stage,7_flat_hold,LIST=7_flat_hold MARGIN=$(TOP_LINK_MARGIN) TOP_NETLIST=$(TOP_OUT)/7_hold.v \
-		TOP_SPEF=$(TOP_OUT)/7_hold.spef TILE_NETLIST=$(TOP_TILE_VIEWS)/eme_tile.v TILE_SPEF=$(TOP_TILE_VIEWS)/eme_tile.spef \
+	$(call run_top_stage,7_extract_8,STAGE=7_bridges openroad -exit -no_init flow/top/extract.tcl)
+	$(call run_top_stage,7_netlist_8,STAGE=7_bridges openroad -exit -no_init flow/top/netlist.tcl)
+	$(call run_top_stage,7_flat_hold,LIST=7_flat_hold MARGIN=$(TOP_LINK_MARGIN) TOP_NETLIST=$(TOP_OUT)/7_bridges.v \
+		TOP_SPEF=$(TOP_OUT)/7_bridges.spef TILE_NETLIST=$(TOP_TILE_VIEWS)/eme_tile.v TILE_SPEF=$(TOP_TILE_VIEWS)/eme_tile.spef \
 		flow/top/flat_hold.sh)
-	$(call run_top_stage,7_links,ECO_IN=7_hold ECO_OUT=7_links MARGIN=$(TOP_LINK_MARGIN) \
+	$(call run_top_stage,7_links,ECO_IN=7_bridges ECO_OUT=7_links MARGIN=$(TOP_LINK_MARGIN) \
 		HOLD_LISTS="$(TOP_OUT)/7_flat_hold_SS.list $(TOP_OUT)/7_flat_hold_FF.list" openroad -exit -no_init flow/top/links.tcl)
 	$(call run_top_stage,7_links_retry,ECO_OUT=7_links flow/top/eco_retry.sh)
 
@@ -274,6 +291,6 @@ top-signoff: $(TOP_OUT)/8_final.gds
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 7_extract_4 7_scan_hold_4 7_fix_1 7_fix_1_retry 7_extract_5 7_fix_2 7_fix_2_retry 7_extract_6 7_fix 7_fix_retry 7_extract_7 7_hold 7_hold_retry 7_extract_8 7_netlist_8 7_flat_hold 7_links 7_links_retry 8_final 8_gds; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 7_extract_4 7_scan_hold_4 7_fix_1 7_fix_1_retry 7_extract_5 7_fix_2 7_fix_2_retry 7_extract_6 7_fix 7_fix_retry 7_extract_7 7_hold 7_hold_retry 7_bridges 7_bridges_retry 7_extract_8 7_netlist_8 7_flat_hold 7_links 7_links_retry 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true
