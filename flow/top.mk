@@ -43,7 +43,7 @@ define run_top_stage
 endef
 
 .PHONY: top-vt top-synth top-views top-floorplan top-pdn top-global top-place top-image top-final-image \
-	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-hold top-bridges top-links top-final \
+	top-utilization top-bumps top-early top-flat top-times top-cts top-groute top-route top-eco top-fix top-hold top-bridges top-links top-swaps top-final \
 	top-skew top-scan-shift top-signoff top-settings top-channels
 
 top-synth: $(TOP_OUT)/1_synth.v
@@ -62,6 +62,7 @@ top-fix: $(TOP_OUT)/7_fix.odb
 top-hold: $(TOP_OUT)/7_hold.odb
 top-bridges: $(TOP_OUT)/7_bridges.odb
 top-links: $(TOP_OUT)/7_links.odb
+top-swaps: $(TOP_OUT)/7_swaps.odb
 top-final: $(TOP_OUT)/8_final.gds
 
 $(TOP_OUT)/1_synth.stamp: FORCE
@@ -223,7 +224,26 @@ $(TOP_OUT)/7_links.odb: $(TOP_OUT)/7_links.stamp
 		HOLD_LISTS="$(TOP_OUT)/7_flat_hold_SS.list $(TOP_OUT)/7_flat_hold_FF.list" openroad -exit -no_init flow/top/links.tcl)
 	$(call run_top_stage,7_links_retry,ECO_OUT=7_links flow/top/eco_retry.sh)
 
-$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_links.odb FORCE
+# SLVT twins for the top's cells on the paths across the tile edges that
+# meet setup by less than TOP_SWAP_MARGIN ps when timed flat at SS
+# (flow/top/flat_setup.tcl, flow/top/swaps.tcl); the swaps keep every
+# footprint, so the routing stands.
+TOP_SWAP_MARGIN ?= 10
+$(TOP_OUT)/7_swaps.stamp: $(TOP_OUT)/7_links.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/common/names.tcl flow/top/views.tcl flow/top/extract.tcl \
+		flow/top/netlist.tcl flow/top/flat_setup.tcl flow/top/swaps.tcl $(TOP_FUNC_SDC) \
+		$(TOP_TILE_VIEWS)/eme_tile_SS.lib $(TOP_TILE_VIEWS)/eme_tile_FF.lib $(TOP_TILE_VIEWS)/eme_tile.v \
+		$(TOP_TILE_VIEWS)/eme_tile.spef -- MARGIN=$(TOP_SWAP_MARGIN)
+$(TOP_OUT)/7_swaps.odb: $(TOP_OUT)/7_swaps.stamp
+	$(call run_top_stage,7_extract_9,STAGE=7_links openroad -exit -no_init flow/top/extract.tcl)
+	$(call run_top_stage,7_netlist_9,STAGE=7_links openroad -exit -no_init flow/top/netlist.tcl)
+	$(call run_top_stage,7_flat_setup,MARGIN=$(TOP_SWAP_MARGIN) SETUP_LIST=$(TOP_OUT)/7_flat_setup.list \
+		TOP_NETLIST=$(TOP_OUT)/7_links.v TOP_SPEF=$(TOP_OUT)/7_links.spef TILE_NETLIST=$(TOP_TILE_VIEWS)/eme_tile.v \
+		TILE_SPEF=$(TOP_TILE_VIEWS)/eme_tile.spef sta -no_init -exit flow/top/flat_setup.tcl)
+	$(call run_top_stage,7_swaps,ECO_IN=7_links ECO_OUT=7_swaps MARGIN=$(TOP_SWAP_MARGIN) \
+		SETUP_LIST=$(TOP_OUT)/7_flat_setup.list openroad -exit -no_init flow/top/swaps.tcl)
+
+$(TOP_OUT)/8_final.stamp: $(TOP_OUT)/7_swaps.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(TOP_OPENROAD) flow/top/final.tcl flow/top/gds.py flow/top/placeable.tcl \
 		$(TOP_FUNC_SDC) $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/eme_tile.lef
 $(TOP_OUT)/8_final.gds: $(TOP_OUT)/8_final.stamp
@@ -291,6 +311,6 @@ top-signoff: $(TOP_OUT)/8_final.gds
 		status=$$?; tail -3 $(SIGNOFF_OUT)/$(TOP).log; exit $$status
 
 top-times:
-	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 7_extract_4 7_scan_hold_4 7_fix_1 7_fix_1_retry 7_extract_5 7_fix_2 7_fix_2_retry 7_extract_6 7_fix 7_fix_retry 7_extract_7 7_hold 7_hold_retry 7_bridges 7_bridges_retry 7_extract_8 7_netlist_8 7_flat_hold 7_links 7_links_retry 8_final 8_gds; do \
+	@for stage in 1_synth views_SS views_FF views_TT 2_floorplan 3_pdn 4_global 5_place 6_cts 7_groute 7_route 7_extract 7_eco_1 7_eco_1_retry 7_extract_1 7_eco_2 7_eco_2_retry 7_extract_2 7_scan_hold_2 7_eco_3 7_eco_3_retry 7_extract_3 7_eco 7_eco_retry 7_extract_4 7_scan_hold_4 7_fix_1 7_fix_1_retry 7_extract_5 7_fix_2 7_fix_2_retry 7_extract_6 7_fix 7_fix_retry 7_extract_7 7_hold 7_hold_retry 7_bridges 7_bridges_retry 7_extract_8 7_netlist_8 7_flat_hold 7_links 7_links_retry 7_extract_9 7_netlist_9 7_flat_setup 7_swaps 8_final 8_gds; do \
 		test -f $(TOP_OUT)/logs/$$stage.seconds && echo "$$stage $$(cat $(TOP_OUT)/logs/$$stage.seconds) s"; \
 	done; true

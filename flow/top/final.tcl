@@ -2,7 +2,7 @@ source flow/common/openroad.tcl
 source flow/top/views.tcl
 source flow/top/placeable.tcl
 
-read_db $::env(OUT)/7_links.odb
+read_db $::env(OUT)/7_swaps.odb
 set corners {SS FF}
 read_top_corners $corners
 set ::clock_tree_built 1

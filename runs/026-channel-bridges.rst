@@ -1,0 +1,127 @@
+The closing rounds, direct wires between adjacent tiles, and the top of the current sources to the end
+=====================================================================================================
+
+Runs of 2026-12-27 on the build folder of records 024 and 025: the tile of commit 2293811 and the top of the current sources (the scroll mend of commit 263e771).
+OpenROAD ran on 4 threads and detailed routing on 8; the trials' detailed routes ran on 4, beside the main line.
+
+The closing and hold rounds
+---------------------------
+
+Record 025's ``make top-final`` stopped in the first closing round's route retry.
+It was resumed from that retry with the same commands and files (the stages' content stamps matched), and ``make top-final`` went on from ``7_hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time, s
+     - Figures (against the tile's views; SS setup, SS hold, FF setup, FF hold in ps)
+   * - closing round 1 (``7_fix_1``) and its retry
+     - 2,155 and 2,752
+     - 185 slew cells, 4 clock moves; its own estimate +3.8, +7.1, +117.3, +0.7; the retry routed every signal net again on its guides: 0 violations
+   * - closing round 2 (``7_fix_2``)
+     - 1,668
+     - extracted before it -3.9, +5.4, +119.8, +0.7; 76 slew cells, slew misses 35 to 4; 0 violations
+   * - last closing round (``7_fix``)
+     - 1,329
+     - extracted before it -82.5, +5.3, +119.9, +0.9; 24 cells to SLVT, 7 hold cells: -24.2 after the swaps; 0 violations
+   * - hold round (``7_hold``)
+     - 1,259
+     - extracted before it -24.2, +5.3, +119.9, +5.0; no endpoint below 5 ps, 29 repeaters for pins over the slew limit; 0 violations
+   * - extraction of the hold round
+     - 35
+     - SS setup -69.9
+
+Closing round 2, the last closing round and the hold round each routed with no violation in their own session.
+
+The hold round's miss
+---------------------
+
+The extracted hold round misses setup at SS on three feed inputs of tile 1 (``west_feed_in[51]`` -69.9 ps, ``[50]`` -57.1 ps, ``[54]`` -43.5 ps), where the last closing round left one at -24.2 ps:
+
+.. code-block:: text
+
+   lane_head.slot[1].low[51]/QN                       764.3
+   _21666_/Y (INVx1)                                  795.9
+   position[0].tile/east_feed_out[51]   69.9 fF       827.7
+   fix_repeater_22/Y (BUFx12f)         359.2 ps      1187.0
+   wire37067 ... wire37020 (BUFx6f x8, eco_hold_1112)  1354.3
+   fix_repeater_6/Y (BUFx6f)            61.9 fF      1379.9
+   position[1].tile/west_feed_in[51]   504.5 ps slew 1548.8   required 1478.9   slack -69.9
+
+Tile 0's ``east_feed_out[51]`` and tile 1's ``west_feed_in[51]`` stand on one track across the 3.3 um channel between the two tiles, which has no rows.
+The first ECO round put a hold cell on that net (``eco_hold_1112``); the legalizer could only place it on the rows below the tiles, about 100 um south, and the slew rounds that followed added eight repeaters along the detour.
+The hold round's two repeaters for the slew at both ends of it stand on the same rows and lengthened the path further.
+On the hold round's database 36 west inputs of tiles 1 and 2 carried such chains of 1 to 11 cells (22 feed and 9 control inputs of tile 1, 5 feed inputs of tile 2), 179 cells in all.
+
+Direct wires between adjacent tiles
+-----------------------------------
+
+Stage ``7_bridges`` (``flow/top/bridges.tcl``, commit af39e0c) takes each chain of buffers and hold cells between a tile's output and its eastern neighbor's input out, joins the two pins by their own wire again, and puts hold cells upstream on the lane head's rows where a path through a joined input then holds by less than 40 ps against the tile's views, the views' clock-to-output arcs being up to 26.0 ps kinder than flat timing (record 024).
+It runs between the hold round and stage ``7_links``, so that the flat stage judges the joined paths last.
+The wrap link from tile 7 to tile 0 is left as it is.
+
+On the hold round's database, with estimated wires on every net:
+
+.. code-block:: text
+
+   36 inputs joined to their neighbors' outputs, 179 cells out
+   through the joined inputs:                 SS setup +220.3  SS hold +138.4  FF setup +525.0  FF hold +28.4
+   7 endpoints below 40 ps, one HB4xp67 each on a lane head inverter's input (499.6 to 537.8 ps of setup room),
+   all legalized within 2.3 um of their pins
+   through the joined inputs, with the cells: SS setup +220.3  SS hold +155.1  FF setup +525.0  FF hold +41.0
+
+Stage ``7_links``: other pins where a tile's pin has no room
+-----------------------------------------------------------
+
+Since commit 4421fa7 an endpoint of stage ``7_links`` whose chosen pin got its cells legalized over 20 um away takes them, in a second round, at its best other pin along the path, instead of being left short.
+A trial on the ECO stage's database (``7_eco``, outside the build folder) listed 306 paths across tile edges below 10 ps at FF into 65 endpoints (none at SS; tile 3's ``east_neighbor_in`` from tile 4 at -11.7 ps, tile 1's feed inputs at -1.3 ps); 7 of the 65 pins chosen first were feed inputs of tile 1 whose cells landed over 20 um away, and all 7 endpoints took their cell at a lane head inverter's input instead, within 20 um: 65 cells at 65 pins, 0 endpoints short, 0 route violations.
+Flat before and after the trial (``scripts/flat_timing.tcl``; register paths, FF hold and SS setup in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``7_eco``
+     - trial
+   * - hold at FF, worst path across a tile edge
+     - -11.7 (tile 4 into tile 3)
+     - +10.3 (tile 0's feed input)
+   * - tile 3's east edge, hold at FF
+     - -11.7
+     - +37.2
+   * - hold at FF, whole top
+     - -11.7
+     - -9.1 (inside the top)
+   * - setup at SS, whole top
+     - -196.1 (``lane_head.slot[1].low[60]`` into tile 1)
+     - -196.0
+
+The trial's setup figure is that of the ECO stage before the closing rounds; it left setup as it found it.
+
+The stages after the hold round
+-------------------------------
+
+``make top-final`` from stage ``7_bridges`` (commit af39e0c), on the hold round's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time, s
+     - Figures
+   * - ``7_bridges``
+     - 1,152
+     - 36 inputs joined, 179 cells out, 7 hold cells; 0 route violations in its own session
+   * - its extraction, against the views
+     - 27
+     - SS setup +3.9, SS hold +5.3, FF setup +119.9, FF hold -22.5 (tile 1's ``west_feed_in[41]``; six feed inputs of tile 1 below -13 ps, the estimate had read +28.4 ps or more through the joined inputs)
+   * - flat hold lists (``7_flat_hold``, SS and FF side by side)
+     - 458
+     - SS: 29 paths below 10 ps, none across a tile edge; FF: 2,461 below 10 ps, 456 across a tile edge (tile 1's feed inputs 191 paths into 39 endpoints, worst -30.1; tile 3's ``east_neighbor_in`` from tile 4, 174 into 29, -11.1; tile 2's feed inputs 35 into 7, -6.6; tile 0's feed inputs 46 into 10, -0.9; tile 0's control inputs +3.7 and scan input +7.8)
+   * - ``7_links``
+     - 1,366
+     - 89 endpoints, 89 pins chosen; 16 of them, tile pins whose cells landed over 20 um away, moved to a top cell's input in the second round; 90 HB4xp67 cells at 89 pins, 0 endpoints short, 0 route violations in its own session
+   * - final stage and GDS
+     - 231 and 23
+     - against the views SS setup +3.9, SS hold +5.3, FF setup +119.9, FF hold +5.0; 38,990 cells, 7,591.7 um², 56.1% of the placeable rows

@@ -50,7 +50,7 @@ The ASAP7 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make tile-checks` | pin twins, floorplan and scan settings, SLVT share, scan shift through every chain |
 | `make top-place top-image` | top: synthesis with the tile as a hardened block, floorplan, power grid, placement, picture |
-| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a round of hold cells), a last hold round (`make top-hold`: hold cells where the failing path has the most setup room, repeaters on nets still over the slew limit), hold cells on the paths across tile edges that hold by less than 10 ps when timed flat with all eight tiles (`make top-links`), final timing and GDS against the tile's views |
+| `make top-cts top-groute top-route top-final` | top: clock trunks and trees, global route with repair, detailed route (`TOP_DROUTE_END_ITER`, `TOP_DRC_LIMIT`), ECO (four rounds on their own extractions: flavor swaps, hold cells per failing branch, slew repair on the extracted wires and clock moves between leaves), closing rounds (`make top-fix`: OR chains split behind late inputs, slew repair on the nets over the limit, clock moves with scan-in holds mended, a second slew pass, a round of hold cells), a last hold round (`make top-hold`: hold cells where the failing path has the most setup room, repeaters on nets still over the slew limit), direct wires between adjacent tiles (`make top-bridges`: the buffers and hold cells that earlier rounds put on the nets between a tile's output and its neighbor's input taken out, and hold cells upstream on the top's rows instead), hold cells on the paths across tile edges that hold by less than 10 ps when timed flat with all eight tiles (`make top-links`), SLVT twins for the top's cells on the paths across tile edges that meet setup by less than 10 ps when timed flat at SS (`make top-swaps`), final timing and GDS against the tile's views |
 | `make top-flat top-skew` | flat timing of the routed top with all eight tiles; block-wide insertion and skew |
 | `make top-settings top-channels` | top: macros, channels, keep-outs, pins, supply and routing layers and scan chains on the power grid's database (CI and `make signoff`); SRAM channels of the final top (`make signoff`) |
 | `make signoff` | both levels from RTL to GDS, then both sign-off runs and the project's checks, ending with `N passed, N failed` |
