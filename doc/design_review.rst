@@ -66,12 +66,12 @@ The runs named for R1 to R5 drive exactly the case that the finding describes, s
      - The one-cycle lane to tile 7 misses by about 150 ps with an RVT buffer pair in each feed-through.
      - moderate
      - Feed-through bound of about 80 ps at SS, one low-Vt stage a tile.
-     - tile SDC feed-through bounds (73 to 76 ps placed, runs/002); flat timing of the routed top at SS and FF, where the feed to tile 7 passes but the control broadcast into tile 7 misses setup by 28.6 ps at SS, so flat timing fails and stands in ``signoff/pending`` (runs/023)
+     - tile SDC feed-through bounds (73 to 76 ps placed, runs/002); flat timing of the finished top at SS and FF passes: the feed to tile 7 meets setup at SS by +199.7 ps and the control broadcast into tile 7 by +40.3 ps (runs/026)
    * - R11
      - Insertion delay only just fits: about 300 ps of trunk to tile 7 plus a 250 to 300 ps tile tree, and hold buffers on 4,256 SRAM inputs could push the top past its cell ceiling.
      - moderate
      - Tile tree at most 250 ps; SRAM inputs registered beside their pins and SRAM clocks on the register tree.
-     - not met: the trunk reaches the tile pins at 415 ps at SS over 918 um, not about 300 ps, and the tile's tree reads 248.3 ps in its sign-off run (241 to 298 ps to its registers in the flow's report), so the top's registers are balanced to 657 to 758 ps at SS; hold repair after the tree added 7,682 cells, 6,735 of them on scan hops between clock leaves, and about 4,000 once the chains walk leaf by leaf (runs/008); flat on the routed top with all eight tiles, ``clk`` reaches its registers at up to 746.2 ps at SS with 264.0 ps of skew against 600 and 100 ps, and the flat timing script fails with setup -28.6 ps at SS and hold -8.7 ps at FF (runs/023); with its tree rooted at the clock pin the tile reads 190.4 ps in its sign-off run (runs/019)
+     - not met: the trunk reaches the tile pins at 415 ps at SS over 918 um, not about 300 ps, and the tile's tree reads 248.3 ps in its sign-off run (241 to 298 ps to its registers in the flow's report), so the top's registers are balanced to 657 to 758 ps at SS; hold repair after the tree added 7,682 cells, 6,735 of them on scan hops between clock leaves, and about 4,000 once the chains walk leaf by leaf (runs/008); flat on the finished top with all eight tiles, ``clk`` reaches its registers at up to 728.1 ps at SS with 249.6 ps of skew against 600 and 100 ps (runs/026); with its tree rooted at the clock pin the tile reads 190.4 ps in its sign-off run (runs/019)
 
 The review also worked these cases through the plan and found that they hold: the map read-modify-write never meets in a bank for gap-free input with L from 16 to 112; predictive ``meas_tready`` cannot deadlock, since a withheld beat waits at most 15 cycles; the depth lookup is exactly five register edges; lane slot shifting; seam masking by physical column at origins 0, 16 and 37; the pass-two window with WINDOW + 1 rows; a sustained frame at about 4,200 cycles; tile edge track use of about 19%; the wrap link at about 440 ps.
 
@@ -132,9 +132,9 @@ After trial synthesis the tile came out at about 71,000 cells, 2.7 times its est
      - moderate
      - Every tile input but the neighbor inputs has a minimum input delay of 0, so each tile repairs hold against data at the clock edge.
        The neighbor inputs cannot: held against 0, their capture paths missed hold at FF by 28.5 to 39.3 ps with only -4.4 to +14.7 ps of setup slack at SS, which a delay or a later clock only trades between the two checks.
-       The sending tile therefore keeps at least 50 ps from its clock to the port at FF and the receiving tile holds against 40 ps, which leaves each link 10 ps for the skew between adjacent tiles, and flat hold at FF judges the rest.
-       The top's flow times every path across a tile edge flat after its hold round and puts hold cells on those that hold by less than 10 ps (stage ``7_links``), since the top's own rounds time those paths against the tile's views, which read them kinder than flat timing.
-     - tile sign-off against the 40 ps minimum, hold +1.9 ps at FF, and the top's tree stage, eight tile pins within 2.2 ps at FF (runs/024); flat hold at FF on the routed top before its ECO rounds, 13 of 14 adjacent links pass and tile 4 into tile 3 misses by 11.1 ps across the trunk's root split (runs/024); a trial of stage ``7_links`` on that database takes it to +37.2 ps or more, and no link between neighbors stays below +10 ps (runs/025); the top of the current sources has not reached that stage, not met
+       The sending tile therefore keeps at least 50 ps from its clock to the port at FF and the receiving tile holds against 40 ps, which leaves each link 10 ps for the skew between adjacent tiles.
+       The routed trunk clocks tiles 4 to 7 about 26 ps before tiles 0 to 3 at FF, more than that, so the top's flow times every path across a tile edge flat after its hold round and puts hold cells on those that hold by less than 10 ps (stage ``7_links``), since the top's own rounds time those paths against the tile's views, which read them kinder than flat timing.
+     - tile sign-off against the 40 ps minimum, hold +1.9 ps at FF (runs/024); flat hold at FF on the finished top: each of the 14 links between neighbors holds by +18.9 ps or more, tile 4 into tile 3 by +43.8 ps, with tiles 4 to 7 clocked 25.9 ps before tiles 0 to 3 (runs/026); the minimum input delay of 0 is not met (``signoff/pending``, neighbor_hold_budget)
    * - R20
      - The egress rule read literally (a register empty for the whole cycle before the one that loads it) gives two beats in three cycles and a frame of more than 5,250 cycles.
      - moderate

@@ -125,3 +125,68 @@ The stages after the hold round
    * - final stage and GDS
      - 231 and 23
      - against the views SS setup +3.9, SS hold +5.3, FF setup +119.9, FF hold +5.0; 38,990 cells, 7,591.7 um², 56.1% of the placeable rows
+
+The first final top, flat
+-------------------------
+
+``make top-flat top-skew top-vt top-channels top-scan-shift`` on that final top (``7_links`` into the final stage, commit af39e0c):
+
+.. code-block:: text
+
+   flat at SS: register setup -1.6 ps (the wrap link back, tile 0's west_neighbor_out[18] into tile 7), hold +5.3 ps;
+               control into tile 7 +40.3, feed into tile 7 +199.7, return from tile 0 +237.8, wrap link +26.6 ps;
+               every other tile edge +40.3 ps or more
+   flat at FF: register setup +119.9 ps, hold +2.7 ps (inside the tiles: conf_delay.gen_shift.stage[8][3] of tiles 1, 3, 5, 6);
+               PASS; each tile edge +7.4 ps or more (tile 1's feed input from lane_head.slot[1].low[33]),
+               tile 3's east edge (the link from tile 4) +37.2 ps, the return from tile 0 +28.4 ps
+   clk flat, SS / TT / FF: insertion 728.1 / 615.6 / 562.0 ps, skew 249.6 / 239.0 / 244.7 ps;
+               tiles 0 to 3 at 697.0 to 700.3 ps mean at SS, tiles 4 to 7 at 666.0 to 668.0 ps
+               (at FF 535.8 to 537.8 and 509.4 to 510.9 ps), the top's own registers 478.5 to 728.1 ps
+   SLVT 3,095 of 38,990 cells (7.9%); SRAM channels within 10 um, 0 failures;
+   scan shift 109,540 of 109,540 flip-flops through 16 chains, PASS
+
+``make top-signoff`` on that top had passed lock, size, placement, structure, design, grid, crossings, equiv and LVS (823 s) when it was stopped for the stage below.
+
+The wrap link back runs from tile 0's west edge to tile 7's east edge over eight repeaters (BUFx16f and one BUFx12f, seven of them RVT, 78 to 98 ps each at SS): launched at 750.3 ps and captured at 637.4 ps plus 40.8 ps of common-path credit, it arrives 1.6 ps late.
+The tile's views read it at +3.9 ps or more, since the top's own timing met setup at SS by +3.9 ps.
+
+SLVT twins on the flat setup paths
+----------------------------------
+
+Stage ``7_swaps`` (commit 735d02e) extracts the flat hold stage's database, lists the top's cells on every path across a tile edge that meets setup by less than 10 ps flat at SS (``flow/top/flat_setup.tcl``), and gives each its SLVT twin (``flow/top/swaps.tcl``), keeping every footprint, so the routing stands, while no corner's hold against the views falls below 0 or its value before:
+
+.. code-block:: text
+
+   flat at SS: 14 paths below 10 ps, all 14 across a tile edge; 39 cells on them
+   36 cells to SLVT, 0 kept back for hold; against the views SS setup +3.9, SS hold +5.3, FF setup +119.9, FF hold +5.0 before and after
+
+The finished top, flat
+----------------------
+
+The final stage on ``7_swaps`` gave the same figures against the views (SS setup +3.9, SS hold +5.3, FF setup +119.9, FF hold +5.0 ps) and 38,990 cells.
+``make top-flat top-skew top-vt top-channels top-scan-shift`` on it:
+
+.. code-block:: text
+
+   flat at SS: PASS, register setup +11.3 ps, hold +5.3 ps; wrap link back +12.3 (was -1.6), wrap link +26.6,
+               control into tile 7 +40.3, feed into tile 7 +199.7, return from tile 0 +237.8 ps
+   flat at FF: PASS, register setup +119.9 ps, hold +2.7 ps (inside the tiles); each tile edge +7.4 ps or more
+   clk flat, SS / TT / FF: insertion 728.1 / 615.6 / 562.0 ps, skew 249.6 / 239.0 / 244.7 ps (unchanged)
+   SLVT 3,131 of 38,990 cells (8.0%); SRAM channels within 10 um, 0 failures;
+   scan shift 109,540 of 109,540 flip-flops through 16 chains, PASS
+
+The links between neighbors at FF, flat (worst hold through each tile's neighbor inputs, a one-off ``sta`` session with ``scripts/flat_timing.tcl``'s set-up):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Hold at FF, ps
+   * - tile k-1 into tile k's ``west_neighbor_in``, k = 1 to 7
+     - +21.7, +20.6, +24.3, +37.2, +24.4, +18.9, +23.6
+   * - tile k+1 into tile k's ``east_neighbor_in``, k = 0 to 6
+     - +29.1, +21.0, +26.9, +43.8 (tile 4 into tile 3), +26.8, +24.7, +27.6
+   * - wrap links, tile 7 into tile 0 and back
+     - +309.3 and +387.2
+
+The routed trunk clocks tiles 4 to 7 before tiles 0 to 3: the registers' mean arrival at FF is 509.4 to 510.9 ps in tiles 4 to 7 and 535.8 to 537.8 ps in tiles 0 to 3, 25.9 ps apart between tiles 3 and 4, more than the 10 ps that the tile's neighbor budget allows; stage ``7_links`` put the cells that cover it on tile 3's east neighbor inputs.
