@@ -799,8 +799,17 @@ Each record explains the runs it names.
      - not run
      - 0 in the router
      - not read
+   * - 026
+     - top, the current sources: closing and hold rounds, stages ``7_bridges`` (commit af39e0c), ``7_links`` (commit 4421fa7) and ``7_swaps`` (commit 735d02e), final
+     - final stage and GDS; sign-off run
+     - +3.9 against the views; +11.3 flat
+     - 0.0
+     - +5.0 (FF, against the views); +2.7 (FF, flat)
+     - 759 at the route stage's end (record 024)
+     - 0 in the router after each stage
+     - 7,591.7
 
 ``eme_tile_place.png`` shows the placed tile of records 006 and 007 (84.24 x 252.72 um); ``eme_top_place.png`` shows the placed top of record 009 (5.4 um bands in the SRAM channels); ``eme_tile_route.png`` shows the routed tile of record 006.
 ``eme_top_congestion.png`` shows the 5,027 overflowing regions of the top route stage's first global route in record 010 (``scripts/congestion_boxes.py``): they lie in the south halves of the two SRAM channels at x = 96 and 172 um, where the map controller's and depth bank 1's write registers stand, and at the second channel's mouth in the south channel.
 ``eme_top_drc.png`` shows the 3,039 violations left by record 011's detailed route bounded to five iterations (``scripts/congestion_boxes.py`` on ``7_route.drc.rpt``, drawn by ``flow/top/image.py``): they lie in the south half of the depth field's shared channel at x = 172 um and at its mouth, and a few in the map field's channel at x = 96 um.
-``eme_top_route.png`` shows the routed top of record 023 (four ECO rounds, the closing rounds and the last hold round) without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.
+``eme_top_route.png`` shows the finished top of record 026 without its filler cells (``make top-final-image``), and ``eme_top_hot_layers.png`` the overflowing gcells of record 015's first global route, one panel a layer; ``eme_top_hot_layers_019.png`` and ``eme_top_hot_layers_020.png`` draw the same for record 019's trial J and record 020's trial S.

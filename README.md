@@ -18,16 +18,16 @@ The RTL is frozen at commit f404394 (see "RTL freeze" below).
 | Hold at SS and FF | >= 0 | tile +1.9 ps at FF in sign-off (runs/024, 2293811); top +5.3 ps at SS, +8.6 ps at TT and +0.8 ps at FF in sign-off, in both modes, estimated on the typical-only SRAM view, after the ECO rounds on the routed top and a last hold round that puts each endpoint's cells where its path has the most setup room | runs/023 | 51809e2 |
 | Ring clock | 100 MHz, asynchronous | constrained; tile crossings pass sign-off | runs/008 | 8f430de |
 | Uncertainty | 30 ps setup, 10 ps hold | in both levels' SDC; tile sign-off sdc passes; top early run sdc passes | runs/007 | 1486e77; 8cc4c97 |
-| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.5 ps at SS and skew 51.6 ps in its sign-off run (runs/024, 2293811); top flat with all eight tiles: up to 746.2 ps at SS, 617.9 ps at TT, 551.1 ps at FF, skew 264.0, 241.5 and 233.8 ps, the tiles' registers at 625.3 to 700.0 ps at SS and the top's own at 482.3 to 746.2 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/023 | 51809e2 |
+| Insertion delay, skew | 600 ps, 100 ps block-wide | tile 190.5 ps at SS and skew 51.6 ps in its sign-off run (runs/024, 2293811); top flat with all eight tiles: up to 728.1 ps at SS, 615.6 ps at TT, 562.0 ps at FF, skew 249.6, 239.0 and 244.7 ps, the tiles' registers at 643.7 to 721.2 ps at SS and the top's own at 478.5 to 728.1 ps; the trunk alone reaches the tile pins at about 410 ps at SS (runs/010) | runs/026 | 735d02e |
 | Port budgets | meas 400 ps, layer 550 ps, frame 500 ps, ring 4.5 ns | in the top SDC; on the routed top every port path meets setup and hold in sign-off at every corner (runs/023, 51809e2); the port registers' clocks stand up to 63.0 ps from their mean at FF against 50 (11 to 35 of 852 port registers over) | runs/023 | 51809e2 |
-| Flat timing across the tile boundaries | within the period at SS | routed top, register paths, estimated on the typical-only SRAM view: setup -28.6 ps and hold -7.4 ps at SS, hold -8.7 ps at FF; control to tile 7 -28.6 ps, wrap link -18.9 ps and back -18.3 ps, the return from tile 0 -7.4 ps of hold at SS and -8.7 ps at FF, a neighbour link -8.3 ps of hold at FF; the feed to tile 7 passes | runs/023 | 51809e2 |
-| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S), and fills 56.9% routed (runs/023) | runs/019; runs/020; runs/023 | d87c861; 3ffcb0f; 51809e2 |
+| Flat timing across the tile boundaries | within the period at SS | finished top, register paths with all eight tiles and their SPEF: setup +11.3 ps and hold +5.3 ps at SS, hold +2.7 ps at FF (inside the tiles), both corners pass; control into tile 7 +40.3 ps, wrap link +26.6 ps and back +12.3 ps at SS; every tile edge holds at FF by +7.4 ps or more and each link between neighbors by +18.9 ps or more | runs/026 | 735d02e |
+| Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S); the top of the current sources places at 49.0% (runs/024) and fills 56.1% routed (runs/026) | runs/019; runs/020; runs/024; runs/026 | d87c861; 3ffcb0f; 263e771; 735d02e |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
 | Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC and LVS pass in sign-off | runs/023 | 51809e2 |
-| SLVT share | at most 28% | tile 4.4% routed (3,372 of 77,146 cells, runs/024); top 9.4% routed (3,784 of 40,216 cells) | runs/023 | 51809e2 |
+| SLVT share | at most 28% | tile 4.4% routed (3,372 of 77,146 cells, runs/024); top 8.0% routed (3,131 of 38,990 cells) | runs/026 | 735d02e |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.57% (11.0 mV) on VDD and 1.62% (11.4 mV) on VSS at 322.6 mW, estimates on the typical-only SRAM view | runs/023 | 51809e2 |
-| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/014); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the routed top (runs/023) | runs/014; runs/023 | 6863095; 51809e2 |
+| Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/024); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the finished top (runs/026) | runs/024; runs/026 | 2293811; 735d02e |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
 | Layer stream against the model | match on the sustained workload | top bench 12 of 12 runs pass (runs/007); tile bench 8 of 8 and tile gate-level runs 8 of 8 in sign-off | runs/007; runs/008 | 21be675; 8f430de |
