@@ -190,3 +190,20 @@ The links between neighbors at FF, flat (worst hold through each tile's neighbor
      - +309.3 and +387.2
 
 The routed trunk clocks tiles 4 to 7 before tiles 0 to 3: the registers' mean arrival at FF is 509.4 to 510.9 ps in tiles 4 to 7 and 535.8 to 537.8 ps in tiles 0 to 3, 25.9 ps apart between tiles 3 and 4, more than the 10 ps that the tile's neighbor budget allows; stage ``7_links`` put the cells that cover it on tile 3's east neighbor inputs.
+
+Sign-off
+--------
+
+A first ``make top-signoff`` on the final top before stage ``7_swaps`` passed lock, size, placement, structure, design, grid, crossings, equiv and LVS (823 s) and was stopped for that stage.
+On the finished top (commit 735d02e), ``make top-signoff`` passed 24 groups in 4,452 s: lock, size, placement, structure, design, crossings, equiv, LVS, grid, parasitics, electrical, slack (42 of 42; func mode worst setup +4.7 ps at SS, +81.9 ps at TT, +119.9 ps at FF, worst hold +5.3, +12.3 and +5.0 ps), corners, macros, bench (16 of 16), power, exceptions, constrained, sdc, coverage, routing, rtl, ir and gatesim (24 of 24).
+Its clocks group passed 16 of 17 items and failed the 17th only on the pending row:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 4046 s
+           fail pending/port_skew/func/*/clk: nothing fails under the pending row eme_top:clocks:port_skew/func/*/clk: remove the row
+
+So the port registers' clock skew, open since record 011, now passes at every corner; the row was taken out (commit 50d98b6), and the run, with DRC at 108 of its 505 windows, was stopped and started again as ``signoff run signoff/eme_top.toml -j 8 --record --out build/signoff/eme_top`` (``make top-signoff``'s command with 8 jobs in place of 4).
+
+``make handoff`` on the finished top, beside the sign-off run: 2,426 s, all 12 read-back checks passed.
+CI from a fresh clone with an empty HOME at commit af39e0c, beside the layout runs: 12 passed, 0 failed, 1,803 s.

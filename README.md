@@ -6,9 +6,9 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 ![Routed top, 968.5 x 258.4 um](runs/eme_top_route.png)
 
-The routed top of record 023: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
+The finished top of record 026: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is not yet built to the end: its ECO stage, run again with the route retry of commit 67ac5a9, ends with no route violations (extracted SS setup -20.7 ps and FF hold -9.1 ps before the closing rounds), and its closing rounds were running when this README was written, their first round's route again retried after a violation at a map SRAM's edge (runs/025). The figures below for the top are those of the top of record 023, built at commit 51809e2 before both changes. That top is detailed-routed with the flow's own settings and no violations, and after the four ECO rounds, the closing rounds and a last hold round its sign-off run at commit 51809e2 gives SIGNOFF OPEN with 28 checks passed, routing, DRC and LVS among them; setup, hold and slew now pass at every corner in both modes (setup +3.2 ps at SS, hold +0.8 ps at FF, the worst pin 0.4 ps under the slew limit), and open is only the port registers' clock skew, up to 63.0 ps from their mean at FF against 50, with 11 to 35 of 852 port registers over (runs/023). The project's checks on the same top: flat timing fails (setup -28.6 ps at SS, control into tile 7, and hold -8.7 ps at FF, the return from tile 0), block-wide insertion and skew fail (746.2 ps and 264.0 ps at SS against 600 and 100), utilization, SLVT share and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Not signed off yet.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is built to the end (runs/026): detailed-routed with no violations, after the ECO, closing and hold rounds, the direct wires between adjacent tiles of stage `7_bridges`, the flat hold cells of stage `7_links` and the SLVT swaps of stage `7_swaps`, it meets setup at SS by +3.9 ps and hold at FF by +5.0 ps against the tile's views in the flow. Its sign-off run at commit 735d02e passed 24 of its groups, routing, LVS, slack (setup +4.7 ps at SS, hold +5.3 ps at SS and +5.0 ps at FF), power and ir among them, before it was stopped with DRC at 108 of 505 windows, since its clocks group failed only on the pending row for the port registers' clock skew, which no item failed any longer; that row is gone, and a new sign-off run was running when this README was written. The project's checks on this top: flat timing passes at SS and FF (setup +11.3 ps and hold +5.3 ps at SS, hold +2.7 ps at FF; every link between neighbors holds at FF by +18.9 ps or more), block-wide insertion and skew fail (728.1 ps and 249.6 ps at SS against 600 and 100), SLVT share (8.0%) and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
@@ -77,7 +77,7 @@ The integrator's manual is `doc/integration.rst`, and the pin order is `doc/pin_
 | `eme_top_{SS,TT,FF}.spef`, `eme_tile_{SS,TT,FF}.spef` | extracted parasitics (ASAP7 has one rule set, so the three are the same) | `flow/top/extract.tcl`, `flow/tile/extract.tcl` |
 | `eme_top_{func,shift}.sdc`, `eme_tile_{func,shift}.sdc` | constraints of each mode | `constraints/` |
 
-The views of record 023's databases (the top detailed-routed with no violations, after the ECO, closing and hold rounds) were built in about 22 minutes, and all 12 read-back checks passed (runs/023); the top's are those of a design that is not signed off.
+The views of record 026's finished top were built in 2,426 s beside its sign-off run, and all 12 read-back checks passed (runs/026); they are those of a design that is not yet signed off.
 
 ## Layout
 
@@ -99,13 +99,11 @@ The views of record 023's databases (the top detailed-routed with no violations,
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top of the current sources (the scroll mend and the tile of commit 2293811) has not been built to its final stage, signed off or timed flat; record 025 gives the stage it reached. Every top figure in this README and in `signoff/pending` is that of record 023's top.
-- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles. Flat on the routed top of the current sources before its ECO rounds, 13 of the 14 adjacent links hold at FF, and tile 4 into tile 3 misses by 11.1 ps: the routed trunk clocks tile 4 24.5 ps before tile 3 (0.3 ps apart at the tree stage), the two share only the trunk's root, and the tile's FF view reads the link 26.0 ps better than flat timing, so the top's own rounds see it pass (runs/024). The top's flow now times every path across a tile edge flat after its hold round and puts hold cells on those that hold by less than 10 ps (stage `7_links`); a trial of that stage on the same route-stage database took tile 4 into tile 3 to +37.2 ps or more at FF and left no link between neighbors below +10 ps, with no setup lost, while 18 feed inputs of tiles 1 and 2 got no cells, since the channel beside them has no room within 20 um (runs/025). The top of the current sources has not reached that stage.
-- Port-register clock skew: 11 of 852 port registers are over 50 ps from their clock's mean at SS (56.1 ps, ingress.beat_data[138]), 34 at TT (58.6 ps) and 35 at FF (63.0 ps, ingress.beat_data[65]); the ingress's beat registers stand in the depth field's shared channel, clocked late, and no earlier leaf of their own clock lies within 40 um (the leaves beside them are behind the depth banks' and the ingress header's clock gates), so the change belongs at the tree stage (runs/023).
-- Block-wide insertion and skew: 746.2 ps and 264.0 ps at SS against 600 and 100 ps; the tiles' registers lie within 75 ps of each other, and the skew is the top's own registers' spread (482.3 to 746.2 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/023).
-- Flat timing: control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF, on a tile whose links had no allowance for the skew between adjacent tiles; the top's own timing, against the tile's timing views, read these paths with room on record 022's top (control into tile 7 +111.0 ps), so the top needs margins on its boundary paths beyond those views (runs/023).
-- The sign-off run of runs/023 ran on the build folder's stages with the tile's views given to the top as a byte-for-byte copy (`TOP_TILE_VIEWS=build/views_br`); `make signoff` from an empty build folder has not been run on this top. The stages `7_fix` and `7_hold` ran through `make`; three runs of `7_fix` were stopped and changed before the one kept (runs/023).
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from a fresh clone of commit ba0278f with an empty HOME (12 passed, 0 failed, 1,904 s beside a layout run; runs/025).
+- The top's sign-off run on the finished top of record 026 has not finished in this record; the run before it passed 24 groups and failed only on a pending row that no item failed any longer (runs/026).
+- Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles, and the routed trunk clocks tiles 4 to 7 25.9 ps before tiles 0 to 3 at FF, more than that allowance. The top's flow times every path across a tile edge flat after its hold round and puts hold cells on those below 10 ps (stage `7_links`), and on the finished top every link between neighbors holds at FF by +18.9 ps or more, tile 4 into tile 3 by +43.8 ps (runs/026).
+- Block-wide insertion and skew: 728.1 ps and 249.6 ps at SS against 600 and 100 ps (562.0 ps at FF passes); the tiles' registers lie at 643.7 to 721.2 ps at SS, and the skew is the top's own registers' spread (478.5 to 728.1 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/026).
+- The stages from `7_fix_1`'s route retry to the hold round ran by hand with the recipe's own commands, resumed after the session before stopped, and `make top-final` then went on from `7_bridges`; a first run of `7_links` on the hold round's database was stopped when `7_bridges` went in ahead of it. `make signoff` from an empty build folder has not been run on this top (runs/026).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from a fresh clone of commit af39e0c with an empty HOME (12 passed, 0 failed, 1,803 s beside a layout run; runs/026).
 
 ## RTL freeze
 
