@@ -7,8 +7,7 @@ It takes the measurement stream from the depth front end, which abuts it, and re
 Ports, registers and the outcome of every conflict are in the interface manual, and the arithmetic is in the specification.
 
 The macro is not signed off.
-The figures below come from the detailed-routed top of runs/023 (no route violations; after the ECO, closing and hold rounds, its sign-off run passes setup, hold, slew, DRC and LVS) unless another run is named; figures marked runs/014 come from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
-Setup and hold still miss at SS and FF (see "Not checked" at the end).
+The figures below come from the finished top of runs/026 (no route violations; after the ECO, closing and hold rounds, the direct wires between adjacent tiles, the flat hold cells and the SLVT swaps; its sign-off run passes setup, hold, clocks, LVS and routing, and its DRC had not finished in that record) unless another run is named; figures marked runs/023 come from the top before the scroll mend and the tile of commit 2293811, and those marked runs/014 from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
 
 Outline
 -------
@@ -69,7 +68,7 @@ Clocks
 A root buffer at the corner drives the trunk to the tiles, the top's register tree and the SRAM clocks.
 
 The clock tree misses its targets of 600 ps insertion and 100 ps skew block-wide.
-The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the detailed-routed top of runs/023:
+The SoC clock should expect the figures measured flat, with all eight tiles and extracted wires, on the finished top of runs/026:
 
 .. list-table:: ``clk`` from the pin, measured flat
    :header-rows: 1
@@ -79,28 +78,28 @@ The SoC clock should expect the figures measured flat, with all eight tiles and 
      - Skew, ps
      - Mean at the port registers, ps
    * - SS
-     - 746.2
-     - 264.0
-     - 673.7
+     - 728.1
+     - 249.6
+     - 651.6
    * - TT
-     - 617.9
-     - 241.5
-     - 539.9
+     - 615.6
+     - 239.0
+     - 521.2
    * - FF
-     - 551.1
-     - 233.8
-     - 470.4
+     - 562.0
+     - 244.7
+     - 453.6
 
-At SS the tiles' registers lie at 625.3 to 700.0 ps and the top's own spread from 482.3 to 746.2 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/023, runs/010).
-The port registers are clocked up to 56.1 ps from their mean at SS (11 of 852 over the 50 ps limit), 58.6 ps at TT (34 over) and 63.0 ps at FF (35 over), and the clock slew passes its 60 ps limit at every corner (runs/023); on record 014's top they were up to 124.6 ps from their mean, and the clock slew reached 164.4 ps at TT.
-``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/023 the mean arrival of its registers was 647.8 ps at SS, 519.3 ps at TT and 449.6 ps at FF.
+At SS the tiles' registers lie at 643.7 to 721.2 ps and the top's own spread from 478.5 to 728.1 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/026, runs/010).
+The port registers are clocked within the 50 ps limit of their mean at every corner in the sign-off run of runs/026 (on the top of runs/023 up to 63.0 ps at FF, 35 of 852 over, and on record 014's top up to 124.6 ps), and the clock slew passes its 60 ps limit at every corner (runs/026).
+``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/026 the mean arrival of its port registers was 672.6 ps at SS, 526.8 ps at TT and 446.7 ps at FF.
 The timing models state each clock's earliest and latest register arrival as its clock tree path, so an SoC timing run sees this insertion without further setting.
 
 Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the block's own port registers, not from the ``clk`` pin.
-The SoC's interface registers must therefore be clocked at that arrival (673.7 ps after the pin at SS, 470.4 ps at FF, runs/023), or the difference must be taken from the budget.
+The SoC's interface registers must therefore be clocked at that arrival (651.6 ps after the pin at SS, 453.6 ps at FF, the sign-off run of runs/026), or the difference must be taken from the budget.
 An input delay is the share of the cycle spent outside the block before the pin, and an output delay is the share needed outside after the pin, setup included.
 
 .. list-table:: Budgets in func mode, from the top's func constraints
@@ -300,8 +299,8 @@ The constraints find the mean clock arrival at the port registers with ``at_mean
 Not checked
 -----------
 
-- Setup, hold and slew pass in the top's sign-off against the tile's timing views (runs/023), but flat with the tiles control into tile 7 misses setup by 28.6 ps at SS, the wrap links by 18.9 and 18.3 ps, the return from tile 0 misses hold by 7.4 ps at SS and 8.7 ps at FF, and a neighbour link by 8.3 ps at FF; these paths lie inside the macro, so an SoC timing run with the top's timing model does not see them.
-- Clock insertion and skew and port-register skew miss their limits as above.
+- Setup and hold pass in the top's sign-off against the tile's timing views, and flat with all eight tiles the register paths pass at SS and FF (setup +11.3 ps at SS, hold +2.7 ps at FF; runs/026); the paths across the tile edges lie inside the macro, so an SoC timing run with the top's timing model does not see them.
+- Clock insertion and skew miss their limits as above.
 - DRC ran on 505 of the die's 2,522 windows, as the sign-off command draws them; LVS traced metal and vias to the cells' pins, since the kit has no LVS deck, with the SRAMs as their LEF pins.
 - The timing models cover func mode only and carry no port budgets, and they were read back for their pins and clock arcs but not compared path by path with the netlist.
 - The LEF abstracts were read back but not used in an SoC floorplan.

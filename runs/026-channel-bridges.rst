@@ -207,3 +207,7 @@ So the port registers' clock skew, open since record 011, now passes at every co
 
 ``make handoff`` on the finished top, beside the sign-off run: 2,426 s, all 12 read-back checks passed.
 CI from a fresh clone with an empty HOME at commit af39e0c, beside the layout runs: 12 passed, 0 failed, 1,803 s.
+
+That run, from 12:36 UTC, had passed lock, size, placement, structure, design, crossings, grid, equiv, electrical, parasitics, slack (42 of 42, the same slacks as above), corners, LVS, macros, bench, exceptions, clocks (16 of 16), constrained, sdc and routing by 13:11 UTC, with DRC at 34 of its 505 windows, about 4.7 windows a minute on its three DRC jobs.
+Its verdict is not in this record.
+The port registers' clocks, which missed by up to 63.0 ps at FF on the top of runs/023, now stay within their 50 ps at every corner; on this top the mean clock arrival at the port registers is 651.6 ps at SS, 521.2 ps at TT and 453.6 ps at FF, and that of ``ring_clk`` 672.6, 526.8 and 446.7 ps.
