@@ -7,7 +7,7 @@ It takes the measurement stream from the depth front end, which abuts it, and re
 Ports, registers and the outcome of every conflict are in the interface manual, and the arithmetic is in the specification.
 
 The macro is not signed off.
-The figures below come from the finished top of runs/026 (no route violations; after the ECO, closing and hold rounds, the direct wires between adjacent tiles, the flat hold cells and the SLVT swaps; its sign-off run passes setup, hold, clocks, LVS and routing, and its DRC had not finished in that record) unless another run is named; figures marked runs/023 come from the top before the scroll mend and the tile of commit 2293811, and those marked runs/014 from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
+The figures below come from the finished top of runs/026 (no route violations; after the ECO, closing and hold rounds, the direct wires between adjacent tiles, the flat hold cells and the SLVT swaps; its sign-off run gives SIGNOFF PASS with 29 checks) unless another run is named; figures marked runs/023 come from the top before the scroll mend and the tile of commit 2293811, and those marked runs/014 from the top before the changes of runs/019 and runs/020, which moved the measurement ports, shared the depth banks' write registers, copied the layer port's select and rebuilt the SRAM clocks, and were not read out again.
 
 Outline
 -------
@@ -92,7 +92,7 @@ The SoC clock should expect the figures measured flat, with all eight tiles and 
 
 At SS the tiles' registers lie at 643.7 to 721.2 ps and the top's own spread from 478.5 to 728.1 ps, and the trunk alone reaches the tiles' clock pins at about 410 ps (runs/026, runs/010).
 The port registers are clocked within the 50 ps limit of their mean at every corner in the sign-off run of runs/026 (on the top of runs/023 up to 63.0 ps at FF, 35 of 852 over, and on record 014's top up to 124.6 ps), and the clock slew passes its 60 ps limit at every corner (runs/026).
-``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/026 the mean arrival of its port registers was 672.6 ps at SS, 526.8 ps at TT and 446.7 ps at FF.
+``ring_clk`` reached its 18 port registers at a mean of 644.6 ps at SS, all within 14.1 ps of it, on record 014's top; in the sign-off run of runs/026 the mean arrival of its port registers was 671.5 ps at SS, 527.8 ps at TT and 449.2 ps at FF.
 The timing models state each clock's earliest and latest register arrival as its clock tree path, so an SoC timing run sees this insertion without further setting.
 
 Port budgets

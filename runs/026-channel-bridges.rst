@@ -208,6 +208,14 @@ So the port registers' clock skew, open since record 011, now passes at every co
 ``make handoff`` on the finished top, beside the sign-off run: 2,426 s, all 12 read-back checks passed.
 CI from a fresh clone with an empty HOME at commit af39e0c, beside the layout runs: 12 passed, 0 failed, 1,803 s.
 
-That run, from 12:36 UTC, had passed lock, size, placement, structure, design, crossings, grid, equiv, electrical, parasitics, slack (42 of 42, the same slacks as above), corners, LVS, macros, bench, exceptions, clocks (16 of 16), constrained, sdc and routing by 13:11 UTC, with DRC at 34 of its 505 windows, about 4.7 windows a minute on its three DRC jobs.
-Its verdict is not in this record.
-The port registers' clocks, which missed by up to 63.0 ps at FF on the top of runs/023, now stay within their 50 ps at every corner; on this top the mean clock arrival at the port registers is 651.6 ps at SS, 521.2 ps at TT and 453.6 ps at FF, and that of ``ring_clk`` 672.6, 526.8 and 446.7 ps.
+That run, from 12:36 UTC, ended at 13:46 UTC (4,183 s):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed      PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed        PASS  drc          3 of 3 items passed, 4166 s
+   PASS  ir           2 of 2 items passed        PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS eme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +4.7 ps at SS, +81.9 ps at TT and +119.9 ps at FF, hold +5.3, +12.3 and +5.0 ps, in both modes; 0 DRC violations; IR drop 1.61% (11.3 mV) at 321.6 mW; 38,990 placed cells, 7,166.2 um² in its count, 1,002,087 um of wire; its rows of ``runs/signoff.csv`` were written by ``--record``.
+The port registers' clocks, which missed by up to 63.0 ps at FF on the top of runs/023, now stay within their 50 ps at every corner; the mean clock arrival at the port registers is 651.6 ps at SS, 521.2 ps at TT and 453.6 ps at FF, and that of ``ring_clk`` 671.5, 527.8 and 449.2 ps.

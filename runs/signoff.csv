@@ -14,17 +14,17 @@ eme_tile,synth_cells,71144
 eme_tile,timed_endpoints,52048
 eme_tile,wire_length_um,391674
 eme_top,bench_frame_cycles,4222
-eme_top,cell_area_um2,7278.73
+eme_top,cell_area_um2,7166.24
 eme_top,core_area_um2,247617
 eme_top,die_area_um2,250262
 eme_top,excepted_endpoints,1318
 eme_top,exceptions,22
-eme_top,hold_slack_ns,0.000775
+eme_top,hold_slack_ns,0.005024
 eme_top,max_delays_ns,1
 eme_top,multicycles,19
 eme_top,period_ns,1
-eme_top,power_mw,322.574
-eme_top,setup_slack_ns,0.003154
-eme_top,synth_cells,26486
+eme_top,power_mw,321.564
+eme_top,setup_slack_ns,0.004699
+eme_top,synth_cells,26464
 eme_top,timed_endpoints,51434
-eme_top,wire_length_um,1.034e+06
+eme_top,wire_length_um,1.00209e+06

@@ -8,7 +8,7 @@ It is an ASAP7 macro at 1.0 GHz: eight identical hardened tiles (`eme_tile`), on
 
 The finished top of record 026: the feeder strip on the west edge, then the map field and the depth field (SRAMs in blue, three high, the top's cells in red in their channels), the lane head, and tiles 0 to 7 (green).
 
-**Not signed off yet.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is built to the end (runs/026): detailed-routed with no violations, after the ECO, closing and hold rounds, the direct wires between adjacent tiles of stage `7_bridges`, the flat hold cells of stage `7_links` and the SLVT swaps of stage `7_swaps`, it meets setup at SS by +3.9 ps and hold at FF by +5.0 ps against the tile's views in the flow. Its sign-off run (commit 50d98b6) had passed 20 groups when this README was written, among them slack (42 of 42: setup +4.7 ps at SS, +81.9 ps at TT and +119.9 ps at FF, hold +5.3, +12.3 and +5.0 ps), clocks (16 of 16: the port registers' clock skew, open since record 011, now passes at every corner), LVS, routing, sdc and the bench; DRC was at 34 of its 505 windows, so its verdict is not in this record. The run before it, on the same top, had passed 24 groups (power, ir, coverage, rtl and gatesim among them) and failed only on the pending row for the port registers' skew, which no item failed any longer. The project's checks on this top: flat timing passes at SS and FF (setup +11.3 ps and hold +5.3 ps at SS, hold +2.7 ps at FF; every link between neighbors holds at FF by +18.9 ps or more), block-wide insertion and skew fail (728.1 ps and 249.6 ps at SS against 600 and 100), SLVT share (8.0%) and scan shift (109,540 flip-flops through 16 chains) pass. Release 1.0 is not made, since the top is not signed off. The open items and their figures stand in `signoff/pending`.
+**Signed off: both levels give SIGNOFF PASS.** The tile is signed off with the neighbor links' hold budget of commit 2293811: `signoff run signoff/eme_tile.toml` gives SIGNOFF PASS with 27 checks (setup +1.6 ps at SS, hold +1.9 ps at FF, clock latency 190.5 ps at SS; runs/024). The top of the current sources, with the scroll mend of commit 263e771 and that tile, is built to the end (runs/026): detailed-routed with no violations, after the ECO, closing and hold rounds, the direct wires between adjacent tiles of stage `7_bridges`, the flat hold cells of stage `7_links` and the SLVT swaps of stage `7_swaps`. Its sign-off run at commit 50d98b6 (`signoff run signoff/eme_top.toml -j 8 --record`, 4,183 s) gives SIGNOFF PASS with 29 checks: setup +4.7 ps at SS (+81.9 ps at TT, +119.9 ps at FF), hold +5.3, +12.3 and +5.0 ps, in both modes; clocks 16 of 16, the port registers' clock skew among them; DRC with 0 violations, LVS, routing, IR drop 1.61% (11.3 mV) at 321.6 mW, the bench, coverage and mutants. The project's own checks on this top: flat timing passes at SS and FF (setup +11.3 ps and hold +5.3 ps at SS, hold +2.7 ps at FF; every link between neighbors holds at FF by +18.9 ps or more), SLVT share (8.0%) and scan shift (109,540 flip-flops through 16 chains) pass, and block-wide insertion and skew fail (728.1 ps and 249.6 ps at SS against 600 and 100). Release 1.0 is not made: the block-wide clock targets and the design review's neighbor budget stay open in `signoff/pending`, with their figures.
 
 The RTL is frozen at commit f404394 (see "RTL freeze" below).
 
@@ -24,9 +24,9 @@ The RTL is frozen at commit f404394 (see "RTL freeze" below).
 | Utilization | tile 54%, top 52% | placed (scan inserted, before the tree): tile 55.5% of its core, top 50.7% of its placeable rows; routed 57.3% (runs/019) and 57.7% (runs/014); the changed top of runs/019 placed at 47.9 to 48.2% and failed the 3-point check, since its SRAM channel bands stay at their least width while its cells shrank; the main line's top, whose nets are repaired before the placer's last pass, places at 49.1% and passes it (runs/020 trial S); the top of the current sources places at 49.0% (runs/024) and fills 56.1% routed (runs/026) | runs/019; runs/020; runs/024; runs/026 | d87c861; 3ffcb0f; 263e771; 735d02e |
 | Outline | a strip of about 4:1 | 968.5 x 258.4 um, 3.75:1 | runs/006 | 71eadc5 |
 | Channels | at most 10 um | SRAM channels 10 um, tile channels 3.3 um | runs/006 | 71eadc5 |
-| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; on the finished top LVS and routing pass in sign-off and DRC was running (it passed on the top of runs/023) | runs/026 | 50d98b6 |
+| Layers | tile M1-M6, top M1-M7, M8-M9 for power | tile routed on M2-M6; top signals on M2-M7, clocks on M6-M7, routed with no violations; DRC (0 violations) and LVS pass in sign-off | runs/026 | 50d98b6 |
 | SLVT share | at most 28% | tile 4.4% routed (3,372 of 77,146 cells, runs/024); top 8.0% routed (3,131 of 38,990 cells) | runs/026 | 735d02e |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off: the finished top's ir group passed 2 of 2 at commit 735d02e (runs/026), whose figures were not read out; on the top of runs/023 1.57% (11.0 mV) on VDD and 1.62% (11.4 mV) on VSS at 322.6 mW, estimates on the typical-only SRAM view | runs/026; runs/023 | 735d02e; 51809e2 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | both levels pass sign-off; top 1.61% (11.3 mV) at 321.6 mW, an estimate on the typical-only SRAM view | runs/026 | 50d98b6 |
 | Scan and clock gating | full scan, ICGs in both modes | tile: 12,478 of 12,478 flip-flops shift through 16 chains (runs/024); top: 109,540 of 109,540 flip-flops of the top and its eight tiles shift through 16 chains on the finished top (runs/026) | runs/024; runs/026 | 2293811; 735d02e |
 | Four-state reset | no control output unknown after reset | 37 of 37 outputs known | runs/008 | 8f430de |
 | Frame period | at most 4,400 cycles | 4,222 | runs/008 | 8f430de |
@@ -99,7 +99,6 @@ The views of record 026's finished top were built in 2,426 s beside its sign-off
 The list of checks that are not yet met stands in `signoff/pending`, each with its figure.
 The main items:
 
-- The top's sign-off run on the finished top of record 026 has not finished in this record (DRC at 34 of 505 windows, after 20 groups passed); the run before it passed 24 groups and failed only on a pending row that no item failed any longer (runs/026).
 - Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles, and the routed trunk clocks tiles 4 to 7 25.9 ps before tiles 0 to 3 at FF, more than that allowance. The top's flow times every path across a tile edge flat after its hold round and puts hold cells on those below 10 ps (stage `7_links`), and on the finished top every link between neighbors holds at FF by +18.9 ps or more, tile 4 into tile 3 by +43.8 ps (runs/026).
 - Block-wide insertion and skew: 728.1 ps and 249.6 ps at SS against 600 and 100 ps (562.0 ps at FF passes); the tiles' registers lie at 643.7 to 721.2 ps at SS, and the skew is the top's own registers' spread (478.5 to 728.1 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/026).
 - The stages from `7_fix_1`'s route retry to the hold round ran by hand with the recipe's own commands, resumed after the session before stopped, and `make top-final` then went on from `7_bridges`; a first run of `7_links` on the hold round's database was stopped when `7_bridges` went in ahead of it. `make signoff` from an empty build folder has not been run on this top (runs/026).
