@@ -206,7 +206,7 @@ Its clocks group passed 16 of 17 items and failed the 17th only on the pending r
 So the port registers' clock skew, open since record 011, now passes at every corner; the row was taken out (commit 50d98b6), and the run, with DRC at 108 of its 505 windows, was stopped and started again as ``signoff run signoff/eme_top.toml -j 8 --record --out build/signoff/eme_top`` (``make top-signoff``'s command with 8 jobs in place of 4).
 
 ``make handoff`` on the finished top, beside the sign-off run: 2,426 s, all 12 read-back checks passed.
-CI from a fresh clone with an empty HOME at commit af39e0c, beside the layout runs: 12 passed, 0 failed, 1,803 s.
+CI from fresh clones with an empty HOME: commit af39e0c, beside the layout runs, 12 passed, 0 failed, 1,803 s; commit 2266e9f, beside the sign-off run, 12 passed, 0 failed, 1,892 s.
 
 That run, from 12:36 UTC, ended at 13:46 UTC (4,183 s):
 

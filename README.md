@@ -102,7 +102,7 @@ The main items:
 - Neighbor links: the design review's minimum input delay of 0 on the tile's neighbor inputs cannot be met (held against 0, the tile's tree stage missed hold at FF by 28.5 to 39.3 ps on every neighbor input, with -4.4 to +14.7 ps of setup slack at SS). The tile holds against 40 ps while the sending tile keeps 50 ps, so each link allows 10 ps of skew between adjacent tiles, and the routed trunk clocks tiles 4 to 7 25.9 ps before tiles 0 to 3 at FF, more than that allowance. The top's flow times every path across a tile edge flat after its hold round and puts hold cells on those below 10 ps (stage `7_links`), and on the finished top every link between neighbors holds at FF by +18.9 ps or more, tile 4 into tile 3 by +43.8 ps (runs/026).
 - Block-wide insertion and skew: 728.1 ps and 249.6 ps at SS against 600 and 100 ps (562.0 ps at FF passes); the tiles' registers lie at 643.7 to 721.2 ps at SS, and the skew is the top's own registers' spread (478.5 to 728.1 ps), with the trunk taking about 410 ps at SS to the tiles' pins (runs/010, runs/026).
 - The stages from `7_fix_1`'s route retry to the hold round ran by hand with the recipe's own commands, resumed after the session before stopped, and `make top-final` then went on from `7_bridges`; a first run of `7_links` on the hold round's database was stopped when `7_bridges` went in ahead of it. `make signoff` from an empty build folder has not been run on this top (runs/026).
-- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from a fresh clone of commit af39e0c with an empty HOME (12 passed, 0 failed, 1,803 s beside a layout run; runs/026).
+- CI runs `signoff run --only lock,design,bench,mutants,coverage` on the top; mutants and coverage take about 15 minutes of CI's time. CI also holds the top's floorplan on its power-grid database (`make top-settings`). CI passed from fresh clones with an empty HOME of commit af39e0c (12 passed, 0 failed, 1,803 s beside a layout run) and of commit 2266e9f (12 passed, 0 failed, 1,892 s beside the sign-off run; runs/026).
 
 ## RTL freeze
 
